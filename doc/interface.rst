@@ -1,0 +1,451 @@
+Rigging-ULC interface
+=====================
+
+Rigging-ULC combines one NR uplink carrier of 1 to 273 PRBs at 30 kHz
+subcarrier spacing from eight two-antenna radio units (RUs) into two spatial
+layers. This page gives what you see at the block's ports and registers, and
+the arithmetic that decides every output bit. The plan (doc/plan.rst) gives
+the structure behind it.
+
+Clocks and resets
+-----------------
+
+==============  ===========  ==========================================================
+Port            Frequency    Notes
+==============  ===========  ==========================================================
+clk_core        1.0625 GHz   from the chip PLL
+clk_rx0..7      156.25 MHz   one per MAC, +/-100 ppm, asynchronous to all other clocks
+rst_core_n      --           asynchronous, active low, core domain and the partitions
+rst_cfg_n       --           asynchronous, active low, configuration domain
+rst_rx0_n..7    --           asynchronous, active low, receive domain of one partition
+==============  ===========  ==========================================================
+
+``clk_cfg`` (531.25 MHz) is made on the block by dividing ``clk_core`` by two.
+The output ``clk_cfg_phase`` is high in the ``clk_core`` cycle that ends on a
+rising edge of ``clk_cfg``, so that the logic around the block can time the
+AXI4-Lite port against ``clk_core``.
+
+Each reset must be held low for at least 32 ns with its clock running. At
+power-up ``rst_cfg_n`` must rise at least three ``clk_cfg`` cycles after
+``rst_core_n``. The ``clk_cfg`` divider is reset only while both
+``rst_core_n`` and ``rst_cfg_n`` are low, and it keeps running through a
+reset of either domain alone.
+
+A reset of one domain alone has these effects:
+
+================  ===================================================================
+Reset             Effect
+================  ===================================================================
+rst_core_n        All core and partition core logic returns to its reset state, and
+                  every register of the core domain (top core registers and all
+                  partition registers) returns to its reset value. ``wt_tready``
+                  is low. AXI4-Lite accesses to core or partition registers end with
+                  SLVERR, and an access to them in flight ends with SLVERR. Every
+                  partition FIFO is flushed on both sides (see below).
+rst_cfg_n         The AXI4-Lite slave and the top configuration registers return to
+                  their reset values. ``cfg_awready``, ``cfg_wready`` and
+                  ``cfg_arready`` are low. A register request in flight towards the
+                  core is abandoned; its answer is discarded.
+rst_rxN_n         The receive side of partition N is reset and its FIFO is flushed on
+                  both sides. Fronthaul beats of port N are dropped during the reset
+                  and until the end of the frame that is under way when it ends.
+================  ===================================================================
+
+The FIFO flush is a handshake: both sides stop, each clears its pointer while
+the other is stopped, and neither side leaves the flush until the other
+reports a zero pointer. Words in the FIFO are lost, and a frame cut by the
+flush is ended on the core side as an errored frame.
+
+Test ports
+----------
+
+==================  =====  ==============================================================
+Port                Dir    Notes
+==================  =====  ==============================================================
+test_mode           in     1 in test: reset synchronizers are bypassed, ``clk_cfg`` flops
+                           take ``clk_core``
+scan_en             in     1 to shift
+scan_in[36:0]       in     chain inputs, see the table below
+scan_out[36:0]      out    chain outputs
+==================  =====  ==============================================================
+
+In mode ``func`` both ``test_mode`` and ``scan_en`` are 0. In mode ``shift``
+both are 1, every clock runs at 100 MHz and every flip-flop is on a chain.
+
+==========  ===================================================
+Chains      Domain
+==========  ===================================================
+4k, 4k+1    partition k, ``clk_core`` rising edge
+4k+2        partition k, ``clk_rx`` rising edge
+4k+3        partition k, ``clk_rx`` falling edge (fronthaul capture)
+32, 33      top, ``clk_core`` rising edge
+34          top, ``clk_core`` falling edge (input capture)
+35          top, ``clk_cfg`` rising edge
+36          top, ``clk_cfg`` falling edge (input capture)
+==========  ===================================================
+
+Every block input that carries data is captured first on the falling edge of
+its clock and then on the rising edge. This adds one cycle of latency at
+each input and removes the hold fix that a zero minimum input delay would
+otherwise need against the clock tree's insertion delay.
+
+Fronthaul ports
+---------------
+
+Port N (0 to 7) takes O-RAN split-7.2x U-plane messages from its 10GbE MAC.
+There is no ready: the block must take every beat.
+
+==================  =====  =======================================================
+Port                Dir    Notes
+==================  =====  =======================================================
+fhN_tdata[63:0]     in     byte 0 of the beat in bits 7:0, first on the wire
+fhN_tkeep[7:0]      in     valid bytes; all ones except on the last beat, where
+                           the valid bytes are contiguous from byte 0
+fhN_tvalid          in
+fhN_tlast           in     last beat of the Ethernet frame
+fhN_tuser           in     frame error (FCS or MAC error), valid with tlast
+==================  =====  =======================================================
+
+Frame format
+~~~~~~~~~~~~
+
+Multi-byte fields are big-endian, as on the wire. Offsets are in bytes from
+the first byte of the frame, for a frame without a VLAN tag. A frame with
+one 802.1Q tag (EtherType 0x8100 at offset 12) has every later field 4 bytes
+further on.
+
+======  ====  =================================================================
+Offset  Size  Field and the check applied
+======  ====  =================================================================
+0       6     destination MAC address, not checked
+6       6     source MAC address, not checked
+12      2     EtherType, must be 0xAEFE (eCPRI)
+14      1     eCPRI revision in bits 7:4, must be 1; concatenation bit 0 must be 0
+15      1     eCPRI message type, must be 0 (IQ data)
+16      2     eCPRI payload size, must equal 14 + 28 x numPrbu
+18      2     ecpriPcid; bits 3:0 are the antenna, must be 0 or 1
+20      2     ecpriSeqid, not checked
+22      1     dataDirection (bit 7) must be 0, payloadVersion (bits 6:4) must be 1
+23      1     frameId
+24      1     subframeId (bits 7:4), slotId bits 5:2 (bits 3:0)
+25      1     slotId bits 1:0 (bits 7:6), symbolId (bits 5:0)
+26      2     sectionId (bits 15:4), rb (bit 3) must be 0, symInc (bit 2) must be 0,
+              startPrbu bits 9:8 (bits 1:0)
+28      1     startPrbu bits 7:0
+29      1     numPrbu, 1 to 8
+30      1     udCompHdr: udIqWidth (bits 7:4) must be 9, udCompMeth (bits 3:0) must be 1
+31      1     reserved, not checked
+32      28    per PRB: one byte udCompParam (exponent in bits 3:0), then 12 pairs of
+              9-bit I and Q mantissas packed MSB first (27 bytes)
+======  ====  =================================================================
+
+A message holds one section. It is also rejected when slotId is above 1,
+subframeId above 9, symbolId above 13, the exponent of any PRB above 7, or
+startPrbu + numPrbu above the configured width. The frame must end exactly
+after the last PRB; any other length is a header error.
+
+A frame that fails a header check is dropped before any of its samples is
+written and counted as a header error. A frame whose ``tuser`` is set at
+``tlast`` is counted as errored. Its samples may already have been written
+to the alignment buffers and combined, and its pilots are discarded from the
+estimate.
+
+Each RU must send its two antennas in alternate messages, with at most 8
+PRBs in a message and the PRBs of each antenna in increasing order. One
+antenna then leads the other by at most 96 positions, which leaves a skew
+window of 416 positions between RUs (about 4.5 us when an RU spreads its
+traffic over the symbol, 1.6 us when it sends at line rate).
+
+Unpacking
+~~~~~~~~~
+
+A mantissa ``m`` is a 9-bit two's complement number and ``e`` the PRB's
+exponent. The sample component is ``m * 2**e`` as a 16-bit signed number;
+with ``e`` at most 7 it always fits. The sample's subcarrier is
+``k = 12 * startPrbu + i`` for the i-th pair of the message.
+
+The absolute symbol number is
+``sym = ((frameId * 10 + subframeId) * 2 + slotId) * 14 + symbolId``, and
+the slot number is ``slot = (frameId * 10 + subframeId) * 2 + slotId``.
+
+Running position
+~~~~~~~~~~~~~~~~
+
+With ``S = 12 * width`` subcarriers, a sample's running position is::
+
+    pos = ((sym mod 2048) * S + k) mod 8192
+
+2048 x 12 x width is a multiple of 8192 for every width, and the frameId wrap
+of 71,680 symbols is a multiple of 2048, so the position runs without a gap
+across slots, frames and the frameId wrap. Positions are 13 bits and are
+compared modulo 8192: ``a`` is ahead of ``b`` when ``(a - b) mod 8192`` lies
+in 1 to 4095. A sample is written at buffer word ``pos[8:1]``; ``pos[0]``
+selects its half of the word.
+
+Derotation
+~~~~~~~~~~
+
+Each partition holds a phase ``phi`` and a slope ``s``, both 18-bit angles
+in units of 2 pi / 2**18, reset to 0. Every sample of subcarrier ``k`` is
+turned by ``-theta`` with::
+
+    theta = (phi + s * k) mod 2**18
+    idx   = theta >> 8                      (10 bits)
+    C     = round(32767 * cos(2 pi idx / 1024))
+    S'    = round(32767 * sin(2 pi idx / 1024))
+    yr    = sat16((xr * C + xi * S' + 2**14) >> 15)
+    yi    = sat16((xi * C - xr * S' + 2**14) >> 15)
+
+``>>`` is an arithmetic shift that rounds towards minus infinity, ``round``
+rounds half away from zero, and ``sat16`` clips to -32768 to 32767.
+A new estimate applies from the first sample of the symbol that follows the
+DMRS symbol it was made from. The samples of that symbol wait until it is
+loaded.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+A symbol is a DMRS symbol when bit ``symbolId`` of ``DMRS_MASK`` is set.
+Its pilots are the derotated samples ``y`` on subcarriers ``k = 2m + delta``
+(``delta`` from ``DMRS_CFG``), m = 0 to 6 x width - 1. The pilot sequence is
+the Gold sequence ``c`` of TS 38.211 section 5.2.1 with::
+
+    c_init = (2**17 * (14 * ns + symbolId + 1) * (2 * NID + 1) + 2 * NID + nSCID) mod 2**31
+
+where ``ns = 2 * subframeId + slotId``. Pilot ``m`` uses bits ``a = c(2m)``
+and ``b = c(2m+1)``, and is stripped exactly as::
+
+    hr = (1 - 2a) * yr + (1 - 2b) * yi
+    hi = (1 - 2a) * yi - (1 - 2b) * yr
+
+Over all pilots of both antennas of the symbol, the partition sums::
+
+    Z0 = sum of h(m)                                  (phase, 32 bits each part)
+    Z1 = sum of h(m+2) * conj(h(m)), same antenna     (slope, 48 bits each part)
+
+The pairs four subcarriers apart carry the same code-division cover, so ports
+0 and 1 of a CDM group do not bias ``Z1``. Each sum is turned into an angle
+by the function ``angle`` below, and the estimate is updated as::
+
+    d      = angle(Z1)                  (16-bit, taken as signed)
+    p      = angle(Z0)                  (16-bit)
+    kc     = 6 * width - 1 + delta      (centroid of the pilots)
+    s_new  = (s + d) mod 2**18
+    phi_new = (phi + 4 * p - d * kc) mod 2**18
+
+Because the pilots are taken after derotation, ``d`` is the slope left over
+after the current estimate and ``p`` the phase left over at the centroid.
+The estimate is loaded only when every PRB of both antennas of the symbol
+arrived in frames that ended with a good ``tlast``; otherwise the symbol is
+counted under ESTIMATES_SKIPPED and ``phi`` and ``s`` keep their values.
+
+``angle(x, y)`` first scales the pair: with ``n`` the bit length of
+``max(abs(x), abs(y))``, both are shifted right (arithmetically) by
+``max(0, n - 15)``. It then runs this vectoring loop with unbounded
+integers, and returns ``a mod 2**16``::
+
+    if x < 0: x, y, a = -x, -y, 32768
+    else:     a = 0
+    for i in 0..15:
+        T = round(atan(2**-i) * 65536 / (2 pi))
+        if y >= 0: x, y, a = x + (y >> i), y - (x >> i), a + T
+        else:      x, y, a = x - (y >> i), y + (x >> i), a - T
+
+Weights port
+------------
+
+==================  =====  ======================================================
+Port                Dir    Notes
+==================  =====  ======================================================
+wt_tdata[127:0]     in
+wt_tvalid           in
+wt_tready           out    low in core reset, while the target bank is being read,
+                           and for one cycle when a write meets a read in one RAM
+wt_tlast            in
+==================  =====  ======================================================
+
+A weight block carries the weights of one slot. Beat 0 holds the slot number
+(``slot mod 256``) in bits 7:0; its other bits are ignored. Then come
+``8 * G`` beats, with ``G = ceil(width / 6)`` groups of 6 PRBs, RU by RU and
+group by group within each RU. ``wt_tlast`` must be set on the last beat
+and on no other. A block of any other length is discarded and counted under
+WT_ERRORS; the bank it was written into is then invalid.
+
+A weight beat holds four complex Q1.15 weights ``w[l][a]`` for layer ``l``
+and antenna ``a``:
+
+========  =========  ========  =========  ========  =========  ========  =========
+127:112   111:96     95:80     79:64      63:48     47:32      31:16     15:0
+w11 im    w11 re     w10 im    w10 re     w01 im    w01 re     w00 im    w00 re
+========  =========  ========  =========  ========  =========  ========  =========
+
+The block for slot ``n`` is stored in bank ``n mod 2``. A block for a bank
+that is being read waits, with ``wt_tready`` low, until that bank's slot has
+been read to its end.
+
+Combined output port
+--------------------
+
+==================  =====  ======================================================
+Port                Dir    Notes
+==================  =====  ======================================================
+cmb_tdata[63:0]     out    layer 1 Q, layer 1 I, layer 0 Q, layer 0 I (bits 63:48
+                           down to 15:0), 16-bit signed each
+cmb_tvalid          out
+cmb_tready          in
+cmb_tlast           out    last subcarrier of a symbol
+cmb_tuser           out    the result is incomplete: a partition was timed out or
+                           the slot's weights had not arrived
+==================  =====  ======================================================
+
+Beats come in position order, one per subcarrier, from the first subcarrier
+of the start slot on. For layer ``l`` each enabled partition computes::
+
+    P   = w[l][0] * x0 + w[l][1] * x1          (complex, exact)
+    ps  = sat18((P + 2**14) >> 15)             (real and imaginary part)
+
+where ``x0`` and ``x1`` are the derotated samples of its two antennas at the
+position, and ``w`` the weights of its RU for the position's group
+(``k / 72``) in the slot's bank. The top adds ``ps`` over the enabled
+partitions that are not timed out, and outputs
+``sat16((sum + 2**(sh-1)) >> sh)`` with ``sh`` = OUT_SHIFT (no rounding
+term when ``sh`` is 0). A timed-out partition contributes zero. Positions
+that a partition never received are written as zeros and counted under
+GAP_POSITIONS.
+
+Alignment
+---------
+
+Writing CTRL.resync (or leaving core reset) starts a resynchronization. The
+top sends the width to every partition, which clears its buffers, and waits
+for the first message that starts a slot (symbolId 0, startPrbu 0) at any
+enabled partition. That slot's first position becomes the read position.
+From then on a partition writes each antenna's samples at their positions
+within the window of 512 positions above the read position. A message that
+starts below the antenna's next expected position, or below the read
+position, is dropped and counted as late. A message that starts above the
+expected position first has the positions between them written as zeros.
+A sample beyond the window waits, which backs up the FIFO; frames that then
+find no room at their first beat are dropped and counted as overflow.
+
+The top reads position ``p`` when every enabled partition that is not timed
+out has written ``p`` for both antennas, the output has room, and the bank
+of the position's slot holds that slot's weights. A partition that holds
+back the read for TIMEOUT cycles is timed out; it rejoins at the next group
+start once it holds that position. Weights that are missing for WT_TIMEOUT
+cycles at a slot start are flagged, and the slot is read with the bank as it
+is, with ``cmb_tuser`` set.
+
+Performance
+-----------
+
+============================================  ===========================================
+Figure                                        Value
+============================================  ===========================================
+output rate                                   one subcarrier per 4 cycles with one complex
+                                              multiplier per partition
+read latency                                  at most 18 cycles from the output beat that
+                                              frees a slot to the beat of the read it allows
+estimate latency                              at most 32 cycles from the last pilot leaving
+                                              the FIFO to the loaded estimate
+============================================  ===========================================
+
+AXI4-Lite port
+--------------
+
+The port runs on ``clk_cfg``, with 16-bit byte addresses and 32-bit data.
+Only full-word accesses are supported; ``cfg_wstrb`` is ignored. ``cfg_irq``
+is high while any enabled interrupt status bit is set in the top or in a
+partition.
+
+=========================  =====  =========================================
+Port                       Dir    Notes
+=========================  =====  =========================================
+cfg_awaddr[15:0]           in
+cfg_awvalid, cfg_awready   in/out
+cfg_wdata[31:0]            in
+cfg_wstrb[3:0]             in     ignored
+cfg_wvalid, cfg_wready     in/out
+cfg_bresp[1:0]             out    OKAY or SLVERR
+cfg_bvalid, cfg_bready     out/in
+cfg_araddr[15:0]           in
+cfg_arvalid, cfg_arready   in/out
+cfg_rdata[31:0]            out
+cfg_rresp[1:0]             out    OKAY or SLVERR
+cfg_rvalid, cfg_rready     out/in
+cfg_irq                    out
+clk_cfg_phase              out    ``clk_core`` domain
+=========================  =====  =========================================
+
+One access is served at a time. A write and a read that are both pending are
+served write first. An address with no register reads 0 and ignores writes,
+with OKAY.
+
+Address map
+~~~~~~~~~~~
+
+==============  ===============================================================
+Range           Contents
+==============  ===============================================================
+0x0000-0x00FF   top configuration registers (``clk_cfg``), always accessible
+0x0100-0x01FF   top core registers, SLVERR in core reset
+0x1000-0x2FFF   partition N at 0x1000 + 0x400 * N, SLVERR in core reset
+0x3000-0x33FF   the same offsets in all eight partitions, write only (a read
+                ends with SLVERR), SLVERR in core reset
+==============  ===============================================================
+
+Top registers
+~~~~~~~~~~~~~
+
+=======  ============  ====  ======  ===========================================
+Offset   Name          Type  Reset   Fields
+=======  ============  ====  ======  ===========================================
+0x000    ID            RO    0x554C4301
+0x004    CTRL          RW    0       7:0 partition enable mask; 8 resync (reads 0,
+                                     a write of 1 starts a resynchronization)
+0x008    WIDTH         RW    273     8:0 PRBs, 1 to 273; taken at resync
+0x00C    OUT_SHIFT     RW    3       2:0 output shift
+0x010    TIMEOUT       RW    4096    15:0 partition time-out in core cycles
+0x014    WT_TIMEOUT    RW    4096    15:0 weight time-out in core cycles
+0x018    IRQ_ENABLE    RW    0       same bits as IRQ_STATUS
+0x100    STATUS        RO    0       7:0 timed-out partitions; 8 reading;
+                                     9 bank 0 valid; 10 bank 1 valid
+0x104    IRQ_STATUS    W1C   0       0 partition timed out; 1 weights late;
+                                     2 weight block error; 7:3 reserved;
+                                     15:8 interrupt pending in partition N
+0x108    WT_BLOCKS     RC    0       good weight blocks
+0x10C    WT_ERRORS     RC    0       discarded weight blocks
+0x110    OUT_BEATS     RC    0       output beats
+=======  ============  ====  ======  ===========================================
+
+RC counters wrap at 2**32 and clear on any write. Bits 15:8 of IRQ_STATUS are
+copies of the partitions' interrupt outputs and clear in the partitions.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+=======  =================  ====  ======  ======================================
+Offset   Name               Type  Reset   Fields
+=======  =================  ====  ======  ======================================
+0x000    DMRS_MASK          RW    0x0004  13:0 DMRS symbols of the slot
+0x004    DMRS_CFG           RW    0       0 delta; 1 nSCID; 2 estimate enable
+0x008    NID                RW    0       15:0 scrambling identity
+0x00C    EST_SLOPE          RO    0       17:0 slope ``s``
+0x010    EST_PHASE          RO    0       17:0 phase ``phi``
+0x014    EST_LATENCY        RC    0       7:0 largest estimate latency seen,
+                                          in core cycles
+0x020    FRAMES_OK          RC    0       frames written
+0x024    FRAMES_DROPPED     RC    0       frames dropped at the FIFO for no room
+0x028    FRAMES_ERRORED     RC    0       frames with tuser at tlast
+0x02C    HEADER_ERRORS      RC    0       frames that failed a header check
+0x030    LATE_MESSAGES      RC    0       messages dropped as late
+0x034    GAP_POSITIONS      RC    0       positions written as zeros
+0x038    ESTIMATES          RC    0       estimates loaded
+0x03C    ESTIMATES_SKIPPED  RC    0       DMRS symbols with no estimate
+0x040    IRQ_STATUS         W1C   0       0 drop; 1 errored frame; 2 header
+                                          error; 3 late; 4 gap; 5 estimate
+                                          skipped; 6 estimate loaded
+0x044    IRQ_ENABLE         RW    0       same bits
+=======  =================  ====  ======  ======================================
+
+A counter write and an event in the same cycle leave the counter at 0.
