@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, in two rounds. Each row below is a failing case that was worked through
+the plan step by step, with the change that answers it and the test or run
+that covers it. Rows R1 to R12 come from the first round, S1 to S6 from the
+second. The run names are those of the top-level testbench (tests/cases/README.rst).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An RU sends each antenna in its own message. With 52-PRB messages antenna 0
+       writes 624 positions before antenna 1 writes its first, so it laps the
+       512-position buffer. At line rate 512 positions are 2.0 us, not 5.6 us.
+     - high
+     - Each RU must alternate antennas message by message with at most 8 PRBs a
+       message; the header check enforces the 8. The skew window is 416 positions
+       (4.5 us paced, 1.6 us at line rate). A sample beyond the window waits, so
+       unread data is never overwritten, and the frames that then find the FIFO
+       full are dropped and counted.
+     - runs ``skew`` (within the window) and ``overflow`` (past it)
+   * - R2
+     - Ports 0 and 1 share a CDM group with cover [+1, -1]. Adjacent pilots give
+       N(abs(H0)^2 - abs(H1)^2); with abs(H1) > abs(H0) the angle is pi and the
+       slope is wrong by 90 degrees a subcarrier.
+     - high
+     - Pilots four subcarriers apart, which share the cover, are correlated, and
+       the angle is divided by four.
+     - model test of the CDM case; run ``estimate``
+   * - R3
+     - The angle of the pilot sum is the phase at the pilot centroid, but the
+       derotator applies it at subcarrier 0. At 10 ns every subcarrier is off by
+       177 degrees.
+     - high
+     - The update loads the phase less the slope times the centroid.
+     - model test at 10 ns; run ``estimate``
+   * - R4
+     - Far partitions had a pipeline flop each way and near ones did not, so the
+       adder tree added results of different reads.
+     - medium
+     - Every partition has the same depth, one top flop each way plus the
+       partition's own port flops. The adder tree asserts that all valids
+       coincide. Read latency 17 cycles.
+     - run ``workload`` (read latency figure); assertion in the adder tree
+   * - R5
+     - A position that restarts every slot reuses addresses across the slot
+       boundary at 273 PRBs, so an early RU overwrites unread data.
+     - high
+     - Running position from the absolute symbol number, compared modulo a power
+       of two; width changes only at a resynchronization. S1 refines the moduli.
+     - run ``widths`` (189 and 273 PRBs across a slot boundary)
+   * - R6
+     - A core reset alone clears the read pointer while the write pointer stays,
+       so stale words are read, and the pointer jump can be caught half changed.
+     - high
+     - A reset on either side flushes both sides of the FIFO by handshake. Every
+       reset is held at least 32 ns with its clock running.
+     - run ``resets``
+   * - R7
+     - A bad frame shows only at ``tlast``; a frame cut by overflow loses ``tlast``
+       and the next header is parsed as payload.
+     - high
+     - Drop a whole frame only at its first beat, keep an entry for an error end
+       word, check headers before any write, count pilots only at a good
+       ``tlast``, and document that an errored frame's samples may be used.
+     - run ``errors``
+   * - R8
+     - A partition read in flight when the core resets never returns; after a cfg
+       reset a stale acknowledge answers the next access.
+     - high
+     - Requests carry a toggle that the acknowledge returns; a cfg reset clears
+       the core side; core and partition accesses end with SLVERR during a core
+       reset.
+     - run ``access``
+   * - R9
+     - If the ``clk_cfg`` divider is reset by neither reset alone, it starts
+       unknown and four-state simulation never sees ``clk_cfg`` toggle.
+     - medium
+     - The divider is reset while both resets are low, and ``rst_cfg_n`` rises at
+       least three ``clk_cfg`` cycles after ``rst_core_n``.
+     - four-state simulation script; run ``resets``
+   * - R10
+     - With top flops at 350 ps and 100 ps of cross-level skew, any partition tree
+       over about 255 ps fails at the top.
+     - high
+     - Fixed latency plan: spine 200 ps to every partition pin, partition tree
+       150 ps, top flops 330 ps, weight RAM clocks 30 to 50 ps early.
+     - insertion and skew script on both levels (not run yet: no clock tree)
+   * - R11
+     - The top's hold budget (about 159 um2) is taken by the weight RAM inputs,
+       scan and the paths down to the partitions.
+     - high
+     - Hold budget by hazard, one delay chain on the shared weight write data,
+       early RAM clocks, and hold between levels fixed inside the partitions.
+     - hold-buffer area script (not run yet: no clock tree)
+   * - R12
+     - The macros draw 128 mW; fed at one point a bump on a 50 um grid, the top's
+       drop is 2.0% against 1.5%.
+     - medium
+     - 0.5% to each partition and 2.5% to the top; the top's check is fed at
+       bump points; denser straps over the weight RAMs.
+     - sign-off IR check at both levels (not run yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 273 PRBs, 128 symbols are 419,328 positions, which is not a multiple of
+       2048, so a position taken from the symbol modulo 128 jumps by 513 every
+       128 symbols and the aligner stalls until it times out.
+     - high
+     - The position uses the symbol modulo 2048 and is compared modulo 8192.
+       2048 x 12 x width is a multiple of 8192 for every width, and the frameId
+       wrap (71,680 symbols) is a multiple of 2048.
+     - model test of the position at widths 1, 24, 189 and 273; run ``widths``
+   * - S2
+     - A lost message leaves old samples at its addresses, and the write position
+       moves past them, so the top combines stale data unmarked.
+     - high
+     - A message that starts beyond its antenna's expected position first has the
+       gap written as zeros, counted under GAP_POSITIONS.
+     - run ``gaps``
+   * - S3
+     - Summing raw pilots for the phase cancels once the delay turns their phase
+       through a full cycle across the band (about 10 ns at 273 PRBs), and inverts
+       it near 15 ns.
+     - high
+     - The estimator takes the pilots after derotation, so it measures the slope
+       and phase left over after the current estimate and the sums stay coherent
+       once the slope is tracked. The first estimate after reset, made with a
+       zero slope, can still be wrong in phase for delays above about 5 ns; the
+       second DMRS symbol corrects it.
+     - model test at 15 ns; run ``estimate``. Open: the first estimate after
+       reset is not corrected within the symbol.
+   * - S4
+     - Positions repeat every 2048, so an RU about 20 us late looks 213 positions
+       early and is combined with the wrong subcarriers.
+     - high
+     - Positions are 13 bits and compared modulo 8192, so data up to 4096
+       positions late (44 us at 273 PRBs) is seen as late, dropped and counted,
+       and the partition is timed out. Beyond that it would alias.
+     - run ``late``
+   * - S5
+     - Nothing ties a weight block to its slot, so late weights or a block cut by
+       a reset leave the banks one slot off.
+     - high
+     - Each block starts with its slot number and is checked for length at
+       ``wt_tlast``. A slot is read only from a bank tagged with that slot; after
+       WT_TIMEOUT it is read as it is with ``cmb_tuser`` set. ``wt_tready`` stays
+       low while the target bank is being read.
+     - run ``weights``
+   * - S6
+     - Inputs with a zero minimum input delay into flops 330 to 420 ps down the
+       clock tree need about 3,700 hold buffers at the top.
+     - high
+     - Every data input is captured on the falling edge first, then on the rising
+       edge. Falling-edge flops have chains of their own.
+     - sign-off hold at FF (not run yet: no clock tree)
