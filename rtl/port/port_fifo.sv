@@ -1,0 +1,289 @@
+// Receive FIFO between clk_rx and clk_core
+module port_fifo (
+  // receive side
+  input  logic        clk_rx,
+  input  logic        rst_rx_n,
+  input  logic        wr_en,
+  input  logic [63:0] wr_data,
+  input  logic        wr_last,
+  input  logic        wr_error,
+  input  logic [1:0]  wr_bytes,
+  input  logic        wr_drop_toggle,
+  output logic [6:0]  wr_free,
+  output logic        wr_stopped,
+
+  // core side
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [63:0] rd_data,
+  output logic        rd_last,
+  output logic        rd_error,
+  output logic [1:0]  rd_bytes,
+  output logic        rd_cut,
+  output logic        rd_drop
+);
+
+  typedef enum logic [1:0] {
+    WR_RUN   = 2'd0,
+    WR_STOP  = 2'd1,
+    WR_CLEAR = 2'd2,
+    WR_ACK   = 2'd3
+  } wr_state_t;
+
+  typedef enum logic [1:0] {
+    RD_RUN     = 2'd0,
+    RD_STOP    = 2'd1,
+    RD_CLEARED = 2'd2,
+    RD_WAIT    = 2'd3
+  } rd_state_t;
+
+  wr_state_t   wr_state;
+  rd_state_t   rd_state;
+
+  logic [6:0]  wr_bin;
+  logic [6:0]  wr_gray;
+  logic [6:0]  rd_bin;
+  logic [6:0]  rd_gray;
+  logic [6:0]  wr_gray_core;
+  logic [6:0]  rd_gray_rx;
+  logic [6:0]  rd_bin_rx;
+
+  logic        wr_flush_req;
+  logic        wr_flush_ack;
+  logic        rd_flush;
+  logic        wr_flush_req_core;
+  logic        wr_flush_ack_core;
+  logic        rd_flush_rx;
+
+  logic [3:0]  side_band [64];
+  logic        write_fire;
+  logic        wr_clear;
+
+  logic        out_valid;
+  logic        out_cut;
+  logic [3:0]  out_side;
+  logic        mid_frame;
+  logic        mid_frame_next;
+  logic        read_fire;
+  logic        empty;
+  logic        ren;
+
+  logic        drop_core;
+  logic        drop_seen;
+
+  // Cross the pointers and flush levels
+  ulc_sync #(.WIDTH(7)) u_sync_wr_ptr (
+    .clk (clk_core),
+    .d   (wr_gray),
+    .q   (wr_gray_core)
+  );
+
+  ulc_sync #(.WIDTH(7)) u_sync_rd_ptr (
+    .clk (clk_rx),
+    .d   (rd_gray),
+    .q   (rd_gray_rx)
+  );
+
+  ulc_sync #(.WIDTH(2)) u_sync_wr_flush (
+    .clk (clk_core),
+    .d   ({wr_flush_req, wr_flush_ack}),
+    .q   ({wr_flush_req_core, wr_flush_ack_core})
+  );
+
+  ulc_sync #(.WIDTH(1)) u_sync_rd_flush (
+    .clk (clk_rx),
+    .d   (rd_flush),
+    .q   (rd_flush_rx)
+  );
+
+  ulc_sync #(.WIDTH(1)) u_sync_drop (
+    .clk (clk_core),
+    .d   (wr_drop_toggle),
+    .q   (drop_core)
+  );
+
+  // Word storage
+  ulc_regfile_64x64 u_regfile (
+    .wclk  (clk_rx),
+    .wen   (write_fire),
+    .waddr (wr_bin[5:0]),
+    .wdata (wr_data),
+    .rclk  (clk_core),
+    .ren   (ren),
+    .raddr (rd_bin[5:0]),
+    .rdata (rd_data)
+  );
+
+  // ---------------------------------------------------------------------
+  // Receive side
+  // ---------------------------------------------------------------------
+
+  // Convert the read pointer to binary
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      rd_bin_rx[i] = ^(rd_gray_rx >> i);
+    end
+  end
+
+  assign wr_free = 7'd64 - (wr_bin - rd_bin_rx);
+  assign wr_stopped = (wr_state != WR_RUN);
+  assign write_fire = wr_en & rst_rx_n & (wr_state == WR_RUN);
+  assign wr_clear = rst_rx_n & (wr_state == WR_STOP) & rd_flush_rx;
+  assign wr_flush_ack = (wr_state == WR_ACK);
+
+  // Flush handshake, receive side
+  // The pointer is cleared only after the core side has stopped, and the
+  // acknowledge follows one cycle later so that the core side never sees
+  // the acknowledge before the cleared pointer.
+  always_ff @(posedge clk_rx) begin
+    if (!rst_rx_n) begin
+      wr_state <= WR_STOP;
+      wr_flush_req <= 1'b1;
+    end else begin
+      if (rd_flush_rx) begin
+        wr_flush_req <= 1'b0;
+      end
+      case (wr_state)
+        WR_RUN: begin
+          if (rd_flush_rx) begin
+            wr_state <= WR_STOP;
+          end
+        end
+        WR_STOP: begin
+          if (rd_flush_rx) begin
+            wr_state <= WR_CLEAR;
+          end
+        end
+        WR_CLEAR: begin
+          wr_state <= WR_ACK;
+        end
+        default: begin
+          if (!rd_flush_rx && (rd_gray_rx == 7'd0)) begin
+            wr_state <= WR_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Advance the write pointer
+  always_ff @(posedge clk_rx) begin
+    if (wr_clear) begin
+      wr_bin <= 7'd0;
+      wr_gray <= 7'd0;
+    end else if (write_fire) begin
+      wr_bin <= wr_bin + 7'd1;
+      wr_gray <= (wr_bin + 7'd1) ^ ((wr_bin + 7'd1) >> 1);
+    end
+  end
+
+  // Store the side band
+  always_ff @(posedge clk_rx) begin
+    if (write_fire) begin
+      side_band[wr_bin[5:0]] <= {wr_last, wr_error, wr_bytes};
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------
+
+  assign rd_flush = (rd_state == RD_STOP) || (rd_state == RD_CLEARED);
+  assign empty = (rd_gray == wr_gray_core);
+  assign read_fire = out_valid & rd_ready;
+  assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & (~out_valid | rd_ready);
+  assign mid_frame_next = read_fire ? (~out_cut & ~out_side[3]) : mid_frame;
+
+  assign rd_valid = out_valid;
+  assign rd_last = out_side[3];
+  assign rd_error = out_side[2];
+  assign rd_bytes = out_side[1:0];
+  assign rd_cut = out_cut;
+
+  // Flush handshake, core side
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      rd_state <= RD_STOP;
+    end else begin
+      case (rd_state)
+        RD_RUN: begin
+          if (wr_flush_req_core) begin
+            rd_state <= RD_STOP;
+          end
+        end
+        RD_STOP: begin
+          if (wr_flush_ack_core) begin
+            rd_state <= RD_CLEARED;
+          end
+        end
+        RD_CLEARED: begin
+          if (wr_flush_ack_core && !wr_flush_req_core && (wr_gray_core == 7'd0)) begin
+            rd_state <= RD_WAIT;
+          end
+        end
+        default: begin
+          if (!wr_flush_ack_core) begin
+            rd_state <= RD_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Advance the read pointer
+  always_ff @(posedge clk_core) begin
+    if ((rd_state == RD_STOP) && wr_flush_ack_core) begin
+      rd_bin <= 7'd0;
+      rd_gray <= 7'd0;
+    end else if (ren) begin
+      rd_bin <= rd_bin + 7'd1;
+      rd_gray <= (rd_bin + 7'd1) ^ ((rd_bin + 7'd1) >> 1);
+    end
+  end
+
+  // Hold the output word state
+  // While the core side flushes, the word on the output is replaced by an
+  // end word for the frame that the flush cut, until the reader takes it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      out_valid <= 1'b0;
+      out_cut <= 1'b0;
+      mid_frame <= 1'b0;
+    end else begin
+      mid_frame <= mid_frame_next;
+      if (rd_state != RD_RUN) begin
+        out_valid <= mid_frame_next;
+        out_cut <= 1'b1;
+      end else if (ren) begin
+        out_valid <= 1'b1;
+        out_cut <= 1'b0;
+      end else if (read_fire) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Read the side band with the word
+  always_ff @(posedge clk_core) begin
+    if (rd_state != RD_RUN) begin
+      out_side <= 4'b1111;
+    end else if (ren) begin
+      out_side <= side_band[rd_bin[5:0]];
+    end
+  end
+
+  // Bring frame drops over
+  // A receive reset clears the drop toggle after it raises the flush
+  // request, so toggles seen while the request is up are not counted.
+  always_ff @(posedge clk_core) begin
+    drop_seen <= drop_core;
+    if (!rst_core_n) begin
+      rd_drop <= 1'b0;
+    end else begin
+      rd_drop <= (drop_core != drop_seen) && !wr_flush_req_core;
+    end
+  end
+
+endmodule
