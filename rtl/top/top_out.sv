@@ -1,0 +1,111 @@
+// Combined output stream
+
+module top_out #(
+  parameter int OUT_CREDITS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // beat from the adder tree
+  input  logic        sum_valid,
+  input  logic [63:0] sum_data,
+  input  logic        sum_last,
+  input  logic        sum_user,
+
+  // output stream, ready from its falling-edge capture
+  input  logic        out_ready,
+  output logic        cmb_tvalid,
+  output logic [63:0] cmb_tdata,
+  output logic        cmb_tlast,
+  output logic        cmb_tuser,
+
+  output logic        credit_return
+);
+
+  // the output register holds one beat, the buffer the rest
+  localparam int BUFFER_DEPTH = OUT_CREDITS - 1;
+  localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
+
+  logic [65:0] buffer [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_clock;
+  logic [POINTER_BITS-1:0] wr_ptr;
+  logic [POINTER_BITS-1:0] rd_ptr;
+  logic [POINTER_BITS:0] count;
+  logic take;
+  logic load_output;
+  logic from_buffer;
+  logic to_buffer;
+  logic output_clock;
+  logic [65:0] next_beat;
+
+  assign take = cmb_tvalid && out_ready;
+  assign load_output = !cmb_tvalid || take;
+  assign from_buffer = load_output && (count != '0);
+  assign to_buffer = sum_valid && !(load_output && (count == '0));
+  assign next_beat = from_buffer ? buffer[rd_ptr] : {sum_user, sum_last, sum_data};
+
+  // step the buffer pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      count <= '0;
+      cmb_tvalid <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      if (to_buffer) begin
+        wr_ptr <= (wr_ptr == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
+      end
+      if (from_buffer) begin
+        rd_ptr <= (rd_ptr == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : rd_ptr + 1'b1;
+      end
+      count <= count + (POINTER_BITS + 1)'(to_buffer) - (POINTER_BITS + 1)'(from_buffer);
+      if (load_output) begin
+        cmb_tvalid <= from_buffer || sum_valid;
+      end
+      credit_return <= take;
+    end
+  end
+
+  // store beats that find the output register full
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    ulc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (to_buffer && (wr_ptr == POINTER_BITS'(e))),
+      .scan_en (scan_en),
+      .gclk    (buffer_clock[e])
+    );
+
+    logic [65:0] entry;
+
+    always_ff @(posedge buffer_clock[e]) begin
+      entry <= {sum_user, sum_last, sum_data};
+    end
+
+    assign buffer[e] = entry;
+  end
+
+  // load the output register
+  ulc_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (load_output && (from_buffer || sum_valid)),
+    .scan_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    cmb_tdata <= next_beat[63:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmb_tlast <= 1'b0;
+      cmb_tuser <= 1'b0;
+    end else if (load_output && (from_buffer || sum_valid)) begin
+      cmb_tlast <= next_beat[64];
+      cmb_tuser <= next_beat[65];
+    end
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Partial sum adder tree
+
+module top_sum (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // partial sums from the partitions
+  input  logic [7:0]        ps_valid,
+  input  logic [7:0]        ps_layer,
+  input  logic [7:0][17:0]  ps_re,
+  input  logic [7:0][17:0]  ps_im,
+
+  // read launch register
+  input  logic [1:0]        rd_cmd,
+  input  logic [7:0]        rd_mask,
+  input  logic              rd_user,
+  input  logic              rd_last,
+  input  logic [7:0]        enable_mask,
+  input  logic [2:0]        out_shift,
+
+  // combined beat
+  output logic              sum_valid,
+  output logic [63:0]       sum_data,
+  output logic              sum_last,
+  output logic              sum_user
+);
+
+  import ulc_pkg::*;
+
+  // layer 0 reaches the top flop ten cycles after the read launch
+  localparam int LAYER0_DELAY = 10;
+  localparam int BEAT_DELAY = LAYER0_DELAY + 5;
+
+  logic [BEAT_DELAY:1] launch_valid;
+  logic [LAYER0_DELAY+1:1][7:0] launch_mask;
+  logic [BEAT_DELAY:1] launch_user;
+  logic [BEAT_DELAY:1] launch_last;
+
+  logic [7:0] mask_now;
+  logic [3:0][18:0] stage1_re;
+  logic [3:0][18:0] stage1_im;
+  logic [1:0][19:0] stage2_re;
+  logic [1:0][19:0] stage2_im;
+  logic [21:0] stage3_re;
+  logic [21:0] stage3_im;
+  logic [15:0] round_re;
+  logic [15:0] round_im;
+  logic [15:0] layer0_re;
+  logic [15:0] layer0_im;
+  logic [21:0] round_term;
+
+  // carry the read's mask and flags along the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_valid <= '0;
+    end else begin
+      launch_valid <= {launch_valid[BEAT_DELAY-1:1], rd_cmd == RD_READ};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    launch_mask <= {launch_mask[LAYER0_DELAY:1], rd_mask};
+    launch_user <= {launch_user[BEAT_DELAY-1:1], rd_user};
+    launch_last <= {launch_last[BEAT_DELAY-1:1], rd_last};
+  end
+
+  // mask disabled and timed-out partitions
+  assign mask_now = launch_valid[LAYER0_DELAY] ? launch_mask[LAYER0_DELAY] : launch_mask[LAYER0_DELAY+1];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      stage1_re[i] <= (mask_now[2*i] ? {ps_re[2*i][17], ps_re[2*i]} : 19'd0)
+                    + (mask_now[2*i+1] ? {ps_re[2*i+1][17], ps_re[2*i+1]} : 19'd0);
+      stage1_im[i] <= (mask_now[2*i] ? {ps_im[2*i][17], ps_im[2*i]} : 19'd0)
+                    + (mask_now[2*i+1] ? {ps_im[2*i+1][17], ps_im[2*i+1]} : 19'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      stage2_re[i] <= {stage1_re[2*i][18], stage1_re[2*i]} + {stage1_re[2*i+1][18], stage1_re[2*i+1]};
+      stage2_im[i] <= {stage1_im[2*i][18], stage1_im[2*i]} + {stage1_im[2*i+1][18], stage1_im[2*i+1]};
+    end
+  end
+
+  // add the rounding term with the last pair
+  assign round_term = (out_shift == 3'd0) ? 22'd0 : (22'd1 << (out_shift - 3'd1));
+
+  always_ff @(posedge clk) begin
+    stage3_re <= {{2{stage2_re[0][19]}}, stage2_re[0]} + {{2{stage2_re[1][19]}}, stage2_re[1]} + round_term;
+    stage3_im <= {{2{stage2_im[0][19]}}, stage2_im[0]} + {{2{stage2_im[1][19]}}, stage2_im[1]} + round_term;
+  end
+
+  // shift and saturate
+  function automatic logic [15:0] shift_saturate(input logic [21:0] value, input logic [2:0] shift);
+    logic signed [21:0] shifted;
+    shifted = $signed(value) >>> shift;
+    if (shifted > 22'sd32767) begin
+      return 16'h7FFF;
+    end else if (shifted < -22'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    round_re <= shift_saturate(stage3_re, out_shift);
+    round_im <= shift_saturate(stage3_im, out_shift);
+    layer0_re <= round_re;
+    layer0_im <= round_im;
+  end
+
+  // the beat is complete when layer 1 leaves the rounding stage
+  assign sum_valid = launch_valid[BEAT_DELAY];
+  assign sum_data = {round_im, round_re, layer0_im, layer0_re};
+  assign sum_last = launch_last[BEAT_DELAY];
+  assign sum_user = launch_user[BEAT_DELAY];
+
+  // every enabled partition delivers in the same cycle, and when the top expects it
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((ps_valid & enable_mask) == 8'd0) || ((ps_valid & enable_mask) == enable_mask));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((ps_valid & enable_mask) == 8'd0)
+    || (launch_valid[LAYER0_DELAY] && ((ps_layer & enable_mask) == 8'd0))
+    || (launch_valid[LAYER0_DELAY+1] && ((ps_layer & enable_mask) == enable_mask)));
+
+endmodule
