@@ -172,7 +172,11 @@ Second round
    * - S6
      - Inputs with a zero minimum input delay into flops 330 to 420 ps down the
        clock tree need about 3,700 hold buffers at the top.
-     - high
-     - Every data input is captured on the falling edge first, then on the rising
-       edge. Falling-edge flops have chains of their own.
+     - none
+     - None needed. The case takes the input delays as counted from the clock
+       at the block's pin. The port budgets count from the mean arrival of the
+       clock at the block's registers, so a minimum input delay of 0 leaves
+       only the skew of each input register against that mean to fix. The hold
+       table keeps 1% at the top for it. Falling-edge capture was tried and
+       removed, because it leaves the weight inputs a negative setup window.
      - sign-off hold at FF (not run yet: no clock tree)

@@ -4,8 +4,8 @@ Rigging-ULC interface
 Rigging-ULC combines one NR uplink carrier of 1 to 273 PRBs at 30 kHz
 subcarrier spacing from eight two-antenna radio units (RUs) into two spatial
 layers. This page gives what you see at the block's ports and registers, and
-the arithmetic that decides every output bit. The plan (doc/plan.rst) gives
-the structure behind it.
+the arithmetic that decides every output bit. The plan (Rigging-ULC plan)
+gives the structure behind it.
 
 Clocks and resets
 -----------------
@@ -45,7 +45,7 @@ rst_core_n        All core and partition core logic returns to its reset state, 
 rst_cfg_n         The AXI4-Lite slave and the top configuration registers return to
                   their reset values. ``cfg_awready``, ``cfg_wready`` and
                   ``cfg_arready`` are low. A register request in flight towards the
-                  core is abandoned; its answer is discarded.
+                  core is abandoned and its answer is discarded.
 rst_rxN_n         The receive side of partition N is reset and its FIFO is flushed on
                   both sides. Fronthaul beats of port N are dropped during the reset
                   and until the end of the frame that is under way when it ends.
@@ -62,8 +62,8 @@ Test ports
 ==================  =====  ==============================================================
 Port                Dir    Notes
 ==================  =====  ==============================================================
-test_mode           in     1 in test: reset synchronizers are bypassed, ``clk_cfg`` flops
-                           take ``clk_core``
+test_mode           in     1 in test (reset synchronizers bypassed, ``clk_cfg`` flops on
+                           ``clk_core``)
 scan_en             in     1 to shift
 scan_in[36:0]       in     chain inputs, see the table below
 scan_out[36:0]      out    chain outputs
@@ -75,31 +75,28 @@ both are 1, every clock runs at 100 MHz and every flip-flop is on a chain.
 ==========  ===================================================
 Chains      Domain
 ==========  ===================================================
-4k, 4k+1    partition k, ``clk_core`` rising edge
-4k+2        partition k, ``clk_rx`` rising edge
-4k+3        partition k, ``clk_rx`` falling edge (fronthaul capture)
-32, 33      top, ``clk_core`` rising edge
-34          top, ``clk_core`` falling edge (input capture)
-35          top, ``clk_cfg`` rising edge
-36          top, ``clk_cfg`` falling edge (input capture)
+4k to 4k+2  partition k, ``clk_core``
+4k+3        partition k, ``clk_rx``
+32 to 34    top, ``clk_core``
+35, 36      top, ``clk_cfg``
 ==========  ===================================================
 
-Every block input that carries data is captured first on the falling edge of
-its clock and then on the rising edge. This adds one cycle of latency at
-each input and removes the hold fix that a zero minimum input delay would
-otherwise need against the clock tree's insertion delay.
+Every flop is on a rising edge. The outside delays of the data ports count
+from the mean arrival of their clock at the block's registers, so a minimum
+input delay of 0 leaves only the local clock skew to cover with hold
+buffers.
 
 Fronthaul ports
 ---------------
 
 Port N (0 to 7) takes O-RAN split-7.2x U-plane messages from its 10GbE MAC.
-There is no ready: the block must take every beat.
+There is no ready, so the block must take every beat.
 
 ==================  =====  =======================================================
 Port                Dir    Notes
 ==================  =====  =======================================================
 fhN_tdata[63:0]     in     byte 0 of the beat in bits 7:0, first on the wire
-fhN_tkeep[7:0]      in     valid bytes; all ones except on the last beat, where
+fhN_tkeep[7:0]      in     valid bytes, all ones except on the last beat, where
                            the valid bytes are contiguous from byte 0
 fhN_tvalid          in
 fhN_tlast           in     last beat of the Ethernet frame
@@ -120,10 +117,10 @@ Offset  Size  Field and the check applied
 0       6     destination MAC address, not checked
 6       6     source MAC address, not checked
 12      2     EtherType, must be 0xAEFE (eCPRI)
-14      1     eCPRI revision in bits 7:4, must be 1; concatenation bit 0 must be 0
+14      1     eCPRI revision (bits 7:4) must be 1, concatenation bit (bit 0) must be 0
 15      1     eCPRI message type, must be 0 (IQ data)
 16      2     eCPRI payload size, must equal 14 + 28 x numPrbu
-18      2     ecpriPcid; bits 3:0 are the antenna, must be 0 or 1
+18      2     ecpriPcid, antenna in bits 3:0, must be 0 or 1
 20      2     ecpriSeqid, not checked
 22      1     dataDirection (bit 7) must be 0, payloadVersion (bits 6:4) must be 1
 23      1     frameId
@@ -142,7 +139,7 @@ Offset  Size  Field and the check applied
 A message holds one section. It is also rejected when slotId is above 1,
 subframeId above 9, symbolId above 13, the exponent of any PRB above 7, or
 startPrbu + numPrbu above the configured width. The frame must end exactly
-after the last PRB; any other length is a header error.
+after the last PRB, and any other length is a header error.
 
 A frame that fails a header check is dropped before any of its samples is
 written and counted as a header error. A frame whose ``tuser`` is set at
@@ -152,7 +149,7 @@ estimate.
 
 Each RU must send its two antennas in alternate messages, with at most 8
 PRBs in a message and the PRBs of each antenna in increasing order. One
-antenna then leads the other by at most 96 positions, which leaves a skew
+antenna is then at most 96 positions ahead of the other, which leaves a skew
 window of 416 positions between RUs (about 4.5 us when an RU spreads its
 traffic over the symbol, 1.6 us when it sends at line rate).
 
@@ -160,8 +157,8 @@ Unpacking
 ~~~~~~~~~
 
 A mantissa ``m`` is a 9-bit two's complement number and ``e`` the PRB's
-exponent. The sample component is ``m * 2**e`` as a 16-bit signed number;
-with ``e`` at most 7 it always fits. The sample's subcarrier is
+exponent. The sample component is ``m * 2**e`` as a 16-bit signed number,
+which always fits because ``e`` is at most 7. The sample's subcarrier is
 ``k = 12 * startPrbu + i`` for the i-th pair of the message.
 
 The absolute symbol number is
@@ -354,28 +351,28 @@ AXI4-Lite port
 --------------
 
 The port runs on ``clk_cfg``, with 16-bit byte addresses and 32-bit data.
-Only full-word accesses are supported; ``cfg_wstrb`` is ignored. ``cfg_irq``
+Only full-word accesses are supported, and ``cfg_wstrb`` is ignored. ``cfg_irq``
 is high while any enabled interrupt status bit is set in the top or in a
 partition.
 
-=========================  =====  =========================================
-Port                       Dir    Notes
-=========================  =====  =========================================
+=========================  ======  =========================================
+Port                       Dir     Notes
+=========================  ======  =========================================
 cfg_awaddr[15:0]           in
 cfg_awvalid, cfg_awready   in/out
 cfg_wdata[31:0]            in
-cfg_wstrb[3:0]             in     ignored
+cfg_wstrb[3:0]             in      ignored
 cfg_wvalid, cfg_wready     in/out
-cfg_bresp[1:0]             out    OKAY or SLVERR
+cfg_bresp[1:0]             out     OKAY or SLVERR
 cfg_bvalid, cfg_bready     out/in
 cfg_araddr[15:0]           in
 cfg_arvalid, cfg_arready   in/out
 cfg_rdata[31:0]            out
-cfg_rresp[1:0]             out    OKAY or SLVERR
+cfg_rresp[1:0]             out     OKAY or SLVERR
 cfg_rvalid, cfg_rready     out/in
 cfg_irq                    out
-clk_cfg_phase              out    ``clk_core`` domain
-=========================  =====  =========================================
+clk_cfg_phase              out     ``clk_core`` domain
+=========================  ======  =========================================
 
 One access is served at a time. A write and a read that are both pending are
 served write first. An address with no register reads 0 and ignores writes,
@@ -397,26 +394,26 @@ Range           Contents
 Top registers
 ~~~~~~~~~~~~~
 
-=======  ============  ====  ======  ===========================================
-Offset   Name          Type  Reset   Fields
-=======  ============  ====  ======  ===========================================
+=======  ============  ====  ==========  ===========================================
+Offset   Name          Type  Reset       Fields
+=======  ============  ====  ==========  ===========================================
 0x000    ID            RO    0x554C4301
-0x004    CTRL          RW    0       7:0 partition enable mask; 8 resync (reads 0,
-                                     a write of 1 starts a resynchronization)
-0x008    WIDTH         RW    273     8:0 PRBs, 1 to 273; taken at resync
-0x00C    OUT_SHIFT     RW    3       2:0 output shift
-0x010    TIMEOUT       RW    4096    15:0 partition time-out in core cycles
-0x014    WT_TIMEOUT    RW    4096    15:0 weight time-out in core cycles
-0x018    IRQ_ENABLE    RW    0       same bits as IRQ_STATUS
-0x100    STATUS        RO    0       7:0 timed-out partitions; 8 reading;
-                                     9 bank 0 valid; 10 bank 1 valid
-0x104    IRQ_STATUS    W1C   0       0 partition timed out; 1 weights late;
-                                     2 weight block error; 7:3 reserved;
-                                     15:8 interrupt pending in partition N
-0x108    WT_BLOCKS     RC    0       good weight blocks
-0x10C    WT_ERRORS     RC    0       discarded weight blocks
-0x110    OUT_BEATS     RC    0       output beats
-=======  ============  ====  ======  ===========================================
+0x004    CTRL          RW    0           7:0 partition enable mask; 8 resync (reads 0,
+                                         a write of 1 starts a resynchronization)
+0x008    WIDTH         RW    273         8:0 PRBs, 1 to 273; taken at resync
+0x00C    OUT_SHIFT     RW    3           2:0 output shift
+0x010    TIMEOUT       RW    4096        15:0 partition time-out in core cycles
+0x014    WT_TIMEOUT    RW    4096        15:0 weight time-out in core cycles
+0x018    IRQ_ENABLE    RW    0           same bits as IRQ_STATUS
+0x100    STATUS        RO    0           7:0 timed-out partitions; 8 reading;
+                                         9 bank 0 valid; 10 bank 1 valid
+0x104    IRQ_STATUS    W1C   0           0 partition timed out; 1 weights late;
+                                         2 weight block error; 7:3 reserved;
+                                         15:8 interrupt pending in partition N
+0x108    WT_BLOCKS     RC    0           good weight blocks
+0x10C    WT_ERRORS     RC    0           discarded weight blocks
+0x110    OUT_BEATS     RC    0           output beats
+=======  ============  ====  ==========  ===========================================
 
 RC counters wrap at 2**32 and clear on any write. Bits 15:8 of IRQ_STATUS are
 copies of the partitions' interrupt outputs and clear in the partitions.

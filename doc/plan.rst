@@ -5,7 +5,26 @@ Rigging-ULC is built as eight copies of one hardened RU-port partition,
 ``ulc_port`` (instances ``u_port0`` to ``u_port7``), and a top level,
 ``ulc_top``, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C). Partition ``N``
 serves MAC port ``N`` and RU ``N``. The ports, registers and arithmetic are
-in doc/interface.rst.
+given in the interface specification (Rigging-ULC interface).
+
+Data flow
+---------
+
+Each partition takes the U-plane messages of its RU from its MAC on
+``clk_rx``, passes them through a two-clock FIFO into ``clk_core``, and
+unpacks one complex sample a cycle. The samples are derotated with the
+partition's current delay and phase estimate and written to the alignment
+buffers by running position. On DMRS symbols the derotated pilots also feed
+the estimator, which loads a new estimate before the next symbol is
+derotated.
+
+The top watches the write position of every enabled partition and launches
+an aligned read once all of them hold the next position. The same read goes
+to all eight partitions, and each returns the partial sums of its RU for
+both layers. The top adds them, rounds and saturates the result, and sends
+one beat a subcarrier to the demapper. Weight blocks from the weight-compute
+cluster are stored at the top by slot and sent to the partitions one 6-PRB
+group ahead of the reads that use them.
 
 Partition units
 ---------------
@@ -13,7 +32,7 @@ Partition units
 ==============  ==========  ===============================================================
 Unit            Clock       Function
 ==============  ==========  ===============================================================
-port_ingress    clk_rx      captures MAC beats (falling then rising edge), drops a frame
+port_ingress    clk_rx      captures MAC beats, drops a frame
                             whose first beat finds no room, keeps one FIFO entry for an
                             end word, counts drops
 port_fifo       both        64-word two-clock FIFO on ``fakeregfile_64x64``, 7-bit Gray
@@ -28,12 +47,86 @@ port_combine    clk_core    current and next weights, ``COMPLEX_MULTIPLIERS`` co
 port_regs       clk_core    register bus slave, counters, interrupt status
 ==============  ==========  ===============================================================
 
+The FIFO follows section 3 ("FIFO module design") of "Application of a DMA
+Controller in a Navigation Baseband SoC". Its pointers carry one bit more
+than the address (7 bits for 64 words) and cross in Gray code through
+two-flop synchronizers. The read side is empty when the two Gray pointers
+are equal. The write side converts the synchronized read pointer back to
+binary and counts the free words, because the ingress needs that count to
+keep an entry for an end word and to drop a frame at its first beat. A free
+count of zero is the reference's full condition (top two Gray bits
+different, the rest equal).
+
+Top units
+---------
+
+==============  =================  ==========================================================
+Unit            Clock              Function
+==============  =================  ==========================================================
+top_align       clk_core           write positions of the enabled partitions, read launch
+                                   at one read per 4 cycles, output credits, partition
+                                   time-out, weight prefetch requests, resynchronization
+top_weights     clk_core           four-beat input buffer, block checks, writes to the three
+                                   weight RAMs by slot bank, prefetch of the next group and
+                                   its broadcast in four 32-bit beats a partition
+top_sum         clk_core           adder tree over the eight partial sums, valid check,
+                                   rounding by OUT_SHIFT and saturation to 16 bits
+top_out         clk_core           output register and a skid buffer with one place for
+                                   every read in flight
+top_cfg         clk_cfg, clk_core  AXI4-Lite slave and top registers on ``clk_cfg``, top core
+                                   registers and the toggle-tagged register bus to the
+                                   partitions on ``clk_core`` (``top_cfg_core``)
+top_clocks      all                divide-by-two for ``clk_cfg``, test clock mux, reset
+                                   synchronizers
+==============  =================  ==========================================================
+
+The top registers every data input once (the ready inputs go straight to
+the flops that they hold), puts one pipeline flop on every signal to and from the partitions, and keeps
+the read launch, the weight prefetch and the output credits in one unit
+(``top_align``) so that they see the same position counter.
+
+Memories
+--------
+
+==============================================  ======================================  =====  ================================
+Instance (wrapper)                              Macro                                   Count  Use
+==============================================  ======================================  =====  ================================
+u_portN/u_fifo/u_regfile                        ``fakeregfile_64x64`` (8.36 x 28 um)    8      MAC words, written on
+                                                                                               ``clk_rx``, read on ``clk_core``
+u_portN/u_align/g_buffer[a].u_buffer/u_ram      ``fakeram_256x64`` (16.72 x 42 um)      16     alignment buffer of antenna
+                                                                                               ``a``, 512 positions
+u_weights/g_ram[i].u_ram                        ``fakeram_256x128`` (16.72 x 84 um)     3      768 weight words
+==============================================  ======================================  =====  ================================
+
+An alignment buffer word holds two adjacent positions of one antenna (16-bit
+I and Q each). The RAM has no write mask, so the even position is staged in
+flops and the word is written with the odd one.
+
+A weight word holds the four complex weights of one RU for one 6-PRB group.
+The word for slot bank ``b``, RU ``r`` and group ``g`` is entry
+``b*384 + r*48 + g``, stored in RAM ``entry / 256`` at row ``entry mod 256``.
+A carrier has at most 46 groups (273 / 6 rounded up), padded to 48 so that
+the RU stride is a constant. The addresses follow the two-level index scheme
+of section 2.4 (address generation module) of "Design and Verification of a
+DMA Controller in a Real-Time Image Processing System". The block writer
+steps by 1 within an RU and jumps to the next 48-entry frame at the RU's
+last group, and the prefetch steps by 48 from RU to RU.
+
+The two banks take 768 entries, exactly three 256-word RAMs. Bank 0 fills
+RAM 0 and the first half of RAM 1, bank 1 the second half of RAM 1 and
+RAM 2. A fourth RAM would give each bank its own pair, at the cost of
+1,404 um2 of macro and another 139 input pins to protect for hold. With the
+middle RAM holding both banks, a block write can meet a prefetch read of
+the other bank in RAM 1. The write then waits one cycle, the four-beat
+input buffer absorbs it, and ``wt_tready`` falls for a cycle.
+
 Interface between the levels
 ----------------------------
 
 Every port between the levels is registered inside the partition, except
 clocks, resets and test ports, and runs through one pipeline flop in the top
-each way. Names are those of the partition's ports.
+each way. Names are those of the partition's ports. "Common" marks a signal that goes
+to all eight partitions alike.
 
 ================  =====  ====================================================================
 Port              Dir    Notes
@@ -44,30 +137,30 @@ rst_core_n        in     core reset, already synchronized by the top (active low
 rst_rx_n          in     raw receive reset from the block's pin, synchronized inside
 test_mode         in
 scan_en           in
-scan_in[3:0]      in     0, 1 core rising; 2 rx rising; 3 rx falling
+scan_in[3:0]      in     0 to 2 ``clk_core``, 3 ``clk_rx``
 scan_out[3:0]     out
 fh_tdata[63:0]    in     fronthaul, ``clk_rx``, straight from the block's pins
 fh_tkeep[7:0]     in
 fh_tvalid         in
 fh_tlast          in
 fh_tuser          in
-rd_cmd[1:0]       in     0 idle, 1 read, 2 start, 3 resync (shared)
-rd_group          in     with a read: first subcarrier of a weight group (shared)
+rd_cmd[1:0]       in     0 idle, 1 read, 2 start, 3 resync (common)
+rd_group          in     with a read: first subcarrier of a weight group (common)
 rd_pos[12:0]      in     read or start position; with resync, bits 8:0 carry the width
-wb_data[31:0]     in     weight broadcast data (shared)
-wb_beat[1:0]      in     quarter of the 128-bit weight word (shared)
+wb_data[31:0]     in     weight broadcast data (common)
+wb_beat[1:0]      in     quarter of the 128-bit weight word (common)
 wb_load           in     this partition takes the beat (one per partition)
-reg_req           in     toggles for each request (shared)
+reg_req           in     toggles for each request (common)
 reg_sel           in     the request is for this partition (one per partition)
-reg_write         in     (shared)
-reg_addr[7:0]     in     word offset (shared)
-reg_wdata[31:0]   in     (shared)
+reg_write         in     (common)
+reg_addr[7:0]     in     word offset (common)
+reg_wdata[31:0]   in     (common)
 reg_ack           out    toggles when the request with the same toggle value is done
 reg_rdata[31:0]   out    read data, valid with the acknowledge
 st_wpos[12:0]     out    every position below it is written for both antennas, or with
                          st_seen, the position of a slot start seen while waiting
 st_valid          out    the partition has started writing
-st_seen           out    one-cycle pulse: slot start seen while waiting
+st_seen           out    one-cycle pulse when a slot start is seen while waiting
 st_slot[7:0]      out    slot number (mod 256) with st_seen
 st_irq            out    an enabled interrupt status bit is set
 ps_valid          out    partial sum
@@ -89,7 +182,7 @@ Read latency
 ===========================================  ======
 Stage                                        Cycles
 ===========================================  ======
-read issue register in top_align             1
+read launch register in top_align            1
 down: top pipeline flop, partition input      2
 RAM address and read                          2
 combiner to layer 1 partial sum flop          6
@@ -98,3 +191,336 @@ adder tree                                    3
 rounding, saturation and output register      2
 total                                         17
 ===========================================  ======
+
+The 17 cycles leave one of the 18 allowed by the interface. ``top_out`` holds
+one place for every read in flight, so that a read launched on a credit
+always finds room. At one read every 4 cycles that is 6 places.
+
+Throughput
+----------
+
+A carrier of 273 PRBs has 3,276 subcarriers a symbol and 28,000 symbols a
+second (14 symbols a 0.5 ms slot), so the output must carry 91.7 million
+subcarriers a second, one every 11.6 ``clk_core`` cycles. Each subcarrier
+needs four complex products (two layers times two antennas). With one
+complex multiplier a partition finishes one subcarrier every 4 cycles,
+2.9 times the need. Two multipliers would halve that, and are kept only as
+the size parameter ``COMPLEX_MULTIPLIERS``.
+
+On the input side a 10GbE MAC carries at most 536 million samples a second
+(28 bytes for 12 complex samples). The partition unpacks one sample a
+``clk_core`` cycle, about twice line rate, so the FIFO drains faster than it
+fills whenever the alignment window lets it.
+
+Estimate latency
+----------------
+
+The next symbol follows the DMRS symbol directly and its samples wait for
+the new estimate, so the estimate must be loaded within 32 cycles of the
+last pilot leaving the FIFO.
+
+==================================================================  ======
+Stage                                                               Cycles
+==================================================================  ======
+FIFO read of the last word to its end marker (``UNPACK_TO_END``)    11
+derotator and estimator, end marker to the loaded estimate          20
+total                                                               31
+==================================================================  ======
+
+This leaves one cycle of margin. Each partition measures the figure and
+keeps the largest in EST_LATENCY.
+
+Clocks, resets and modes
+------------------------
+
+================  ===========  ============================================  ===========  =====================
+Clock             Period       Source                                        Setup unc.   Insertion cap
+================  ===========  ============================================  ===========  =====================
+clk_core          941.2 ps     port, chip PLL                                28.3 ps      350 ps at top flops
+                                                                                          and macros, 595 ps
+                                                                                          in partitions
+clk_cfg           1,882.4 ps   divide-by-two flop in ``top_clocks``, then    56.5 ps      420 ps
+                               the test clock mux
+clk_rx0..7        6,399 ps     ports, asynchronous to all other clocks       192 ps       595 ps
+all, in shift     10 ns        the same ports, ``clk_cfg`` flops on          300 ps
+                               ``clk_core``
+================  ===========  ============================================  ===========  =====================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. The
+``clk_rx`` period is 6.4 ns less 100 ppm.
+
+Clock latency plan
+~~~~~~~~~~~~~~~~~~
+
+Skew may reach 80 ps within a level and 100 ps across the levels. Top flops
+are capped at 350 ps, so partition flops must land by 450 ps to stay within
+100 ps of them, well before their own cap of 595 ps. The spine from the
+block's pin to a partition's ``clk_core`` pin takes 195 to 280 ps depending
+on the column, so a partition tree longer than about 255 ps would pass its
+own level and still fail against the top. The caps alone therefore do not
+place the partitions, and every segment gets a fixed target:
+
+==============================================  ===============================
+Segment                                         Target
+==============================================  ===============================
+spine, block pin to each partition's pin        200 ps, within 15 ps
+partition tree, ``clk_core`` pin to sinks       150 ps, within 20 ps
+top tree, block pin to top flops                330 ps, within 20 ps
+weight RAM clock pins                           30 to 50 ps before the flops
+                                                that write them
+==============================================  ===============================
+
+Every ``clk_core`` flop then lands between about 320 and 370 ps and the
+weight RAM clocks at 280 to 300 ps, so the skew across the levels stays
+near half its limit. The early RAM clocks give the RAM inputs part of
+their 50 ps hold time for free.
+
+Input capture
+~~~~~~~~~~~~~
+
+Every block input is captured on the rising edge of its clock. The outside
+delays count from the mean arrival of the clock at the block's registers, as
+the clock spine's fixed latency lets the neighbours assume, so a minimum
+input delay of 0 asks the hold fix to cover only the skew of one register
+against that mean (at most 30 ps on ASAP7 for registers on port paths), not
+the whole insertion delay. Capturing on the falling edge instead was
+weighed and rejected, because the weight inputs would then have 470.6 ps
+less their 470 ps budget and 28.3 ps of uncertainty, which is negative. The
+ready inputs ``cmb_tready``, ``cfg_bready`` and ``cfg_rready`` go straight
+into the flops that they hold, because a handshake must be seen on the edge
+where it happens.
+
+Scan, clock gating and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is on a scan chain, and a chain holds flops of one clock only,
+so no lockup latches are needed. No chain ends on the first stage of a
+synchronizer.
+
+=========================  ======================================================
+Chains                     Domain
+=========================  ======================================================
+4k to 4k+2                 partition k, ``clk_core``
+4k+3                       partition k, ``clk_rx``
+32 to 34                   top, ``clk_core``
+35, 36                     top, ``clk_cfg``
+=========================  ======================================================
+
+Register banks of 32 bits or more that load under one enable are clocked
+through ``ulc_clock_gate``, a wrapper around the kit's ICG cell with its
+test enable on ``scan_en``, so every gate is open while the chains shift.
+The clock is managed by mode as in "A DSP Processor Design Based on Power
+Management", where each working mode runs on its own clock. In ``func``
+``clk_cfg`` runs at half ``clk_core``. In ``shift`` (``test_mode`` and
+``scan_en`` at 1) every clock runs at 100 MHz and the clock mux in
+``top_clocks`` gives the ``clk_cfg`` flops ``clk_core``.
+
+All resets are synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset. Each reset pin enters a two-stage ``ulc_reset_sync`` in
+its own domain, bypassed when ``test_mode`` is 1. ``rst_core_n`` and
+``rst_cfg_n`` are synchronized in ``top_clocks``, and each ``rst_rxN_n``
+goes straight to its partition, which synchronizes it on ``clk_rx``. The
+``clk_cfg`` divider has a synchronizer of its own that is held only while
+both ``rst_core_n`` and ``rst_cfg_n`` are low.
+
+Timing budgets
+--------------
+
+=================================  =========  ==============  =======================================
+Ports                              Clock      Outside delay   Notes
+=================================  =========  ==============  =======================================
+fh0_* to fh7_*                     clk_rxN    2.6 ns of 6.4   captured in the partition
+wt_tdata, wt_tvalid, wt_tlast      clk_core   470 ps          ``wt_tready`` gets 470 ps as an output
+cmb_*                              clk_core   380 ps          ``cmb_tready`` gets 380 ps as an input
+cfg_*                              clk_cfg    850 ps          each way, of 1,882 ps
+clk_cfg_phase                      clk_core   380 ps
+scan_in, scan_out                  per chain  300 ps
+=================================  =========  ==============  =======================================
+
+Each budget counts from the mean arrival of the port's clock at the block's
+registers. The windows of every input are worked out in Timing constraints,
+section Top budgets.
+
+Paths between ``clk_cfg`` and ``clk_core`` are timed as they are, in one
+``clk_core`` cycle on both edges, with no multicycle path. ``clk_cfg`` is
+made from ``clk_core`` on the block, so the two are synchronous and the
+logic on either side needs no synchronizer.
+
+Paths between the levels run from a flop to a flop in one ``clk_core``
+cycle less the top's wire. The partition's interface inputs and outputs
+carry a minimum delay of -100 ps, the planned skew across the levels, so
+that their hold is repaired inside the partition and the top needs no hold
+buffers on them. The split of the cycle is given in Timing constraints,
+section Partition budgets.
+
+Hold buffers
+------------
+
+Hold buffers are budgeted by hazard, as a share of each level's
+standard-cell area.
+
+==================================================  ===============  ==========
+Hazard                                              Partition (8%)   Top (10%)
+==================================================  ===============  ==========
+macro inputs (50 ps hold at every corner)           3%               3%
+scan chains, ordered by placement                   2%               3%
+half-rate ``clk_cfg`` and ``clk_core`` paths        none             1%
+paths between the levels                            2%               none
+block inputs, local skew only                        none             1%
+reserve                                             1%               2%
+==================================================  ===============  ==========
+
+The block inputs need only the skew of their registers against the mean
+clock arrival, because their budgets count from it. At the top
+the weight write data leaves one register for all three RAMs, so it gets
+one delay chain before it fans out, and the early RAM clocks cut the rest.
+Five hold buffers a pin on all 414 inputs of the three weight RAMs would
+take about 151 um2, nearly the whole top budget of about 159 um2 at the
+planned 15,000 cells.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1. The partitions sit in two rows of
+four, and a top column runs from south to north between partition columns 1
+and 2. Partition ``u_portN`` is in column ``N / 2``, the south row for even
+``N`` and the north row for odd ``N``, so MAC ports 2k and 2k+1 feed the
+south and north partition of column k and the fronthaul pins stay in port
+order along the south edge. Columns 0 and 1 are placed R0 and columns 2 and
+3 MY, so every partition's interface pins face the top column or the
+channel that runs to it. Channels between partitions, and between the
+partitions and the die edge, are 10.8 um wide (at most 12 um). The top
+places its repeaters and pipeline flops in them.
+
+=========================  =====================================================================
+Edge                       Pins
+=========================  =====================================================================
+south                      ``fhN_*``, ``clk_rxN`` and ``rst_rxN_n``, under partition N, in MAC
+                           port order
+north                      ``wt_*`` over the top column, ``clk_core`` at the middle of the column
+east                       ``cmb_*``
+west                       ``cfg_*``, ``clk_cfg_phase``, ``scan_*``, ``test_mode``,
+                           ``rst_core_n``, ``rst_cfg_n``
+partition, south           ``fh_*``, ``clk_rx``, ``rst_rx_n``
+partition, east            top interface (inputs below the middle, outputs above), and
+                           ``clk_core`` at the middle so that both rows see the same branch
+=========================  =====================================================================
+
+In a partition the FIFO sits over the fronthaul pins, and the two
+alignment buffers stand one above the other by the east edge, either side
+of the ``clk_core`` pin, with a strip for the interface flops between them
+and the pins. At the top the three weight RAMs stand side by side at the
+north end of the top column, under the weight pins. The adder tree, the
+aligner and the read launch sit at mid height, where the partial sums and
+the read lines meet. Every macro has its pins toward the logic and a soft
+keep-out on its pin side wide enough for five hold buffers a pin at half
+density, never less than 2.16 um. That is 2.16 um for all three macros.
+
+Sizing
+~~~~~~
+
+The partition's core is its standard-cell area plus its macros
+(234 um2 of FIFO and 2 x 702 um2 of buffers, 1,639 um2 in all), divided by
+the 54% utilization. Its height must hold both buffers and the gap between
+them (at least 92.6 um). The top column is the wider of the weight RAM row
+(3 x (16.72 + 2.16) + 2.16 = 58.8 um) and the top's standard-cell area at
+50% plus the three RAMs (3 x 1,404 um2), spread over the height of the two
+rows. The outline is then 4 partitions, 4 channels and the column wide and
+2 partitions and 3 channels high. A 2:1 outline fixes the partition's shape
+at width = height + (2 x channel - column) / 4, and its area fixes the
+rest. The floorplan generator solves this from the synthesized netlists.
+
+========================================  =====================================
+Figure                                    Value
+========================================  =====================================
+partition macro area                      1,639 um2
+partition utilization                     54%
+top column, weight RAM row                58.8 um wide at least
+channel                                   10.8 um
+partition area and outline                to be fixed by the first synthesis
+========================================  =====================================
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and bring their supply pins out on M6.
+The top routes signals up to M7, and only M7 crosses a partition. M8 and
+M9 carry power only.
+
+The partition grid has M1 rails and M5 and M6 straps on a 4.32 um pitch,
+with M5 straps at 2.16 um over its macros. The top adds M7 straps on a
+10.8 um pitch and M8 and M9 on 21.6 um, denser at 7.2 um over the weight
+RAMs, and joins the partitions' M6 pins through M7 vias.
+
+The static IR drop limit of 3% a rail is split between the levels, because
+their drops add: 0.5% inside each partition and 2.5% at the top. The macros
+draw 128 mW (5 mW a 256x64, 8 mW a 256x128, 3 mW a FIFO macro). The top's
+drop is checked with the supply fed at points on a 50 um bump grid, not
+over every M9 strap.
+
+Clock spine
+~~~~~~~~~~~
+
+``clk_core`` enters on the north edge above the top column, runs down the
+column to its middle, and then along the channel between the rows as a
+balanced trunk to each partition's ``clk_core`` pin. The near columns get
+the delay that evens them with the far ones, so every pin sees the spine's
+200 ps. Each ``clk_rxN`` runs from its pin on the south edge up the column
+channel to its partition.
+
+Verification
+------------
+
+The reference model (``model/ulc_model.py``) computes every output bit and
+every partition counter from the arithmetic of the interface specification,
+and ``tests/test_model.py`` checks it against independent calculations and
+the physical cases of the design review. The test input files are
+generated from the model.
+
+The self-checking top-level testbench (``tb/ulc_tb.sv``) plays one folder of
+``tests/cases/`` a run and compares every output beat with the model's.
+
+==============  ===================================================================
+Run             Covers
+==============  ===================================================================
+workload        eight RUs at line rate with back-pressure, throughput, read and
+                estimate latency, activity for power
+estimate        CDM ports with the stronger port 1, 10 ns delay, FCS error on a
+                DMRS frame, VLAN tag, header errors, saturation, interrupts
+skew            300 positions of skew between RUs, then one RU past the window
+slot189         189 PRBs across a slot boundary with 360 positions of skew
+slot273         the same at 273 PRBs
+resets          each reset alone in mid-traffic, pulses of 1 to 40 core cycles
+registers       reset values, fields, unmapped and broadcast addresses, accesses
+                next to and during resets
+late_ru         one RU 20 us late and timed out, one lost message read as zeros
+late_weights    short weight block, late weights read with ``cmb_tuser`` set
+==============  ===================================================================
+
+Sign-off runs at both levels on the RTL and netlists with the testbench,
+coverage and mutants, and covers equivalence, clock-domain crossings,
+setup and hold in both modes at the slow and fast corners, port budgets,
+electrical rules, the power grid and IR drop, DRC and LVS. The project's own
+scripts cover the rest:
+
+=====================================  =================================================
+Script                                 Purpose
+=====================================  =================================================
+flow/floorplan/gen_floorplan.py        writes the outline, pins and macro placement of
+                                       a level from its netlist
+scripts/check_floorplan.py             holds a placed level to the floorplan and scan
+                                       targets (utilization, keep-outs, pin sides,
+                                       macro orientation, chains, layers)
+scripts/layout_picture.py              draws a placed level
+scripts/gen_trig_table.py              writes the derotator's quarter-wave sine table
+scripts/gen_gold_matrix.py             writes the Gold sequence start state table
+tests/cases/gen_cases.py               writes the testbench runs from the model
+=====================================  =================================================
+
+The scan shift simulation through every chain, the four-state simulation
+after reset, flat timing across the hierarchy, the hold-buffer share, and
+insertion delay and skew per clock are required checks that have no script
+yet.
+
+Figures that rest on the three SRAM macros are estimates, because the
+macros have a typical timing view only.

@@ -28,11 +28,6 @@ module port_ingress (
   localparam logic [1:0] BYTES_OTHER = 2'd2;
   localparam logic [1:0] BYTES_CUT = 2'd3;
 
-  logic [63:0] fall_data;
-  logic [7:0]  fall_keep;
-  logic        fall_valid;
-  logic        fall_last;
-  logic        fall_user;
 
   logic [63:0] beat_data;
   logic [7:0]  beat_keep;
@@ -61,22 +56,13 @@ module port_ingress (
     .rst_sync_n  (rx_rst_n)
   );
 
-  // Capture on the falling edge
-  always_ff @(negedge clk_rx) begin
-    fall_data <= fh_tdata;
-    fall_keep <= fh_tkeep;
-    fall_valid <= fh_tvalid;
-    fall_last <= fh_tlast;
-    fall_user <= fh_tuser;
-  end
-
-  // Capture again on the rising edge
+  // Capture the MAC beat
   always_ff @(posedge clk_rx) begin
-    beat_data <= fall_data;
-    beat_keep <= fall_keep;
-    beat_valid <= fall_valid;
-    beat_last <= fall_last;
-    beat_user <= fall_user;
+    beat_data <= fh_tdata;
+    beat_keep <= fh_tkeep;
+    beat_valid <= fh_tvalid;
+    beat_last <= fh_tlast;
+    beat_user <= fh_tuser;
   end
 
   // Classify the beat

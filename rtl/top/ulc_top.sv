@@ -133,21 +133,9 @@ module ulc_top (
   logic rst_cfg_sync_n;
 
   // input capture
-  logic [127:0] wt_tdata_fall;
-  logic wt_tvalid_fall;
-  logic wt_tlast_fall;
   logic [127:0] wt_data_q;
   logic wt_valid_q;
   logic wt_last_q;
-  logic cmb_tready_fall;
-  logic [15:0] cfg_awaddr_fall;
-  logic cfg_awvalid_fall;
-  logic [31:0] cfg_wdata_fall;
-  logic cfg_wvalid_fall;
-  logic [15:0] cfg_araddr_fall;
-  logic cfg_arvalid_fall;
-  logic cfg_bready_fall;
-  logic cfg_rready_fall;
   logic [15:0] cfg_awaddr_q;
   logic cfg_awvalid_q;
   logic [31:0] cfg_wdata_q;
@@ -261,40 +249,22 @@ module ulc_top (
     .rst_cfg_sync_n  (rst_cfg_sync_n)
   );
 
-  // capture core inputs on the falling edge, then the rising edge
-  always_ff @(negedge clk_core) begin
-    wt_tdata_fall <= wt_tdata;
-    wt_tvalid_fall <= wt_tvalid;
-    wt_tlast_fall <= wt_tlast;
-    cmb_tready_fall <= cmb_tready;
-  end
-
+  // register the weight stream inputs
   always_ff @(posedge clk_core) begin
-    wt_data_q <= wt_tdata_fall;
-    wt_valid_q <= wt_tvalid_fall;
-    wt_last_q <= wt_tlast_fall;
+    wt_data_q <= wt_tdata;
+    wt_valid_q <= wt_tvalid;
+    wt_last_q <= wt_tlast;
   end
 
-  // capture configuration inputs the same way on clk_cfg, except that bready and
-  // rready are used from the falling-edge flop, as cmb_tready is below
-  always_ff @(negedge clk_cfg) begin
-    cfg_awaddr_fall <= cfg_awaddr;
-    cfg_awvalid_fall <= cfg_awvalid;
-    cfg_wdata_fall <= cfg_wdata;
-    cfg_wvalid_fall <= cfg_wvalid;
-    cfg_araddr_fall <= cfg_araddr;
-    cfg_arvalid_fall <= cfg_arvalid;
-    cfg_bready_fall <= cfg_bready;
-    cfg_rready_fall <= cfg_rready;
-  end
-
+  // register the configuration inputs; bready and rready go straight to the
+  // slave, since a handshake has to be seen on the edge where it happens
   always_ff @(posedge clk_cfg) begin
-    cfg_awaddr_q <= cfg_awaddr_fall;
-    cfg_awvalid_q <= cfg_awvalid_fall;
-    cfg_wdata_q <= cfg_wdata_fall;
-    cfg_wvalid_q <= cfg_wvalid_fall;
-    cfg_araddr_q <= cfg_araddr_fall;
-    cfg_arvalid_q <= cfg_arvalid_fall;
+    cfg_awaddr_q <= cfg_awaddr;
+    cfg_awvalid_q <= cfg_awvalid;
+    cfg_wdata_q <= cfg_wdata;
+    cfg_wvalid_q <= cfg_wvalid;
+    cfg_araddr_q <= cfg_araddr;
+    cfg_arvalid_q <= cfg_arvalid;
   end
 
   top_cfg u_cfg (
@@ -310,8 +280,8 @@ module ulc_top (
     .w_valid     (cfg_wvalid_q),
     .ar_addr     (cfg_araddr_q),
     .ar_valid    (cfg_arvalid_q),
-    .b_ready     (cfg_bready_fall),
-    .r_ready     (cfg_rready_fall),
+    .b_ready     (cfg_bready),
+    .r_ready     (cfg_rready),
     .cfg_awready (cfg_awready),
     .cfg_wready  (cfg_wready),
     .cfg_arready (cfg_arready),
@@ -425,8 +395,7 @@ module ulc_top (
     .sum_user    (sum_user)
   );
 
-  // a ready that arrives a cycle late could not stop the output in time, so the
-  // output register takes cmb_tready from its falling-edge capture
+  // cmb_tready goes straight to the output register, which it holds
   top_out #(
     .OUT_CREDITS (OUT_CREDITS)
   ) u_out (
@@ -437,7 +406,7 @@ module ulc_top (
     .sum_data      (sum_data),
     .sum_last      (sum_last),
     .sum_user      (sum_user),
-    .out_ready     (cmb_tready_fall),
+    .out_ready     (cmb_tready),
     .cmb_tvalid    (cmb_tvalid),
     .cmb_tdata     (cmb_tdata),
     .cmb_tlast     (cmb_tlast),
