@@ -1,0 +1,329 @@
+// Sample aligner
+
+module port_align
+  import ulc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_core_n,
+  input  logic                  scan_en,
+
+  // read issue, from the input register
+  input  logic [1:0]            rd_cmd,
+  input  logic                  rd_group,
+  input  logic [POS_BITS-1:0]   rd_pos,
+
+  // stream B
+  input  logic                  b_valid,
+  output logic                  b_ready,
+  input  logic                  b_end,
+  input  logic                  b_first,
+  input  logic [15:0]           b_i,
+  input  logic [15:0]           b_q,
+  input  logic                  b_ant,
+  input  logic [POS_BITS-1:0]   b_pos,
+  input  logic [3:0]            b_sym,
+  input  logic [7:0]            b_slot,
+  input  logic [8:0]            b_prb0,
+
+  // resynchronization
+  output logic [WIDTH_BITS-1:0] width,
+  output logic                  resync,
+
+  // samples to the combiner
+  output logic                  read_valid,
+  output logic                  read_group,
+  output logic [31:0]           x0,
+  output logic [31:0]           x1,
+
+  // write status
+  output logic [POS_BITS-1:0]   st_wpos,
+  output logic                  st_valid,
+  output logic                  st_seen,
+  output logic [7:0]            st_slot,
+
+  // events
+  output logic                  ev_late,
+  output logic [1:0]            ev_gap
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    RUN
+  } state_t;
+
+  state_t              state;
+  logic [POS_BITS-1:0] read_position;
+  logic [POS_BITS-1:0] expected [2];
+  logic                dropping;
+  logic                seen;
+
+  logic                head_valid;
+  logic                head_end;
+  logic                head_first;
+  logic                head_slot_start;
+  logic [31:0]         head_data;
+  logic                head_ant;
+  logic [POS_BITS-1:0] head_pos;
+  logic [7:0]          head_slot;
+  logic                pop;
+
+  logic                command_read;
+  logic                command_start;
+  logic                command_resync;
+
+  logic [POS_BITS-1:0] lead [2];
+  logic                behind [2];
+  logic                window_open [2];
+  logic [POS_BITS-1:0] head_expected;
+  logic [POS_BITS-1:0] head_distance;
+  logic [POS_BITS-1:0] head_read_distance;
+  logic                head_behind;
+  logic                head_behind_read;
+  logic                head_equal;
+  logic                head_late;
+  logic                head_sample;
+  logic                head_write;
+  logic                head_fill;
+
+  logic                item_valid [2];
+  logic                item_ready [2];
+  logic                item_taken [2];
+  logic [63:0]         read_data [2];
+  logic [POS_BITS-1:0] committed [2];
+  logic [POS_BITS-1:0] committed_gap;
+  logic                read_half;
+
+  // decode the read issue command
+  assign command_read = (rd_cmd == RD_READ);
+  assign command_start = (rd_cmd == RD_START);
+  assign command_resync = (rd_cmd == RD_RESYNC);
+
+  port_align_input u_input (
+    .clk             (clk),
+    .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
+    .b_valid         (b_valid),
+    .b_ready         (b_ready),
+    .b_end           (b_end),
+    .b_first         (b_first),
+    .b_i             (b_i),
+    .b_q             (b_q),
+    .b_ant           (b_ant),
+    .b_pos           (b_pos),
+    .b_sym           (b_sym),
+    .b_slot          (b_slot),
+    .b_prb0          (b_prb0),
+    .head_valid      (head_valid),
+    .head_end        (head_end),
+    .head_first      (head_first),
+    .head_slot_start (head_slot_start),
+    .head_data       (head_data),
+    .head_ant        (head_ant),
+    .head_pos        (head_pos),
+    .head_slot       (head_slot),
+    .pop             (pop)
+  );
+
+  // compare each antenna with the read position
+  for (genvar a = 0; a < 2; a++) begin : g_window
+    assign lead[a] = expected[a] - read_position;
+    assign behind[a] = lead[a][POS_BITS-1];
+    assign window_open[a] = (lead[a][POS_BITS-1:9] == '0);
+  end
+
+  // classify the head beat against its antenna
+  assign head_expected = expected[head_ant];
+  assign head_distance = head_pos - head_expected;
+  assign head_read_distance = head_pos - read_position;
+  assign head_behind = head_distance[POS_BITS-1];
+  assign head_behind_read = head_read_distance[POS_BITS-1];
+  assign head_equal = (head_distance == '0);
+  assign head_late = head_first & (head_behind | head_behind_read);
+  assign head_sample = (state == RUN) & head_valid & ~head_end & (head_first | ~dropping) & ~head_late;
+  assign head_write = head_sample & head_equal;
+  assign head_fill = head_sample & ~head_equal & ~head_behind;
+
+  // offer one position a cycle to the head beat's antenna
+  for (genvar a = 0; a < 2; a++) begin : g_item
+    assign item_valid[a] = (head_write | head_fill) & (head_ant == a) & window_open[a];
+    assign item_taken[a] = item_valid[a] & item_ready[a];
+  end
+
+  // consume the head beat
+  always_comb begin
+    pop = 1'b0;
+    if (head_valid) begin
+      case (state)
+        RUN: begin
+          if (head_write) begin
+            pop = item_taken[head_ant];
+          end
+          else begin
+            pop = ~head_fill;
+          end
+        end
+        WAIT: begin
+          pop = ~head_slot_start;
+        end
+        default: begin
+          pop = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // track the state and the message being dropped
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      state <= IDLE;
+      seen <= 1'b0;
+      dropping <= 1'b0;
+    end
+    else begin
+      if (command_resync) begin
+        state <= WAIT;
+        seen <= 1'b0;
+      end
+      else if (command_start) begin
+        state <= RUN;
+      end
+      else if (state == WAIT && head_valid && head_slot_start) begin
+        seen <= 1'b1;
+      end
+
+      if (pop) begin
+        if (head_end) begin
+          dropping <= 1'b0;
+        end
+        else if (state != RUN || head_late) begin
+          dropping <= 1'b1;
+        end
+        else if (head_first) begin
+          dropping <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // latch the width at resync
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      width <= WIDTH_BITS'(MAX_PRB);
+      resync <= 1'b0;
+    end
+    else begin
+      resync <= command_resync;
+      if (command_resync) begin
+        width <= rd_pos[WIDTH_BITS-1:0];
+      end
+    end
+  end
+
+  // advance the read position
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_position <= '0;
+    end
+    else if (command_start) begin
+      read_position <= rd_pos;
+    end
+    else if (command_read) begin
+      read_position <= rd_pos + 13'd1;
+    end
+  end
+
+  // pull an antenna up to the read position when the top reads past it
+  for (genvar a = 0; a < 2; a++) begin : g_expected
+    always_ff @(posedge clk) begin
+      if (!rst_core_n || command_resync) begin
+        expected[a] <= '0;
+      end
+      else if (command_start) begin
+        expected[a] <= rd_pos;
+      end
+      else if (behind[a]) begin
+        expected[a] <= read_position;
+      end
+      else if (item_taken[a]) begin
+        expected[a] <= expected[a] + 13'd1;
+      end
+    end
+  end
+
+  // write and read both antennas' buffers
+  for (genvar a = 0; a < 2; a++) begin : g_buffer
+    port_align_buffer u_buffer (
+      .clk           (clk),
+      .rst_core_n    (rst_core_n),
+      .scan_en       (scan_en),
+      .clear         (command_resync),
+      .start         (command_start),
+      .start_pos     (rd_pos),
+      .read_position (read_position),
+      .item_valid    (item_valid[a]),
+      .item_pos      (expected[a]),
+      .item_data     (head_write ? head_data : 32'd0),
+      .item_ready    (item_ready[a]),
+      .read_now      (command_read),
+      .read_addr     (rd_pos[8:1]),
+      .read_data     (read_data[a]),
+      .committed     (committed[a])
+    );
+  end
+
+  // carry the read through the RAM stage
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_valid <= 1'b0;
+    end
+    else begin
+      read_valid <= command_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_group <= rd_group;
+    read_half <= rd_pos[0];
+  end
+
+  // pick the half of each word, registered in the combiner
+  assign x0 = read_half ? read_data[0][63:32] : read_data[0][31:0];
+  assign x1 = read_half ? read_data[1][63:32] : read_data[1][31:0];
+
+  // report the lower committed position, or the slot start seen
+  assign committed_gap = committed[1] - committed[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      st_wpos <= '0;
+      st_valid <= 1'b0;
+      st_seen <= 1'b0;
+      st_slot <= '0;
+    end
+    else begin
+      st_valid <= (state == RUN) & ~command_resync;
+      st_seen <= (state == WAIT) & head_valid & head_slot_start & ~seen & ~command_resync & ~command_start;
+      if (state == WAIT && head_valid && head_slot_start && !seen) begin
+        st_wpos <= head_pos;
+        st_slot <= head_slot;
+      end
+      else if (state == RUN) begin
+        st_wpos <= committed_gap[POS_BITS-1] ? committed[1] : committed[0];
+      end
+    end
+  end
+
+  // register the events
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      ev_late <= 1'b0;
+      ev_gap <= 2'd0;
+    end
+    else begin
+      ev_late <= pop & head_late & (state == RUN) & ~head_end & (head_first | ~dropping);
+      ev_gap <= {1'b0, item_taken[head_ant] & head_fill};
+    end
+  end
+
+endmodule
