@@ -25,6 +25,9 @@ module port_fifo (
   output logic        rd_drop
 );
 
+  localparam logic [1:0] BYTES_8 = 2'd0;
+  localparam logic [1:0] BYTES_4 = 2'd1;
+
   typedef enum logic [1:0] {
     WR_RUN   = 2'd0,
     WR_STOP  = 2'd1,
@@ -49,6 +52,11 @@ module port_fifo (
   logic [6:0]  wr_gray_core;
   logic [6:0]  rd_gray_rx;
   logic [6:0]  rd_bin_rx;
+  logic [6:0]  done_bin;
+  logic [6:0]  done_gray;
+  logic [6:0]  done_gray_core;
+  logic [6:0]  taken_bin;
+  logic [6:0]  taken_gray;
 
   logic        wr_flush_req;
   logic        wr_flush_ack;
@@ -59,7 +67,27 @@ module port_fifo (
 
   logic [3:0]  side_band [64];
   logic        write_fire;
+  logic        store;
   logic        wr_clear;
+
+  logic [6:0]  word_index;
+  logic [5:0]  first_addr;
+  logic        vlan_tagged;
+  logic        tag_here;
+  logic [15:0] size_field;
+  logic [13:0] size_words;
+  logic [6:0]  end_index;
+  logic        end_half;
+  logic        size_bad;
+  logic [6:0]  exponent_index;
+  logic        exponent_upper;
+  logic        exponent_here;
+  logic        keep_bad;
+  logic        length_bad;
+  logic        frame_bad;
+  logic        verdict_bad;
+  logic        write_verdict;
+  logic        overrun;
 
   logic        out_valid;
   logic        out_cut;
@@ -68,6 +96,10 @@ module port_fifo (
   logic        mid_frame_next;
   logic        read_fire;
   logic        empty;
+  logic        frame_ready;
+  logic        next_last;
+  logic        word_slot;
+  logic        last_slot;
   logic        ren;
 
   logic        drop_core;
@@ -78,6 +110,12 @@ module port_fifo (
     .clk (clk_core),
     .d   (wr_gray),
     .q   (wr_gray_core)
+  );
+
+  ulc_sync #(.WIDTH(7)) u_sync_frames (
+    .clk (clk_core),
+    .d   (done_gray),
+    .q   (done_gray_core)
   );
 
   ulc_sync #(.WIDTH(7)) u_sync_rd_ptr (
@@ -107,7 +145,7 @@ module port_fifo (
   // Word storage
   ulc_regfile_64x64 u_regfile (
     .wclk  (clk_rx),
-    .wen   (write_fire),
+    .wen   (store),
     .waddr (wr_bin[5:0]),
     .wdata (wr_data),
     .rclk  (clk_core),
@@ -130,6 +168,7 @@ module port_fifo (
   assign wr_free = 7'd64 - (wr_bin - rd_bin_rx);
   assign wr_stopped = (wr_state != WR_RUN);
   assign write_fire = wr_en & rst_rx_n & (wr_state == WR_RUN);
+  assign store = write_fire & (wr_last | ~overrun);
   assign wr_clear = rst_rx_n & (wr_state == WR_STOP) & rd_flush_rx;
   assign wr_flush_ack = (wr_state == WR_ACK);
 
@@ -173,16 +212,106 @@ module port_fifo (
     if (wr_clear) begin
       wr_bin <= 7'd0;
       wr_gray <= 7'd0;
-    end else if (write_fire) begin
+    end else if (store) begin
       wr_bin <= wr_bin + 7'd1;
       wr_gray <= (wr_bin + 7'd1) ^ ((wr_bin + 7'd1) >> 1);
     end
   end
 
-  // Store the side band
+  // Check the frame as it is written
+  // Exponent bytes lie 28 bytes apart, always in byte 0 or byte 4 of a
+  // word, so the next one is found from its word index and its half.
+  assign tag_here = (wr_data[39:32] == 8'h81) && (wr_data[47:40] == 8'h00);
+  assign size_field = vlan_tagged ? {wr_data[39:32], wr_data[47:40]} : {wr_data[7:0], wr_data[15:8]};
+  assign size_words = 14'(({1'b0, size_field} + {14'd0, vlan_tagged, 2'd0} + 17'd17) >> 3);
+  assign exponent_here = (word_index != 7'd0)
+                       & (word_index == exponent_index)
+                       & (exponent_upper ? wr_data[35] & (~wr_last | (wr_bytes == BYTES_8)) : wr_data[3]);
+  assign keep_bad = ~wr_last & (wr_bytes != BYTES_8);
+  assign length_bad = (word_index < 7'd3)
+                    | size_bad
+                    | (word_index != end_index)
+                    | (wr_bytes != (end_half ? BYTES_4 : BYTES_8));
+  assign verdict_bad = frame_bad | exponent_here | keep_bad | length_bad;
+  assign write_verdict = write_fire & wr_last & (word_index != 7'd0);
+
+  always_ff @(posedge clk_rx) begin
+    if (!rst_rx_n || wr_clear) begin
+      word_index <= 7'd0;
+    end else if (write_fire) begin
+      if (wr_last) begin
+        word_index <= 7'd0;
+      end else if (word_index != 7'h7F) begin
+        word_index <= word_index + 7'd1;
+      end
+    end
+  end
+
+  // Skip the words past the expected end
+  // A frame that runs on is kept to its first words and its last word, so
+  // that it is not cut for want of room and is counted as a header error.
+  always_ff @(posedge clk_rx) begin
+    if (!rst_rx_n || wr_clear) begin
+      overrun <= 1'b0;
+    end else if (write_fire) begin
+      if (wr_last) begin
+        overrun <= 1'b0;
+      end else if ((word_index >= 7'd3) && (size_bad || (word_index == end_index))) begin
+        overrun <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_rx) begin
     if (write_fire) begin
+      if (word_index == 7'd0) begin
+        first_addr <= wr_bin[5:0];
+        frame_bad <= keep_bad;
+      end else begin
+        frame_bad <= frame_bad | keep_bad | exponent_here;
+      end
+
+      // Take the tag and the expected length
+      if (word_index == 7'd1) begin
+        vlan_tagged <= tag_here;
+        exponent_upper <= tag_here;
+      end
+      if (word_index == 7'd2) begin
+        end_index <= size_words[6:0];
+        end_half <= ~(size_field[2] ^ vlan_tagged);
+        size_bad <= (size_field[1:0] != 2'd2) | (size_words[13:7] != 7'd0) | (size_words[6:0] == 7'h7F);
+      end
+
+      // Step to the next exponent
+      if (word_index == 7'd0) begin
+        exponent_index <= 7'd4;
+      end else if (word_index == exponent_index) begin
+        exponent_index <= exponent_index + (exponent_upper ? 7'd4 : 7'd3);
+        exponent_upper <= ~exponent_upper;
+      end
+    end
+  end
+
+  // Store the side band
+  // The verdict of a frame goes into the error bit of its first word,
+  // which has no other use there, when its last word is written.
+  always_ff @(posedge clk_rx) begin
+    if (store) begin
       side_band[wr_bin[5:0]] <= {wr_last, wr_error, wr_bytes};
+    end
+    if (write_verdict) begin
+      side_band[first_addr][2] <= verdict_bad;
+    end
+  end
+
+  // Count complete frames
+  always_ff @(posedge clk_rx) begin
+    if (wr_clear) begin
+      done_bin <= 7'd0;
+      done_gray <= 7'd0;
+    end else if (write_fire && wr_last) begin
+      done_bin <= done_bin + 7'd1;
+      done_gray <= (done_bin + 7'd1) ^ ((done_bin + 7'd1) >> 1);
     end
   end
 
@@ -192,8 +321,18 @@ module port_fifo (
 
   assign rd_flush = (rd_state == RD_STOP) || (rd_state == RD_CLEARED);
   assign empty = (rd_gray == wr_gray_core);
+  assign frame_ready = (taken_gray != done_gray_core);
   assign read_fire = out_valid & rd_ready;
-  assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & (~out_valid | rd_ready);
+
+  // Pace the read of a frame's last word
+  // A complete frame is read faster than the unpacker empties it, so the
+  // last word waits until the output word and the unpacker's own word
+  // are gone. Its read then stays a fixed time ahead of the end marker,
+  // which the estimate latency counts from.
+  assign next_last = side_band[rd_bin[5:0]][3];
+  assign word_slot = ~out_valid | rd_ready;
+  assign last_slot = ~out_valid & rd_ready;
+  assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & frame_ready & (next_last ? last_slot : word_slot);
   assign mid_frame_next = read_fire ? (~out_cut & ~out_side[3]) : mid_frame;
 
   assign rd_valid = out_valid;
@@ -219,7 +358,7 @@ module port_fifo (
           end
         end
         RD_CLEARED: begin
-          if (wr_flush_ack_core && !wr_flush_req_core && (wr_gray_core == 7'd0)) begin
+          if (wr_flush_ack_core && !wr_flush_req_core && (wr_gray_core == 7'd0) && (done_gray_core == 7'd0)) begin
             rd_state <= RD_WAIT;
           end
         end
@@ -240,6 +379,19 @@ module port_fifo (
     end else if (ren) begin
       rd_bin <= rd_bin + 7'd1;
       rd_gray <= (rd_bin + 7'd1) ^ ((rd_bin + 7'd1) >> 1);
+    end
+  end
+
+  // Count frames taken
+  // A frame is read only once its last word is in, so that its verdict
+  // is in the side band of its first word before that word is read.
+  always_ff @(posedge clk_core) begin
+    if ((rd_state == RD_STOP) && wr_flush_ack_core) begin
+      taken_bin <= 7'd0;
+      taken_gray <= 7'd0;
+    end else if (ren && next_last) begin
+      taken_bin <= taken_bin + 7'd1;
+      taken_gray <= (taken_bin + 7'd1) ^ ((taken_bin + 7'd1) >> 1);
     end
   end
 

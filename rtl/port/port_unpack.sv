@@ -58,7 +58,7 @@ module port_unpack (
   logic        hw_error;
   logic        hw_cut;
   logic        hw_flush;
-  logic        hw_bad_length;
+  logic        hw_drop;
   logic        hw_take;
 
   logic        vlan_tagged;
@@ -74,7 +74,6 @@ module port_unpack (
   logic [7:0]  field_slot;
   logic [8:0]  field_prb0;
   logic [3:0]  field_nprb;
-  logic [6:0]  field_last_index;
 
   logic        item_valid;
   logic        item_ready;
@@ -87,9 +86,9 @@ module port_unpack (
   logic [2:0]  item_part;
   logic [2:0]  part;
 
-  logic        body_bad;
+  logic        dropped;
   logic        counted;
-  logic        bad_here;
+  logic        end_only;
   logic        push_body;
   logic        push_header;
   logic        finish;
@@ -117,7 +116,7 @@ module port_unpack (
     .hw_error      (hw_error),
     .hw_cut        (hw_cut),
     .hw_flush      (hw_flush),
-    .hw_bad_length (hw_bad_length)
+    .hw_drop       (hw_drop)
   );
 
   port_unpack_header u_header (
@@ -139,8 +138,7 @@ module port_unpack (
     .field_ns         (field_ns),
     .field_slot       (field_slot),
     .field_prb0       (field_prb0),
-    .field_nprb       (field_nprb),
-    .field_last_index (field_last_index)
+    .field_nprb       (field_nprb)
   );
 
   port_unpack_emit u_emit (
@@ -198,35 +196,37 @@ module port_unpack (
   assign header_last = (hw_index == (vlan_tagged ? 7'd8 : 7'd7));
   assign check_start = hw_take & (state == PARSE_HEAD) & ~hw_end & header_last;
 
-  // Check the length and the exponent of the payload
-  // The expected length is known from the header, so a frame that runs on
-  // is found at its expected last half-word and is ended there.
-  assign bad_here = hw_bad_length
-                  | (hw_has_data & ((hw_index == field_last_index) != hw_end))
-                  | (hw_end & ~hw_has_data)
-                  | (hw_has_data & (part == 3'd0) & hw_data[27]);
+  // Find a frame ended by a flush
+  // Length and exponents were checked on the receive side, so a frame
+  // that reaches the body can only end early through a FIFO flush.
+  assign end_only = hw_end & ~hw_has_data;
   assign push_body = hw_take & (state == PARSE_BODY);
   assign push_header = (state == PARSE_HEADER) & item_free;
 
   // Classify the frame at its end
+  // A frame cut at the receive side is counted there as dropped. A failed
+  // check outranks tuser, and a flush outranks both.
   assign finish = hw_take & hw_end & (state != PARSE_CHECK) & (state != PARSE_HEADER);
   assign frame_cut = hw_cut;
-  assign frame_errored = hw_flush | (hw_error & ~hw_cut);
-  assign frame_bad = (state == PARSE_HEAD) | body_bad | bad_here;
+  assign frame_bad = ~hw_flush & ((state == PARSE_HEAD) | dropped);
+  assign frame_errored = hw_flush | (hw_error & ~frame_bad);
 
   // Step the parser
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       state <= PARSE_HEAD;
-      body_bad <= 1'b0;
+      dropped <= 1'b0;
       counted <= 1'b0;
       part <= 3'd0;
     end else begin
       case (state)
         PARSE_HEAD: begin
-          body_bad <= 1'b0;
+          dropped <= 1'b0;
           counted <= 1'b0;
-          if (check_start) begin
+          if (hw_take && hw_drop) begin
+            state <= PARSE_SKIP;
+            dropped <= 1'b1;
+          end else if (check_start) begin
             state <= PARSE_CHECK;
           end
         end
@@ -246,9 +246,6 @@ module port_unpack (
           if (push_body) begin
             if (hw_end) begin
               state <= PARSE_HEAD;
-            end else if (bad_here) begin
-              state <= PARSE_SKIP;
-              body_bad <= 1'b1;
             end
             if (hw_has_data) begin
               part <= (part == 3'd6) ? 3'd0 : part + 3'd1;
@@ -276,9 +273,9 @@ module port_unpack (
   always_ff @(posedge clk_core) begin
     if (item_free) begin
       item_header <= push_header;
-      item_data <= push_body & hw_has_data & ~bad_here;
-      item_end <= push_body & (hw_end | bad_here);
-      item_ok <= ~bad_here & ~hw_error;
+      item_data <= push_body & hw_has_data;
+      item_end <= push_body & hw_end;
+      item_ok <= ~end_only & ~hw_error;
       item_hw <= hw_data;
       item_part <= part;
     end
@@ -294,7 +291,7 @@ module port_unpack (
     end else begin
       ev_frame_ok <= finish & ~counted & ~frame_cut & ~frame_errored & ~frame_bad;
       ev_frame_errored <= finish & ~counted & ~frame_cut & frame_errored;
-      ev_header_error <= (finish & ~counted & ~frame_cut & ~frame_errored & frame_bad)
+      ev_header_error <= (finish & ~counted & ~frame_cut & frame_bad)
                        | ((state == PARSE_CHECK) & result_valid & ~result_ok);
       ev_frame_dropped <= rd_drop;
     end

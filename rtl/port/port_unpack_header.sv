@@ -22,8 +22,7 @@ module port_unpack_header (
   output logic [4:0]  field_ns,
   output logic [7:0]  field_slot,
   output logic [8:0]  field_prb0,
-  output logic [3:0]  field_nprb,
-  output logic [6:0]  field_last_index
+  output logic [3:0]  field_nprb
 );
 
   logic [31:0] header [3:7];
@@ -61,7 +60,6 @@ module port_unpack_header (
   logic        stage1_ant;
   logic [8:0]  stage1_prb0;
   logic [3:0]  stage1_nprb;
-  logic [6:0]  stage1_last_index;
 
   logic        stage2_valid;
   logic        stage2_ok;
@@ -161,7 +159,6 @@ module port_unpack_header (
     stage1_ant <= byte19[0];
     stage1_prb0 <= start_prb[8:0];
     stage1_nprb <= byte29[3:0];
-    stage1_last_index <= {byte29[3:0], 3'd0} - {3'd0, byte29[3:0]} + 7'd7 + {6'd0, vlan_tagged};
   end
 
   // Check the width and form the symbol number
@@ -222,7 +219,6 @@ module port_unpack_header (
     field_ns <= stage1_ns;
     field_prb0 <= stage1_prb0;
     field_nprb <= stage1_nprb;
-    field_last_index <= stage1_last_index;
   end
 
 endmodule

@@ -23,10 +23,9 @@ module port_unpack_split (
   output logic        hw_error,
   output logic        hw_cut,
   output logic        hw_flush,
-  output logic        hw_bad_length
+  output logic        hw_drop
 );
 
-  localparam logic [1:0] BYTES_8 = 2'd0;
   localparam logic [1:0] BYTES_4 = 2'd1;
   localparam logic [1:0] BYTES_OTHER = 2'd2;
   localparam logic [1:0] BYTES_CUT = 2'd3;
@@ -56,7 +55,11 @@ module port_unpack_split (
   assign hw_error = word_error;
   assign hw_cut = (word_bytes == BYTES_CUT) & ~word_flush;
   assign hw_flush = word_flush;
-  assign hw_bad_length = (word_bytes == BYTES_OTHER) | (~word_last & (word_bytes != BYTES_8));
+
+  // Flag a frame that failed the receive-side checks
+  // A word that is not the last has its error bit set only as the first
+  // word of a failed frame.
+  assign hw_drop = word_error & ~word_last;
 
   // Reorder the bytes of the half
   assign half = upper ? word_data[63:32] : word_data[31:0];
