@@ -141,11 +141,15 @@ subframeId above 9, symbolId above 13, the exponent of any PRB above 7, or
 startPrbu + numPrbu above the configured width. The frame must end exactly
 after the last PRB, and any other length is a header error.
 
-A frame that fails a header check is dropped before any of its samples is
-written and counted as a header error. A frame whose ``tuser`` is set at
-``tlast`` is counted as errored. Its samples may already have been written
-to the alignment buffers and combined, and its pilots are discarded from the
-estimate.
+A partition starts to unpack a frame only once the whole frame is in its
+FIFO. A frame that fails a header check, its length check or its exponent
+check is dropped before any of its samples is written and counted as a
+header error, which outranks ``tuser``. A frame whose ``tuser`` is set at
+``tlast`` is counted as errored. Its samples are written to the alignment
+buffers and combined like those of a good frame, and its pilots are
+discarded from the estimate. A frame that finds the FIFO full at its first
+beat, or that the FIFO runs out of room for, is dropped whole and counted
+under FRAMES_DROPPED.
 
 Each RU must send its two antennas in alternate messages, with at most 8
 PRBs in a message and the PRBs of each antenna in increasing order. One
