@@ -31,6 +31,7 @@ module top_align
 
   // output credit
   input  logic                     credit_return,
+  input  logic [1:0]               credit_drop,
 
   // weights
   input  logic [1:0]               bank_valid,
@@ -272,14 +273,12 @@ module top_align
     end
   end
 
-  // count output credits, which live through a resync
+  // count output credits, which live through a resync; beats dropped at a resync return theirs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(OUT_CREDITS);
-    end else if (launch && !credit_return) begin
-      credits <= credits - 1'b1;
-    end else if (!launch && credit_return) begin
-      credits <= credits + 1'b1;
+    end else begin
+      credits <= credits + CREDIT_BITS'(credit_return) + CREDIT_BITS'(credit_drop) - CREDIT_BITS'(launch);
     end
   end
 

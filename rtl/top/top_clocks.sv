@@ -13,6 +13,9 @@ module top_clocks (
 
   logic divider_rst_n;
   logic divider_q;
+  logic core_sync_n;
+  logic core_run_n;
+  logic [4:0] core_hold;
 
   // hold the divider only while both domains are in reset
   ulc_reset_sync u_divider_reset (
@@ -46,8 +49,23 @@ module top_clocks (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (rst_core_sync_n)
+    .rst_sync_n  (core_sync_n)
   );
+
+  // A core reset pulse shorter than the specified 32 ns is held for 32 cycles, because
+  // the partitions take the reset a cycle after the top and a one-cycle reset lets their
+  // partial sums in flight reach a top that has already left reset. The count has five
+  // bits, so after 32 cycles of reset it is zero whatever its power-up value.
+  always_ff @(posedge clk_core) begin
+    if (!core_sync_n && core_run_n) begin
+      core_hold <= 5'd31;
+    end else if (core_hold != 5'd0) begin
+      core_hold <= core_hold - 5'd1;
+    end
+    core_run_n <= core_sync_n && (core_hold == 5'd0);
+  end
+
+  assign rst_core_sync_n = test_mode ? rst_core_n : core_run_n;
 
   ulc_reset_sync u_cfg_reset (
     .clk         (clk_cfg),

@@ -6,12 +6,14 @@ module top_out #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        resync,
 
   // beat from the adder tree
   input  logic        sum_valid,
   input  logic [63:0] sum_data,
   input  logic        sum_last,
   input  logic        sum_user,
+  input  logic        sum_drop,
 
   // output stream, ready from its falling-edge capture
   input  logic        out_ready,
@@ -20,7 +22,8 @@ module top_out #(
   output logic        cmb_tlast,
   output logic        cmb_tuser,
 
-  output logic        credit_return
+  output logic        credit_return,
+  output logic [1:0]  credit_drop
 );
 
   // the output register holds one beat, the buffer the rest
@@ -32,6 +35,10 @@ module top_out #(
   logic [POINTER_BITS-1:0] wr_ptr;
   logic [POINTER_BITS-1:0] rd_ptr;
   logic [POINTER_BITS:0] count;
+  logic [POINTER_BITS:0] count_next;
+  logic [POINTER_BITS:0] stale;
+  logic drop_buffer;
+  logic pop;
   logic take;
   logic load_output;
   logic from_buffer;
@@ -39,10 +46,15 @@ module top_out #(
   logic output_clock;
   logic [65:0] next_beat;
 
+  // Beats buffered before a resync are dropped one a cycle, oldest first. A beat already
+  // on the output stays there until it is taken, as the stream protocol requires.
+  assign drop_buffer = (stale != '0);
   assign take = cmb_tvalid && out_ready;
   assign load_output = !cmb_tvalid || take;
-  assign from_buffer = load_output && (count != '0);
+  assign from_buffer = load_output && (count != '0) && !drop_buffer && !resync;
   assign to_buffer = sum_valid && !(load_output && (count == '0));
+  assign pop = from_buffer || drop_buffer;
+  assign count_next = count + (POINTER_BITS + 1)'(to_buffer) - (POINTER_BITS + 1)'(pop);
   assign next_beat = from_buffer ? buffer[rd_ptr] : {sum_user, sum_last, sum_data};
 
   // step the buffer pointers
@@ -51,20 +63,28 @@ module top_out #(
       wr_ptr <= '0;
       rd_ptr <= '0;
       count <= '0;
+      stale <= '0;
       cmb_tvalid <= 1'b0;
       credit_return <= 1'b0;
+      credit_drop <= 2'd0;
     end else begin
       if (to_buffer) begin
         wr_ptr <= (wr_ptr == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
       end
-      if (from_buffer) begin
+      if (pop) begin
         rd_ptr <= (rd_ptr == POINTER_BITS'(BUFFER_DEPTH - 1)) ? '0 : rd_ptr + 1'b1;
       end
-      count <= count + (POINTER_BITS + 1)'(to_buffer) - (POINTER_BITS + 1)'(from_buffer);
+      count <= count_next;
+      if (resync) begin
+        stale <= count_next;
+      end else if (drop_buffer) begin
+        stale <= stale - 1'b1;
+      end
       if (load_output) begin
         cmb_tvalid <= from_buffer || sum_valid;
       end
       credit_return <= take;
+      credit_drop <= 2'(drop_buffer) + 2'(sum_drop);
     end
   end
 

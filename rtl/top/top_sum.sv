@@ -3,6 +3,7 @@
 module top_sum (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              resync,
 
   // partial sums from the partitions
   input  logic [7:0]        ps_valid,
@@ -22,7 +23,8 @@ module top_sum (
   output logic              sum_valid,
   output logic [63:0]       sum_data,
   output logic              sum_last,
-  output logic              sum_user
+  output logic              sum_user,
+  output logic              sum_drop
 );
 
   import ulc_pkg::*;
@@ -32,6 +34,8 @@ module top_sum (
   localparam int BEAT_DELAY = LAYER0_DELAY + 5;
 
   logic [BEAT_DELAY:1] launch_valid;
+  logic [BEAT_DELAY:1] launch_live;
+  logic resync_q;
   logic [LAYER0_DELAY+1:1][7:0] launch_mask;
   logic [BEAT_DELAY:1] launch_user;
   logic [BEAT_DELAY:1] launch_last;
@@ -62,6 +66,23 @@ module top_sum (
     launch_mask <= {launch_mask[LAYER0_DELAY:1], rd_mask};
     launch_user <= {launch_user[BEAT_DELAY-1:1], rd_user};
     launch_last <= {launch_last[BEAT_DELAY-1:1], rd_last};
+  end
+
+  // Beats of reads launched before a resync are dropped ahead of the output, so that
+  // the previous alignment does not run on into the new one. The read that the launch
+  // register takes in the resync cycle is one of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_live <= '0;
+      resync_q <= 1'b0;
+    end else begin
+      resync_q <= resync;
+      if (resync) begin
+        launch_live <= '0;
+      end else begin
+        launch_live <= {launch_live[BEAT_DELAY-1:1], (rd_cmd == RD_READ) && !resync_q};
+      end
+    end
   end
 
   // mask disabled and timed-out partitions
@@ -112,7 +133,8 @@ module top_sum (
   end
 
   // the beat is complete when layer 1 leaves the rounding stage
-  assign sum_valid = launch_valid[BEAT_DELAY];
+  assign sum_valid = launch_valid[BEAT_DELAY] && launch_live[BEAT_DELAY] && !resync;
+  assign sum_drop = launch_valid[BEAT_DELAY] && !sum_valid;
   assign sum_data = {round_im, round_re, layer0_im, layer0_re};
   assign sum_last = launch_last[BEAT_DELAY];
   assign sum_user = launch_user[BEAT_DELAY];

@@ -165,6 +165,8 @@ module ulc_top (
   logic launch_user;
   logic launch_last;
   logic credit_return;
+  logic [1:0] credit_drop;
+  logic sum_drop;
 
   // weights
   logic [1:0] bank_valid;
@@ -336,6 +338,7 @@ module ulc_top (
     .rd_user       (launch_user),
     .rd_last       (launch_last),
     .credit_return (credit_return),
+    .credit_drop   (credit_drop),
     .bank_valid    (bank_valid),
     .bank_slot     (bank_slot),
     .fetch_req     (fetch_req),
@@ -379,6 +382,7 @@ module ulc_top (
   top_sum u_sum (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .resync      (resync),
     .ps_valid    (ps_valid_q),
     .ps_layer    (ps_layer_q),
     .ps_re       (ps_re_q),
@@ -392,7 +396,8 @@ module ulc_top (
     .sum_valid   (sum_valid),
     .sum_data    (sum_data),
     .sum_last    (sum_last),
-    .sum_user    (sum_user)
+    .sum_user    (sum_user),
+    .sum_drop    (sum_drop)
   );
 
   // cmb_tready goes straight to the output register, which it holds
@@ -402,16 +407,19 @@ module ulc_top (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .scan_en       (scan_en),
+    .resync        (resync),
     .sum_valid     (sum_valid),
     .sum_data      (sum_data),
     .sum_last      (sum_last),
     .sum_user      (sum_user),
+    .sum_drop      (sum_drop),
     .out_ready     (cmb_tready),
     .cmb_tvalid    (cmb_tvalid),
     .cmb_tdata     (cmb_tdata),
     .cmb_tlast     (cmb_tlast),
     .cmb_tuser     (cmb_tuser),
-    .credit_return (credit_return)
+    .credit_return (credit_return),
+    .credit_drop   (credit_drop)
   );
 
   // pipeline flops towards the partitions
