@@ -25,7 +25,10 @@ The output ``clk_cfg_phase`` is high in the ``clk_core`` cycle that ends on a
 rising edge of ``clk_cfg``, so that the logic around the block can time the
 AXI4-Lite port against ``clk_core``.
 
-Each reset must be held low for at least 32 ns with its clock running. At
+Each reset must be held low for at least 32 ns with its clock running. A
+shorter pulse on ``rst_core_n`` is stretched on the block to 32 ``clk_core``
+cycles. A pulse on ``rst_rxN_n`` shorter than a ``clk_rx`` period may be
+missed, which leaves the receive side as it was. At
 power-up ``rst_cfg_n`` must rise at least three ``clk_cfg`` cycles after
 ``rst_core_n``. The ``clk_cfg`` divider is reset only while both
 ``rst_core_n`` and ``rst_cfg_n`` are low, and it keeps running through a
@@ -317,7 +320,9 @@ GAP_POSITIONS.
 Alignment
 ---------
 
-Writing CTRL.resync (or leaving core reset) starts a resynchronization. The
+Writing CTRL.resync (or leaving core reset) starts a resynchronization.
+Results of reads launched before it are discarded, except a beat already
+presented on ``cmb_tvalid``, which stays until it is taken. The
 top sends the width to every partition, which clears its buffers, and waits
 for the first message that starts a slot (symbolId 0, startPrbu 0) at any
 enabled partition. That slot's first position becomes the read position.
