@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow on a committed tree. WNS and TNS are setup
+slack at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, in ps; "flop to
+flop" leaves out the paths that start or end at a port. Hold, overflow and
+DRC are blank where the stage does not give them yet. The records beside
+this file give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - d620611
+     - ulc_port
+     - synthesis
+     - -129.9 (estimate)
+     -
+     -
+     -
+     -
+     - 34,854
+     - 6,474.7
+   * - 001
+     - d620611
+     - ulc_top
+     - synthesis
+     - -90.6 (estimate)
+     -
+     -
+     -
+     -
+     - 10,001
+     - 5,808.9
+   * - 002
+     - d620611
+     - ulc_port
+     - global placement, detailed placement
+     - -834.3 (-52.8 flop to flop)
+     - -3,256.5
+     -
+     -
+     -
+     - 34,854
+     - 7,063 (55% of the core)
