@@ -54,3 +54,14 @@ this file give the cause and fix of each run that decided something.
      -
      - 34,854
      - 7,063 (55% of the core)
+   * - 003
+     - d620611
+     - ulc_top
+     - global placement, detailed placement
+     - -1,240.0 (-89.7 without scan ports)
+     - -6,405.0
+     -
+     -
+     -
+     - 10,001
+     - 543.24 x 274.32 um die
