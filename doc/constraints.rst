@@ -77,44 +77,42 @@ budgets follow the built tree.
 Top budgets
 -----------
 
-==========================  ====  =========  ====  ====  ================
-Ports                       Dir   Clock      Max   Min   Captured
-==========================  ====  =========  ====  ====  ================
-fh0_* to fh7_*              in    clk_rxN    2600  0     partition, fall
-wt_tdata, wt_tvalid, ...    in    clk_core   470   0     top, fall
+==========================  ====  =========  ====  ====
+Ports                       Dir   Clock      Max   Min
+==========================  ====  =========  ====  ====
+fh0_* to fh7_*              in    clk_rxN    2600  0
+wt_tdata, wt_tvalid, ...    in    clk_core   470   0
 wt_tready                   out   clk_core   470   0
-cmb_tready                  in    clk_core   380   0     top, fall
+cmb_tready                  in    clk_core   380   0
 cmb_tdata, cmb_tvalid, ...  out   clk_core   380   0
-cfg_* inputs                in    clk_cfg    850   0     top, fall
+cfg_* inputs                in    clk_cfg    850   0
 cfg_* outputs, cfg_irq      out   clk_cfg    850   0
 clk_cfg_phase               out   clk_core   380   0
 scan_in, scan_out           both  per chain  300   0
-==========================  ====  =========  ====  ====  ================
+==========================  ====  =========  ====  ====
 
-Data inputs are captured on the falling edge of their clock, which is why a
-minimum input delay of 0 needs no hold repair. The capture flop then has
-half a period, less the budget and the setup uncertainty, for the input
-buffer, the wire and its own setup time:
+Every input is captured on the rising edge of its clock. Because the
+budgets count from the mean clock arrival, a minimum delay of 0 leaves the
+hold repair only the spread of the port registers about that mean. The
+window is the period less the budget and the setup uncertainty. An input
+must fit its buffer, wire, logic and the flop's setup time into it, and an
+output its flop's clock to output, logic, wire and buffer:
 
-==========  ===========  ======  ===========  ======
-Input       Half period  Budget  Uncertainty  Window
-==========  ===========  ======  ===========  ======
-fh*         3199.5       2600    192          407.5
-cmb_tready  470.6        380     28.3         62.3
-cfg_*       941.2        850     56.5         34.7
-wt_*        470.6        470     28.3         -27.7
-==========  ===========  ======  ===========  ======
+============================  ======  ======  ===========  ======
+Ports                         Period  Budget  Uncertainty  Window
+============================  ======  ======  ===========  ======
+fh* (to the partition)        6399    2600    192          3607
+wt_* inputs, wt_tready        941.2   470     28.3         442.9
+cmb_*, cmb_tready             941.2   380     28.3         532.9
+clk_cfg_phase                 941.2   380     28.3         532.9
+cfg_*                         1882.4  850     56.5         975.9
+============================  ======  ======  ===========  ======
 
-The ``wt_*`` window is negative, so these inputs cannot meet timing with a
-falling-edge capture, and the ``cfg_*`` window holds little more than the
-flop's setup time (about 17 ps at SS). The budgets are the
-specification's and stay as they are. A capture on the rising edge would
-give each of these inputs a full period, and its hold repair under
-``at_mean_arrival`` would cover only the spread of the capture flops about
-the mean arrival.
+``cmb_tready``, ``cfg_bready`` and ``cfg_rready`` go straight into the
+flops that they hold, so their logic must fit in the window as well.
 
-Scan chains 4k to 4k+3 pass the top into partition k, on ``clk_core`` (4k
-and 4k+1) and on ``clk_rxk`` (4k+2 and 4k+3). Chains 32 to 34 are on
+Scan chains 4k to 4k+2 pass the top into the ``clk_core`` flops of
+partition k, and 4k+3 into its ``clk_rx`` flops. Chains 32 to 34 are on
 ``clk_core`` and 35 and 36 on ``clk_cfg``. The top's 300 ps and its wire
 fit inside the partition's scan budget of 600.
 
@@ -146,7 +144,7 @@ partition and the top needs no hold buffers on them.
 The fronthaul ports come straight from the block's pins. The partition
 gets the outside budget of 2600 ps plus 150 ps for the top's wire from the
 south edge to the north row of partitions, 2750 in all, with a minimum of
-0. The falling-edge capture then leaves 257.5 ps inside the partition.
+0. That leaves 3457 ps inside the partition (6399 less 2750 and 192).
 
 ====================================  ====  ========  ====  ====
 Ports                                 Dir   Clock     Max   Min
@@ -154,8 +152,8 @@ Ports                                 Dir   Clock     Max   Min
 fh_tdata, fh_tkeep, fh_tvalid, ...    in    clk_rx    2750  0
 rst_core_n, rd_*, wb_*, reg_req, ...  in    clk_core  600   -100
 reg_ack, reg_rdata, st_*, ps_*        out   clk_core  600   -100
-scan_in[1:0], scan_out[1:0]           both  clk_core  600   -100
-scan_in[3:2], scan_out[3:2]           both  clk_rx    600   -100
+scan_in[2:0], scan_out[2:0]           both  clk_core  600   -100
+scan_in[3], scan_out[3]               both  clk_rx    600   -100
 ====================================  ====  ========  ====  ====
 
 ``rst_core_n`` of the partition comes from the top's reset synchronizer and
@@ -172,17 +170,23 @@ never clock groups, so that each keeps a bound in sign-off. Hold is
 dropped on each of these paths, because the synchronizer stages absorb any
 arrival time.
 
+The crossings end at the first stage (``meta``) of every ``ulc_sync``
+instance named ``u_sync_*``, taken by the clock of that stage, so a new
+synchronizer needs no new line. Only paths from the other clock are
+bounded, and a scan path inside one domain keeps its hold check.
+
 =============================  =====  ======  ===============================================
 Paths                          Level  Bound   Reason
 =============================  =====  ======  ===============================================
 rst_rx_n, every path           port   3000    raw pin reset into its synchronizer, half a
                                               ``clk_rx`` period with an equal share at the
                                               top
-clk_rx to core synchronizers   port   941.2   Gray write pointer, flush request and
-                                              acknowledge, drop toggle (``u_sync_wr_ptr``,
+clk_rx to core synchronizers   port   941.2   Gray write pointer, Gray count of finished
+                                              frames, flush request and acknowledge, drop
+                                              toggle (``u_sync_wr_ptr``, ``u_sync_frames``,
                                               ``u_sync_wr_flush``, ``u_sync_drop``); one
                                               period of the faster clock keeps the bits of
-                                              a pointer within one cycle
+                                              a Gray word within one cycle
 clk_core to rx synchronizers   port   941.2   Gray read pointer and flush level
                                               (``u_sync_rd_ptr``, ``u_sync_rd_flush``), for
                                               the same reason
@@ -197,7 +201,12 @@ rst_core_n, rst_cfg_n, shift   top    5000    the bypass reaches every flop of t
 =============================  =====  ======  ===============================================
 
 Case analysis on ``test_mode`` and ``scan_en`` and the generated clock on
-the mux gate are the only other exceptions.
+the mux gate are the only other exceptions, with one disabled arc. The
+mapped mux keeps a redundant term through which ``clk_core`` still
+reaches its output with ``test_mode`` at 0, although it cannot change it
+there. In ``func`` the mux's inputs that carry a clock are therefore
+disabled, so that the latency of ``clk_cfg`` runs through the divider
+flop.
 
 Synthesis reads the ``func`` file of each level. The partition is a box in
 the top's synthesis, and the top's paths into it are timed by its timing

@@ -1,0 +1,64 @@
+# Rigging-ULC build
+
+BUILD ?= build
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+
+PORT_SOURCES := rtl/ulc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+TOP_SOURCES := $(PORT_SOURCES) $(sort $(wildcard rtl/top/*.sv))
+PORT_SDC := flow/constraints/ulc_port.func.sdc
+TOP_SDC := flow/constraints/ulc_top.func.sdc
+
+.PHONY: synth synth-port synth-top validate early-port early-top FORCE
+
+synth: synth-port synth-top
+
+synth-port: $(BUILD)/ulc_port/synth.v
+
+synth-top: $(BUILD)/ulc_top/synth.v
+
+# Content stamps
+# A stamp holds the hash of a stage's command and input files, and is
+# rewritten only when that hash changes, so a stage redoes on new content
+# and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+# Synthesis of the partition
+$(BUILD)/ulc_port/synth.stamp: FORCE
+	$(call content_stamp,$(PORT_SOURCES) $(PORT_SDC) $(SYNTH_PORT_SCRIPT),$(SYNTH_PORT) $(PLATFORM_DIR))
+
+$(BUILD)/ulc_port/synth.v: $(BUILD)/ulc_port/synth.stamp
+	@echo "Synthesizing ulc_port into $(@D)"
+	@$(SYNTH_PORT) $(@D) $(PORT_SDC) $(PLATFORM_DIR) $(PORT_SOURCES) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep '^cells ' $(@D)/synth.log
+
+# Synthesis of the top, with the partition as a box
+$(BUILD)/ulc_top/synth.stamp: FORCE
+	$(call content_stamp,$(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TOP_SCRIPT),$(SYNTH_TOP) $(PLATFORM_DIR))
+
+$(BUILD)/ulc_top/synth.v: $(BUILD)/ulc_top/synth.stamp
+	@echo "Synthesizing ulc_top into $(@D)"
+	@$(SYNTH_TOP) $(@D) $(TOP_SDC) $(PLATFORM_DIR) $(TOP_SOURCES) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep '^cells ' $(@D)/synth.log
+
+# Sign-off configuration and early constraint checks
+validate:
+	$(SIGNOFF) validate signoff/ulc_port.toml
+	$(SIGNOFF) validate signoff/ulc_top.toml
+
+early-port: $(BUILD)/ulc_port/synth.v
+	$(SIGNOFF) run signoff/ulc_port.toml --early $< --out $(BUILD)/signoff-work/ulc_port.early
+
+early-top: $(BUILD)/ulc_top/synth.v
+	$(SIGNOFF) run signoff/ulc_top.toml --early $< --out $(BUILD)/signoff-work/ulc_top.early
+
+FORCE:
+
+# Layout
+# The layout flow adds its own targets once its make file is in place.
+-include flow/layout.mk
