@@ -77,7 +77,7 @@ reason = "Gray pointers and the Gray count of finished frames of the two-clock F
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.wr_flush_req", "u_fifo.wr_state", "u_fifo.rd_state"]
+from = ["u_fifo.wr_flush_req", "u_fifo.wr_flush_ack", "u_fifo.rd_flush"]
 reason = "flush request and acknowledge levels, held until the other side answers"
 
 [[crossing]]

@@ -170,17 +170,18 @@ module port_fifo (
   assign write_fire = wr_en & rst_rx_n & (wr_state == WR_RUN);
   assign store = write_fire & (wr_last | ~overrun);
   assign wr_clear = rst_rx_n & (wr_state == WR_STOP) & rd_flush_rx;
-  assign wr_flush_ack = (wr_state == WR_ACK);
 
   // Flush handshake, receive side
   // The pointer is cleared only after the core side has stopped, and the
-  // acknowledge follows one cycle later so that the core side never sees
-  // the acknowledge before the cleared pointer.
+  // acknowledge follows two cycles later, from a flop of its own, so that the
+  // core side never sees it before the cleared pointer nor a glitch of it.
   always_ff @(posedge clk_rx) begin
     if (!rst_rx_n) begin
       wr_state <= WR_STOP;
       wr_flush_req <= 1'b1;
+      wr_flush_ack <= 1'b0;
     end else begin
+      wr_flush_ack <= (wr_state == WR_ACK);
       if (rd_flush_rx) begin
         wr_flush_req <= 1'b0;
       end
@@ -319,7 +320,6 @@ module port_fifo (
   // Core side
   // ---------------------------------------------------------------------
 
-  assign rd_flush = (rd_state == RD_STOP) || (rd_state == RD_CLEARED);
   assign empty = (rd_gray == wr_gray_core);
   assign frame_ready = (taken_gray != done_gray_core);
   assign read_fire = out_valid & rd_ready;
@@ -342,10 +342,14 @@ module port_fifo (
   assign rd_cut = out_cut;
 
   // Flush handshake, core side
+  // The flush level leaves a flop of its own, since a decode of the state
+  // can glitch on the step from RD_STOP to RD_CLEARED, where both bits change.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       rd_state <= RD_STOP;
+      rd_flush <= 1'b1;
     end else begin
+      rd_flush <= (rd_state == RD_STOP) || (rd_state == RD_CLEARED);
       case (rd_state)
         RD_RUN: begin
           if (wr_flush_req_core) begin
