@@ -68,6 +68,7 @@ module top_align
   logic [5:0] settle_count;
   logic [8:0] width_q;
   logic [9:0] width_plus;
+  logic [9:0] width_plus_q;
   logic [15:0] group_product;
   logic [11:0] last_k;
 
@@ -96,6 +97,7 @@ module top_align
   logic current_stale;
 
   // read conditions
+  logic [7:0][12:0] ahead;
   logic [7:0] holds;
   logic [7:0] active;
   logic [7:0] read_mask;
@@ -106,14 +108,42 @@ module top_align
   logic parts_ok;
   logic others_ok;
   logic launch;
+  logic launch_q;
+  logic credits_left;
+  logic spacing_done;
+  logic weights_ready;
   logic slot_end;
 
-  // check that every active partition holds the read position
+  // Subtract with a parallel prefix carry network, since synthesis builds a ripple for a
+  // plain subtraction
+  function automatic logic [12:0] difference(input logic [12:0] a, input logic [12:0] b);
+    logic [12:0] propagate_bits;
+    logic [12:0] group_generate;
+    logic [12:0] group_propagate;
+    propagate_bits = a ^ ~b;
+    group_generate = a & ~b;
+    group_propagate = propagate_bits;
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 13; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          logic [3:0] j;
+          j = 4'(((i >> level) << level) - 1);
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    // the carry into the bottom bit is one
+    return propagate_bits ^ {group_generate[11:0] | group_propagate[11:0], 1'b1};
+  endfunction
+
+  // Check that every active partition holds the read position, in two steps: the distance
+  // first, then its range. Holds therefore lags the position by two cycles, which a read
+  // spacing of four cycles or more covers, since the position moves only on a read.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      logic [12:0] ahead;
-      ahead = st_wpos[i] - pos;
-      holds[i] <= st_valid[i] && (ahead != 13'd0) && !ahead[12];
+      ahead[i] <= difference(st_wpos[i], pos);
+      holds[i] <= st_valid[i] && (ahead[i] != 13'd0) && !ahead[i][12];
     end
   end
 
@@ -121,8 +151,24 @@ module top_align
   assign parts_ok = &(holds | ~active);
   assign group_start = sub == 7'd0;
   assign slot_start = (k == 12'd0) && (symbol == 4'd0);
-  assign others_ok = (credits != '0) && (spacing_count == 2'd0) && (!group_start || next_ready);
-  assign launch = (state == A_RUN) && parts_ok && others_ok;
+
+  // Decide the read a cycle ahead from the conditions of the next cycle. Credits, spacing and
+  // the weights are predicted exactly. Holds and timeouts only grow while the position stands,
+  // so their present values are safe for the next cycle.
+  assign credits_left = (credits + CREDIT_BITS'(credit_return) + CREDIT_BITS'(credit_drop)) != '0;
+  assign spacing_done = (spacing_count <= 2'd1) && !launch;
+  assign weights_ready = !group_start || next_ready || fetch_done;
+  assign others_ok = credits_left && spacing_done && weights_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || resync) begin
+      launch_q <= 1'b0;
+    end else begin
+      launch_q <= (state == A_RUN) && parts_ok && others_ok;
+    end
+  end
+
+  assign launch = launch_q && (state == A_RUN);
   assign slot_end = k_is_last && (symbol == 4'd13);
   assign reading = state == A_RUN;
 
@@ -211,7 +257,8 @@ module top_align
       width_q <= width;
     end
     // ceil(width / 6) as (width + 5) * 171 / 1024, exact for every width below 510
-    group_product <= 16'(width_plus) * 16'd171;
+    width_plus_q <= width_plus;
+    group_product <= 16'(width_plus_q) * 16'd171;
     groups <= 6'(group_product >> 10);
     last_k <= {width_q, 3'd0} + {1'b0, width_q, 2'd0} - 12'd1;
   end
@@ -262,11 +309,12 @@ module top_align
     end
   end
 
-  // keep at most one read in every READ_SPACING cycles
+  // Keep at most one read in every READ_SPACING cycles. The start of a run counts as a read,
+  // so that no read is decided before holds has seen the start position.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spacing_count <= 2'd0;
-    end else if (launch) begin
+    end else if (launch || (state == A_START)) begin
       spacing_count <= 2'(READ_SPACING - 1);
     end else if (spacing_count != 2'd0) begin
       spacing_count <= spacing_count - 2'd1;

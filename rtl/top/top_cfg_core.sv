@@ -252,6 +252,16 @@ module top_cfg_core (
     end
   end
 
+  // Increment with each carry taken as an AND over the bits below it, to avoid the serial
+  // carry chain that synthesis builds for a plain add.
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = value[i] ^ (&(value | ~((32'd1 << i) - 32'd1)));
+    end
+    return result;
+  endfunction
+
   // count blocks, errors and beats
   assign counter_event = {ev_out_beat, ev_wt_error, ev_wt_block};
 
@@ -269,7 +279,7 @@ module top_cfg_core (
       if (!rst_core_n || counter_write[c]) begin
         counter[c] <= 32'd0;
       end else begin
-        counter[c] <= counter[c] + 32'd1;
+        counter[c] <= increment(counter[c]);
       end
     end
   end

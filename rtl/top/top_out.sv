@@ -36,12 +36,16 @@ module top_out #(
   logic [POINTER_BITS-1:0] rd_ptr;
   logic [POINTER_BITS:0] count;
   logic [POINTER_BITS:0] count_next;
+  logic [POINTER_BITS:0] count_up;
+  logic [POINTER_BITS:0] count_down;
+  logic [POINTER_BITS:0] count_at_resync;
   logic [POINTER_BITS:0] stale;
   logic drop_buffer;
   logic pop;
   logic take;
   logic load_output;
   logic from_buffer;
+  logic buffer_first;
   logic to_buffer;
   logic output_clock;
   logic [65:0] next_beat;
@@ -54,8 +58,19 @@ module top_out #(
   assign from_buffer = load_output && (count != '0) && !drop_buffer && !resync;
   assign to_buffer = sum_valid && !(load_output && (count == '0));
   assign pop = from_buffer || drop_buffer;
-  assign count_next = count + (POINTER_BITS + 1)'(to_buffer) - (POINTER_BITS + 1)'(pop);
-  assign next_beat = from_buffer ? buffer[rd_ptr] : {sum_user, sum_last, sum_data};
+
+  // The ready input and the resync arrive late, so both only select between counts that
+  // are formed ahead of them. In a resync cycle the tree delivers no beat and only a stale
+  // beat can leave the buffer.
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+  assign count_at_resync = drop_buffer ? count_down : count;
+  assign count_next = (to_buffer == pop) ? count : (to_buffer ? count_up : count_down);
+
+  // Select the next beat without the ready input or the resync. Whenever the output
+  // register loads, this select equals from_buffer.
+  assign buffer_first = (count != '0) && !drop_buffer;
+  assign next_beat = buffer_first ? buffer[rd_ptr] : {sum_user, sum_last, sum_data};
 
   // step the buffer pointers
   always_ff @(posedge clk) begin
@@ -76,7 +91,7 @@ module top_out #(
       end
       count <= count_next;
       if (resync) begin
-        stale <= count_next;
+        stale <= count_at_resync;
       end else if (drop_buffer) begin
         stale <= stale - 1'b1;
       end
@@ -127,5 +142,7 @@ module top_out #(
       cmb_tuser <= next_beat[65];
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) resync |-> !sum_valid);
 
 endmodule

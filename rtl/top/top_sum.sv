@@ -5,11 +5,11 @@ module top_sum (
   input  logic              rst_n,
   input  logic              resync,
 
-  // partial sums from the partitions
+  // partial sums, straight from the partitions and registered here
   input  logic [7:0]        ps_valid,
   input  logic [7:0]        ps_layer,
-  input  logic [7:0][17:0]  ps_re,
-  input  logic [7:0][17:0]  ps_im,
+  input  logic [7:0][17:0]  port_ps_re,
+  input  logic [7:0][17:0]  port_ps_im,
 
   // read launch register
   input  logic [1:0]        rd_cmd,
@@ -36,11 +36,13 @@ module top_sum (
   logic [BEAT_DELAY:1] launch_valid;
   logic [BEAT_DELAY:1] launch_live;
   logic resync_q;
-  logic [LAYER0_DELAY+1:1][7:0] launch_mask;
+  logic [LAYER0_DELAY:1][7:0] launch_mask;
   logic [BEAT_DELAY:1] launch_user;
   logic [BEAT_DELAY:1] launch_last;
 
-  logic [7:0] mask_now;
+  logic [7:0] mask_next;
+  logic [7:0][17:0] ps_re;
+  logic [7:0][17:0] ps_im;
   logic [3:0][18:0] stage1_re;
   logic [3:0][18:0] stage1_im;
   logic [1:0][19:0] stage2_re;
@@ -52,6 +54,39 @@ module top_sum (
   logic [15:0] layer0_re;
   logic [15:0] layer0_im;
   logic [21:0] round_term;
+  logic [21:0] last_re_a;
+  logic [21:0] last_re_b;
+  logic [21:0] last_im_a;
+  logic [21:0] last_im_b;
+  logic [21:0] save_re_sum;
+  logic [21:0] save_re_carry;
+  logic [21:0] save_im_sum;
+  logic [21:0] save_im_carry;
+
+  // Add with a parallel prefix carry network. Synthesis maps a plain add to a ripple of
+  // full adders, which is too slow for 19 bits and more in one stage. Narrower sums take
+  // the low bits, and the logic of the unused top bits is removed.
+  function automatic logic [21:0] prefix_add(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic [21:0] group_generate;
+    logic [21:0] group_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 22; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          logic [4:0] j;
+          j = 5'(((i >> level) << level) - 1);
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[j]);
+          group_propagate[i] = group_propagate[i] & group_propagate[j];
+        end
+      end
+    end
+    return propagate_bits ^ {group_generate[20:0], 1'b0};
+  endfunction
 
   // carry the read's mask and flags along the pipeline
   always_ff @(posedge clk) begin
@@ -63,7 +98,7 @@ module top_sum (
   end
 
   always_ff @(posedge clk) begin
-    launch_mask <= {launch_mask[LAYER0_DELAY:1], rd_mask};
+    launch_mask <= {launch_mask[LAYER0_DELAY-1:1], rd_mask};
     launch_user <= {launch_user[BEAT_DELAY-1:1], rd_user};
     launch_last <= {launch_last[BEAT_DELAY-1:1], rd_last};
   end
@@ -85,31 +120,48 @@ module top_sum (
     end
   end
 
-  // mask disabled and timed-out partitions
-  assign mask_now = launch_valid[LAYER0_DELAY] ? launch_mask[LAYER0_DELAY] : launch_mask[LAYER0_DELAY+1];
+  // Disabled and timed-out partitions are zeroed as the partial sums are captured, a cycle
+  // ahead of the first adder, to keep the mask select out of the carry chain.
+  assign mask_next = launch_valid[LAYER0_DELAY-1] ? launch_mask[LAYER0_DELAY-1] : launch_mask[LAYER0_DELAY];
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      ps_re[i] <= mask_next[i] ? port_ps_re[i] : 18'd0;
+      ps_im[i] <= mask_next[i] ? port_ps_im[i] : 18'd0;
+    end
+  end
+
+  // add the pairs
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      stage1_re[i] <= (mask_now[2*i] ? {ps_re[2*i][17], ps_re[2*i]} : 19'd0)
-                    + (mask_now[2*i+1] ? {ps_re[2*i+1][17], ps_re[2*i+1]} : 19'd0);
-      stage1_im[i] <= (mask_now[2*i] ? {ps_im[2*i][17], ps_im[2*i]} : 19'd0)
-                    + (mask_now[2*i+1] ? {ps_im[2*i+1][17], ps_im[2*i+1]} : 19'd0);
+      stage1_re[i] <= 19'(prefix_add({{4{ps_re[2*i][17]}}, ps_re[2*i]}, {{4{ps_re[2*i+1][17]}}, ps_re[2*i+1]}));
+      stage1_im[i] <= 19'(prefix_add({{4{ps_im[2*i][17]}}, ps_im[2*i]}, {{4{ps_im[2*i+1][17]}}, ps_im[2*i+1]}));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      stage2_re[i] <= {stage1_re[2*i][18], stage1_re[2*i]} + {stage1_re[2*i+1][18], stage1_re[2*i+1]};
-      stage2_im[i] <= {stage1_im[2*i][18], stage1_im[2*i]} + {stage1_im[2*i+1][18], stage1_im[2*i+1]};
+      stage2_re[i] <= 20'(prefix_add({{3{stage1_re[2*i][18]}}, stage1_re[2*i]}, {{3{stage1_re[2*i+1][18]}}, stage1_re[2*i+1]}));
+      stage2_im[i] <= 20'(prefix_add({{3{stage1_im[2*i][18]}}, stage1_im[2*i]}, {{3{stage1_im[2*i+1][18]}}, stage1_im[2*i+1]}));
     end
   end
 
   // add the rounding term with the last pair
   assign round_term = (out_shift == 3'd0) ? 22'd0 : (22'd1 << (out_shift - 3'd1));
 
+  // reduce the three terms to two, then add
+  assign last_re_a = {{2{stage2_re[0][19]}}, stage2_re[0]};
+  assign last_re_b = {{2{stage2_re[1][19]}}, stage2_re[1]};
+  assign last_im_a = {{2{stage2_im[0][19]}}, stage2_im[0]};
+  assign last_im_b = {{2{stage2_im[1][19]}}, stage2_im[1]};
+  assign save_re_sum = last_re_a ^ last_re_b ^ round_term;
+  assign save_re_carry = {(last_re_a[20:0] & last_re_b[20:0]) | (last_re_a[20:0] & round_term[20:0]) | (last_re_b[20:0] & round_term[20:0]), 1'b0};
+  assign save_im_sum = last_im_a ^ last_im_b ^ round_term;
+  assign save_im_carry = {(last_im_a[20:0] & last_im_b[20:0]) | (last_im_a[20:0] & round_term[20:0]) | (last_im_b[20:0] & round_term[20:0]), 1'b0};
+
   always_ff @(posedge clk) begin
-    stage3_re <= {{2{stage2_re[0][19]}}, stage2_re[0]} + {{2{stage2_re[1][19]}}, stage2_re[1]} + round_term;
-    stage3_im <= {{2{stage2_im[0][19]}}, stage2_im[0]} + {{2{stage2_im[1][19]}}, stage2_im[1]} + round_term;
+    stage3_re <= prefix_add(save_re_sum, save_re_carry);
+    stage3_im <= prefix_add(save_im_sum, save_im_carry);
   end
 
   // shift and saturate

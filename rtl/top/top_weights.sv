@@ -82,7 +82,7 @@ module top_weights (
   logic fetch_read_now;
   logic [1:0] fetch_ram;
   logic [1:0] read_ram_d1;
-  logic [1:0] read_ram_d2;
+  logic [3:0][2:0] word_select;
   logic word_load;
   logic word_clock;
   logic [127:0] word;
@@ -273,10 +273,13 @@ module top_weights (
     );
   end
 
-  // take the word two cycles after its read
+  // Take the word two cycles after its read. The RAM choice is kept one-hot in one copy
+  // for each 32-bit quarter of the word, to keep the select fanout low.
   always_ff @(posedge clk) begin
     read_ram_d1 <= fetch_ram;
-    read_ram_d2 <= read_ram_d1;
+    for (int q = 0; q < 4; q++) begin
+      word_select[q] <= {read_ram_d1[1], read_ram_d1 == 2'd1, read_ram_d1 == 2'd0};
+    end
   end
 
   assign word_load = fetching && (fetch_step[1:0] == 2'd2) && (fetch_step < 6'd32);
@@ -289,11 +292,11 @@ module top_weights (
   );
 
   always_ff @(posedge word_clock) begin
-    case (read_ram_d2)
-      2'd0: word <= ram_rdata[0];
-      2'd1: word <= ram_rdata[1];
-      default: word <= ram_rdata[2];
-    endcase
+    for (int q = 0; q < 4; q++) begin
+      word[32*q +: 32] <= ({32{word_select[q][0]}} & ram_rdata[0][32*q +: 32])
+                        | ({32{word_select[q][1]}} & ram_rdata[1][32*q +: 32])
+                        | ({32{word_select[q][2]}} & ram_rdata[2][32*q +: 32]);
+    end
   end
 
   // send each word to its partition in four beats

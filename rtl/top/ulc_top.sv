@@ -228,8 +228,6 @@ module ulc_top (
   logic [7:0] st_irq_q;
   logic [7:0] ps_valid_q;
   logic [7:0] ps_layer_q;
-  logic [7:0][17:0] ps_re_q;
-  logic [7:0][17:0] ps_im_q;
 
   // combined beat
   logic sum_valid;
@@ -385,8 +383,8 @@ module ulc_top (
     .resync      (resync),
     .ps_valid    (ps_valid_q),
     .ps_layer    (ps_layer_q),
-    .ps_re       (ps_re_q),
-    .ps_im       (ps_im_q),
+    .port_ps_re  (port_ps_re),
+    .port_ps_im  (port_ps_im),
     .rd_cmd      (launch_cmd),
     .rd_mask     (launch_mask),
     .rd_user     (launch_user),
@@ -469,8 +467,6 @@ module ulc_top (
     st_wpos_q <= port_st_wpos;
     st_slot_q <= port_st_slot;
     ps_layer_q <= port_ps_layer;
-    ps_re_q <= port_ps_re;
-    ps_im_q <= port_ps_im;
   end
 
   ulc_port u_port0 (
