@@ -30,6 +30,23 @@ module port_combine #(
   logic [3:0]   beat_gclk;
   logic         current_gclk;
 
+  // recode both sample parts into radix-4 digits {negative, two, one}
+  function automatic logic [47:0] recode(input logic [31:0] sample);
+    logic [47:0] digits;
+    logic [16:0] part;
+    digits = '0;
+    for (int half = 0; half < 2; half++) begin
+      part = {sample[16*half +: 16], 1'b0};
+      for (int digit = 0; digit < 8; digit++) begin
+        digits[24*half + 3*digit] = part[2*digit+1] ^ part[2*digit];
+        digits[24*half + 3*digit + 1] = (part[2*digit+2] & ~part[2*digit+1] & ~part[2*digit])
+                                      | (~part[2*digit+2] & part[2*digit+1] & part[2*digit]);
+        digits[24*half + 3*digit + 2] = part[2*digit+2];
+      end
+    end
+    return digits;
+  endfunction
+
   // load the next weights a quarter a beat
   for (genvar beat = 0; beat < 4; beat++) begin : g_next
     ulc_clock_gate u_beat_gate (
@@ -65,17 +82,21 @@ module port_combine #(
     logic [1:0]         done_first;
     logic [1:0]         done_second;
     logic [31:0]        weight;
-    logic [31:0]        sample;
+    logic [47:0]        digits;
     logic [31:0]        sample_x1;
     logic               weight_load;
     logic               sample_load;
     logic               weight_gclk;
     logic               sample_gclk;
     logic               sample_x1_gclk;
-    logic signed [32:0] product_re;
-    logic signed [32:0] product_im;
-    logic signed [32:0] delay_re [2];
-    logic signed [32:0] delay_im [2];
+    logic signed [24:0] product_re_high;
+    logic signed [24:0] product_re_low;
+    logic signed [24:0] product_im_high;
+    logic signed [24:0] product_im_low;
+    logic signed [24:0] delay_re_high [2];
+    logic signed [24:0] delay_re_low [2];
+    logic signed [24:0] delay_im_high [2];
+    logic signed [24:0] delay_im_low [2];
     logic [17:0]        rounded_re;
     logic [17:0]        rounded_im;
 
@@ -126,8 +147,9 @@ module port_combine #(
       .gclk    (sample_gclk)
     );
 
+    // recode the sample on its way into the operand flops
     always_ff @(posedge sample_gclk) begin
-      sample <= read_valid ? x0 : sample_x1;
+      digits <= recode(read_valid ? x0 : sample_x1);
     end
 
     ulc_clock_gate u_sample_x1_gate (
@@ -142,31 +164,41 @@ module port_combine #(
     end
 
     port_combine_multiply u_multiply (
-      .clk        (clk),
-      .weight     (weight),
-      .sample     (sample),
-      .product_re (product_re),
-      .product_im (product_im)
+      .clk             (clk),
+      .weight          (weight),
+      .digits          (digits),
+      .product_re_high (product_re_high),
+      .product_re_low  (product_re_low),
+      .product_im_high (product_im_high),
+      .product_im_low  (product_im_low)
     );
 
     // add each product to the one two cycles before it, which is the other antenna
     always_ff @(posedge clk) begin
-      delay_re[0] <= product_re;
-      delay_im[0] <= product_im;
-      delay_re[1] <= delay_re[0];
-      delay_im[1] <= delay_im[0];
+      delay_re_high[0] <= product_re_high;
+      delay_re_low[0] <= product_re_low;
+      delay_im_high[0] <= product_im_high;
+      delay_im_low[0] <= product_im_low;
+      delay_re_high[1] <= delay_re_high[0];
+      delay_re_low[1] <= delay_re_low[0];
+      delay_im_high[1] <= delay_im_high[0];
+      delay_im_low[1] <= delay_im_low[0];
     end
 
     port_combine_round u_round_re (
-      .first  (delay_re[1]),
-      .second (product_re),
-      .result (rounded_re)
+      .first_high  (delay_re_high[1]),
+      .first_low   (delay_re_low[1]),
+      .second_high (product_re_high),
+      .second_low  (product_re_low),
+      .result      (rounded_re)
     );
 
     port_combine_round u_round_im (
-      .first  (delay_im[1]),
-      .second (product_im),
-      .result (rounded_im)
+      .first_high  (delay_im_high[1]),
+      .first_low   (delay_im_low[1]),
+      .second_high (product_im_high),
+      .second_low  (product_im_low),
+      .result      (rounded_im)
     );
 
     always_ff @(posedge clk) begin
@@ -190,11 +222,13 @@ module port_combine #(
     logic [1:0]         phase_first;
     logic [1:0]         phase_second;
     logic [31:0]        weight [2];
-    logic [31:0]        sample [2];
+    logic [47:0]        digits [2];
     logic               weight_gclk;
     logic               sample_gclk;
-    logic signed [32:0] product_re [2];
-    logic signed [32:0] product_im [2];
+    logic signed [24:0] product_re_high [2];
+    logic signed [24:0] product_re_low [2];
+    logic signed [24:0] product_im_high [2];
+    logic signed [24:0] product_im_low [2];
     logic [17:0]        rounded_re;
     logic [17:0]        rounded_im;
     logic [17:0]        delay_re [2];
@@ -243,36 +277,36 @@ module port_combine #(
     );
 
     always_ff @(posedge sample_gclk) begin
-      sample[0] <= x0;
-      sample[1] <= x1;
+      digits[0] <= recode(x0);
+      digits[1] <= recode(x1);
     end
 
-    port_combine_multiply u_multiply_0 (
-      .clk        (clk),
-      .weight     (weight[0]),
-      .sample     (sample[0]),
-      .product_re (product_re[0]),
-      .product_im (product_im[0])
-    );
-
-    port_combine_multiply u_multiply_1 (
-      .clk        (clk),
-      .weight     (weight[1]),
-      .sample     (sample[1]),
-      .product_re (product_re[1]),
-      .product_im (product_im[1])
-    );
+    for (genvar antenna = 0; antenna < 2; antenna++) begin : g_multiply
+      port_combine_multiply u_multiply (
+        .clk             (clk),
+        .weight          (weight[antenna]),
+        .digits          (digits[antenna]),
+        .product_re_high (product_re_high[antenna]),
+        .product_re_low  (product_re_low[antenna]),
+        .product_im_high (product_im_high[antenna]),
+        .product_im_low  (product_im_low[antenna])
+      );
+    end
 
     port_combine_round u_round_re (
-      .first  (product_re[0]),
-      .second (product_re[1]),
-      .result (rounded_re)
+      .first_high  (product_re_high[0]),
+      .first_low   (product_re_low[0]),
+      .second_high (product_re_high[1]),
+      .second_low  (product_re_low[1]),
+      .result      (rounded_re)
     );
 
     port_combine_round u_round_im (
-      .first  (product_im[0]),
-      .second (product_im[1]),
-      .result (rounded_im)
+      .first_high  (product_im_high[0]),
+      .first_low   (product_im_low[0]),
+      .second_high (product_im_high[1]),
+      .second_low  (product_im_low[1]),
+      .result      (rounded_im)
     );
 
     // delay two cycles to match the single multiplier latency

@@ -3,19 +3,16 @@
 module port_combine_multiply (
   input  logic               clk,
   input  logic [31:0]        weight,
-  input  logic [31:0]        sample,
-  output logic signed [32:0] product_re,
-  output logic signed [32:0] product_im
+  // radix-4 digits of the sample, {negative, two, one} each, real part first
+  input  logic [47:0]        digits,
+  output logic signed [24:0] product_re_high,
+  output logic signed [24:0] product_re_low,
+  output logic signed [24:0] product_im_high,
+  output logic signed [24:0] product_im_low
 );
 
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic signed [15:0] sample_re;
-  logic signed [15:0] sample_im;
-  logic signed [7:0]  sample_re_high;
-  logic signed [7:0]  sample_im_high;
-  logic signed [8:0]  sample_re_low;
-  logic signed [8:0]  sample_im_low;
+  logic signed [17:0] weight_re;
+  logic signed [17:0] weight_im;
 
   logic signed [23:0] rr_high;
   logic signed [23:0] rr_low;
@@ -26,51 +23,51 @@ module port_combine_multiply (
   logic signed [23:0] ir_high;
   logic signed [23:0] ir_low;
 
-  logic signed [32:0] rr_high_wide;
-  logic signed [32:0] rr_low_wide;
-  logic signed [32:0] ii_high_wide;
-  logic signed [32:0] ii_low_wide;
-  logic signed [32:0] ri_high_wide;
-  logic signed [32:0] ri_low_wide;
-  logic signed [32:0] ir_high_wide;
-  logic signed [32:0] ir_low_wide;
+  assign weight_re = 18'(signed'(weight[15:0]));
+  assign weight_im = 18'(signed'(weight[31:16]));
 
-  assign weight_re = weight[15:0];
-  assign weight_im = weight[31:16];
-  assign sample_re = sample[15:0];
-  assign sample_im = sample[31:16];
+  // sum four digit rows of one weight part
+  // The digits arrive recoded from flops, so each row is a plain choice of
+  // zero, the weight or twice the weight, inverted with a carry when negative.
+  function automatic logic signed [23:0] digit_sum(input logic signed [17:0] value, input logic [11:0] group);
+    logic signed [23:0] total;
+    logic signed [17:0] magnitude;
+    logic signed [17:0] row;
+    total = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      if (group[3*digit]) begin
+        magnitude = value;
+      end
+      else if (group[3*digit+1]) begin
+        magnitude = value <<< 1;
+      end
+      else begin
+        magnitude = '0;
+      end
+      row = group[3*digit+2] ? ~magnitude : magnitude;
+      total = total + ((24'(row) + 24'(group[3*digit+2])) <<< (2 * digit));
+    end
+    return total;
+  endfunction
 
-  // split each sample part into a signed high byte and an unsigned low byte
-  assign sample_re_high = sample_re[15:8];
-  assign sample_im_high = sample_im[15:8];
-  assign sample_re_low = {1'b0, sample_re[7:0]};
-  assign sample_im_low = {1'b0, sample_im[7:0]};
-
-  // form eight 16 x 8 products
+  // form eight products of a weight part and four sample digits
   always_ff @(posedge clk) begin
-    rr_high <= weight_re * sample_re_high;
-    rr_low <= weight_re * sample_re_low;
-    ii_high <= weight_im * sample_im_high;
-    ii_low <= weight_im * sample_im_low;
-    ri_high <= weight_re * sample_im_high;
-    ri_low <= weight_re * sample_im_low;
-    ir_high <= weight_im * sample_re_high;
-    ir_low <= weight_im * sample_re_low;
+    rr_low <= digit_sum(weight_re, digits[11:0]);
+    rr_high <= digit_sum(weight_re, digits[23:12]);
+    ii_low <= digit_sum(weight_im, digits[35:24]);
+    ii_high <= digit_sum(weight_im, digits[47:36]);
+    ri_low <= digit_sum(weight_re, digits[35:24]);
+    ri_high <= digit_sum(weight_re, digits[47:36]);
+    ir_low <= digit_sum(weight_im, digits[11:0]);
+    ir_high <= digit_sum(weight_im, digits[23:12]);
   end
 
-  // weigh the high bytes and sum both parts
-  assign rr_high_wide = {{1{rr_high[23]}}, rr_high, 8'd0};
-  assign ii_high_wide = {{1{ii_high[23]}}, ii_high, 8'd0};
-  assign ri_high_wide = {{1{ri_high[23]}}, ri_high, 8'd0};
-  assign ir_high_wide = {{1{ir_high[23]}}, ir_high, 8'd0};
-  assign rr_low_wide = {{9{rr_low[23]}}, rr_low};
-  assign ii_low_wide = {{9{ii_low[23]}}, ii_low};
-  assign ri_low_wide = {{9{ri_low[23]}}, ri_low};
-  assign ir_low_wide = {{9{ir_low[23]}}, ir_low};
-
+  // sum the parts of equal weight, leaving the high part to the rounding
   always_ff @(posedge clk) begin
-    product_re <= rr_high_wide + rr_low_wide - ii_high_wide - ii_low_wide;
-    product_im <= ri_high_wide + ri_low_wide + ir_high_wide + ir_low_wide;
+    product_re_high <= 25'(rr_high) - 25'(ii_high);
+    product_re_low <= 25'(rr_low) - 25'(ii_low);
+    product_im_high <= 25'(ri_high) + 25'(ir_high);
+    product_im_low <= 25'(ri_low) + 25'(ir_low);
   end
 
 endmodule

@@ -1,8 +1,10 @@
 // Partial sum rounding
 
 module port_combine_round (
-  input  logic signed [32:0] first,
-  input  logic signed [32:0] second,
+  input  logic signed [24:0] first_high,
+  input  logic signed [24:0] first_low,
+  input  logic signed [24:0] second_high,
+  input  logic signed [24:0] second_low,
   output logic [17:0]        result
 );
 
@@ -12,8 +14,10 @@ module port_combine_round (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [18:0]        scaled;
 
-  // add the two antennas with the rounding term, then keep bits 33:15
-  assign sum = {first[32], first} + {second[32], second} + 34'sd16384;
+  // add both antennas, each as a high part weighted by 256 and a low part,
+  // with the rounding term, then keep bits 33:15
+  assign sum = (34'(first_high) <<< 8) + 34'(first_low) + (34'(second_high) <<< 8) + 34'(second_low)
+             + 34'sd16384;
   assign scaled = sum[33:15];
 
   // clip to 18 bits

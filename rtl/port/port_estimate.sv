@@ -215,9 +215,8 @@ module port_estimate
   logic [15:0]        phase_angle;
   logic [15:0]        slope_angle;
   logic               u1_valid;
-  logic [15:0]        u1_phase_angle;
   logic [ANGLE_BITS-1:0] u1_slope_angle;
-  logic [ANGLE_BITS-1:0] u1_shift_low;
+  logic [ANGLE_BITS-1:0] u1_phase_low;
   logic [ANGLE_BITS-1:0] u1_shift_high;
   logic [10:0]        centroid;
   logic               angle_busy;
@@ -413,7 +412,9 @@ module port_estimate
   assign e0_flags.pair = pilot_now && start_seen[1];
   assign e0_flags.final_end = conclude && complete;
 
-  // stage 1: multiply by the partner in byte halves
+  // stage 1: multiply the partner by the beat in byte halves
+  // The partner comes through the start-of-message choice, so it is kept out
+  // of the recoded operand.
   always_ff @(posedge clk) begin
     if (!rst_core_n || resync) begin
       e1_flags <= '0;
@@ -425,14 +426,14 @@ module port_estimate
   always_ff @(posedge clk) begin
     e1_i <= e0_i;
     e1_q <= e0_q;
-    e1_i_by_partner_i_low <= e0_i * signed'({1'b0, start_i[1][7:0]});
-    e1_i_by_partner_i_high <= e0_i * signed'(start_i[1][15:8]);
-    e1_q_by_partner_q_low <= e0_q * signed'({1'b0, start_q[1][7:0]});
-    e1_q_by_partner_q_high <= e0_q * signed'(start_q[1][15:8]);
-    e1_q_by_partner_i_low <= e0_q * signed'({1'b0, start_i[1][7:0]});
-    e1_q_by_partner_i_high <= e0_q * signed'(start_i[1][15:8]);
-    e1_i_by_partner_q_low <= e0_i * signed'({1'b0, start_q[1][7:0]});
-    e1_i_by_partner_q_high <= e0_i * signed'(start_q[1][15:8]);
+    e1_i_by_partner_i_low <= signed'({1'b0, e0_i[7:0]}) * start_i[1];
+    e1_i_by_partner_i_high <= signed'(e0_i[15:8]) * start_i[1];
+    e1_q_by_partner_q_low <= signed'({1'b0, e0_q[7:0]}) * start_q[1];
+    e1_q_by_partner_q_high <= signed'(e0_q[15:8]) * start_q[1];
+    e1_q_by_partner_i_low <= signed'({1'b0, e0_q[7:0]}) * start_i[1];
+    e1_q_by_partner_i_high <= signed'(e0_q[15:8]) * start_i[1];
+    e1_i_by_partner_q_low <= signed'({1'b0, e0_i[7:0]}) * start_q[1];
+    e1_i_by_partner_q_high <= signed'(e0_i[15:8]) * start_q[1];
     e1_symbol_count <= 9'(e0_ns) * 9'd14 + 9'(e0_sym) + 9'd1;
   end
 
@@ -710,7 +711,7 @@ module port_estimate
     centroid <= 11'(width) * 11'd6 - 11'd1 + 11'(cfg_delta);
   end
 
-  // stage U1: slope angle times centroid in two halves
+  // stage U1: slope angle times centroid in two halves, the phase in the low one
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       u1_valid <= 1'b0;
@@ -720,9 +721,8 @@ module port_estimate
   end
 
   always_ff @(posedge clk) begin
-    u1_phase_angle <= phase_angle;
     u1_slope_angle <= ANGLE_BITS'(signed'(slope_angle));
-    u1_shift_low <= ANGLE_BITS'(signed'(slope_angle)) * ANGLE_BITS'(centroid[5:0]);
+    u1_phase_low <= {phase_angle, 2'b00} - ANGLE_BITS'(signed'(slope_angle)) * ANGLE_BITS'(centroid[5:0]);
     u1_shift_high <= ANGLE_BITS'((ANGLE_BITS'(signed'(slope_angle)) * ANGLE_BITS'(centroid[10:6])) << 6);
   end
 
@@ -747,7 +747,7 @@ module port_estimate
       est_phi <= '0;
       est_slope <= '0;
     end else begin
-      est_phi <= est_phi + {u1_phase_angle, 2'b00} - u1_shift_low - u1_shift_high;
+      est_phi <= est_phi + u1_phase_low - u1_shift_high;
       est_slope <= est_slope + u1_slope_angle;
     end
   end

@@ -13,6 +13,7 @@ module port_estimate_angle #(
 
   localparam int STAGES = 8;
   localparam int SHIFT_BITS = $clog2(WIDTH);
+  localparam int SPLIT = 9;
 
   // arctangent of 2**-i in units of 2 pi / 65536
   localparam logic [15:0] ATAN [16] = '{
@@ -33,14 +34,32 @@ module port_estimate_angle #(
   logic signed [15:0]    n_x;
   logic signed [15:0]    n_y;
   logic                  n_negative;
-  logic signed [17:0]    turned_sum;
   logic                  first_up;
-  logic signed [17:0]    first_x;
-  logic signed [17:0]    first_y;
-  logic [15:0]           first_angle;
-  logic signed [17:0]    cordic_x [1:7];
-  logic signed [17:0]    cordic_y [1:7];
+  logic signed [17:0]    x_base [7];
+  logic signed [17:0]    y_base [7];
+  logic [15:0]           angle_base [7];
+  logic                  x_select [1:6];
+  logic [SPLIT-1:0]      x_low [1:6];
+  logic [17-SPLIT:0]     x_high [1:6][2];
+  logic                  y_select [1:6];
+  logic [SPLIT-1:0]      y_low [1:6];
+  logic [17-SPLIT:0]     y_high [1:6][2];
+  logic                  last_select;
+  logic [1:0]            last_negative;
   logic [15:0]           cordic_angle [1:7];
+  logic                  last_up;
+  logic [15:0]           angle_plus;
+  logic [15:0]           angle_minus;
+
+  // sum of three rows as a sum and a carry row, {carry, sum}
+  function automatic logic [35:0] compress(input logic [17:0] first, input logic [17:0] second,
+                                           input logic [17:0] third);
+    logic [17:0] sum;
+    logic [16:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first[16:0] & second[16:0]) | (first[16:0] & third[16:0]) | (second[16:0] & third[16:0]);
+    return {carry, 1'b0, sum};
+  endfunction
 
   // mask with the bit length of the magnitude
   // The magnitude of -2**j is one bit longer than its complement, so that case
@@ -91,69 +110,181 @@ module port_estimate_angle #(
   end
 
   // iteration 0 with the plus ones of the turn
-  assign turned_sum = 18'(n_x) + 18'(n_y) + {16'd0, n_negative, 1'b0};
   assign first_up = n_negative ? (n_y >= -16'sd1) : (n_y >= 16'sd0);
+  assign x_base[0] = {{2{n_x[15]}}, n_x};
+  assign y_base[0] = {{2{n_y[15]}}, n_y};
+  assign angle_base[0] = {n_negative, 15'd0};
 
-  always_comb begin
-    if (first_up) begin
-      first_x = turned_sum;
-      first_y = 18'(n_y) - 18'(n_x);
-      first_angle = {n_negative, 15'd0} + ATAN[0];
-    end else begin
-      first_x = 18'(n_x) - 18'(n_y);
-      first_y = turned_sum;
-      first_angle = {n_negative, 15'd0} - ATAN[0];
-    end
+  // rebuild the values that the last stage left in two halves
+  for (genvar stage = 1; stage < 7; stage++) begin : g_value
+    assign x_base[stage] = {x_select[stage] ? x_high[stage][1] : x_high[stage][0], x_low[stage]};
+    assign y_base[stage] = {y_select[stage] ? y_high[stage][1] : y_high[stage][0], y_low[stage]};
+    assign angle_base[stage] = cordic_angle[stage];
   end
 
-  // iteration 1 follows in the same stage
-  always_ff @(posedge clk) begin
-    if (first_y >= 0) begin
-      cordic_x[1] <= first_x + (first_y >>> 1);
-      cordic_y[1] <= first_y - (first_x >>> 1);
-      cordic_angle[1] <= first_angle + ATAN[1];
-    end else begin
-      cordic_x[1] <= first_x - (first_y >>> 1);
-      cordic_y[1] <= first_y + (first_x >>> 1);
-      cordic_angle[1] <= first_angle - ATAN[1];
-    end
-  end
-
-  // run iterations 2 to 13, two per stage
-  for (genvar stage = 1; stage < 7; stage++) begin : g_cordic
+  // two iterations a stage
+  // The first iteration is left as a sum of two rows and a small carry, and
+  // the shifted middle value as the shifted rows and the carry out of the bits
+  // that the shift drops, which is exact. The rows are compressed to two, and
+  // the final sum is stored as a low half, its carry and both high halves, so
+  // that the next stage picks the high half instead of waiting for the carry.
+  for (genvar stage = 0; stage < 7; stage++) begin : g_pair
     localparam int FIRST = 2 * stage;
     localparam int SECOND = 2 * stage + 1;
-    logic signed [17:0] middle_x;
-    logic signed [17:0] middle_y;
-    logic [15:0]        middle_angle;
+    logic                  first_dir;
+    logic signed [17:0]    x_step;
+    logic signed [17:0]    y_step;
+    logic [1:0]            x_carry;
+    logic [1:0]            y_carry;
+    logic                  up;
+    // only the sign and the carries are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [17:0]    middle_y;
+    logic [SECOND+1:0]     x_drop;
+    logic [SECOND+1:0]     y_drop;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]            x_round;
+    logic [1:0]            y_round;
+    logic signed [17:0]    x_base_shifted;
+    logic signed [17:0]    x_step_shifted;
+    logic signed [17:0]    y_base_shifted;
+    logic signed [17:0]    y_step_shifted;
+    logic [17:0]           rows [4][5];
+    logic [SPLIT:0]        low_sum [4];
+    logic [17-SPLIT:0]     high_sum [4][2];
+    logic [15:0]           next_up;
+    logic [15:0]           next_down;
 
-    always_comb begin
-      if (cordic_y[stage] >= 0) begin
-        middle_x = cordic_x[stage] + (cordic_y[stage] >>> FIRST);
-        middle_y = cordic_y[stage] - (cordic_x[stage] >>> FIRST);
-        middle_angle = cordic_angle[stage] + ATAN[FIRST];
-      end else begin
-        middle_x = cordic_x[stage] - (cordic_y[stage] >>> FIRST);
-        middle_y = cordic_y[stage] + (cordic_x[stage] >>> FIRST);
-        middle_angle = cordic_angle[stage] - ATAN[FIRST];
+    // first iteration as rows
+    if (stage == 0) begin : g_turn
+      assign first_dir = first_up;
+      assign x_step = first_up ? y_base[0] : ~y_base[0];
+      assign x_carry = first_up ? {n_negative, 1'b0} : 2'd1;
+      assign y_step = first_up ? ~x_base[0] : x_base[0];
+      assign y_carry = first_up ? 2'd1 : {n_negative, 1'b0};
+    end else begin : g_iterate
+      logic signed [17:0] x_shifted;
+      logic signed [17:0] y_shifted;
+
+      assign first_dir = !y_base[stage][17];
+      assign x_shifted = x_base[stage] >>> FIRST;
+      assign y_shifted = y_base[stage] >>> FIRST;
+      assign x_step = first_dir ? y_shifted : ~y_shifted;
+      assign x_carry = {1'b0, !first_dir};
+      assign y_step = first_dir ? ~x_shifted : x_shifted;
+      assign y_carry = {1'b0, first_dir};
+    end
+
+    // direction of the second iteration
+    assign middle_y = y_base[stage] + y_step + 18'(y_carry);
+    assign up = !middle_y[17];
+
+    // carries out of the bits that the shift drops
+    assign x_drop = (SECOND+2)'(x_base[stage][SECOND-1:0]) + (SECOND+2)'(x_step[SECOND-1:0]) + (SECOND+2)'(x_carry);
+    assign y_drop = (SECOND+2)'(y_base[stage][SECOND-1:0]) + (SECOND+2)'(y_step[SECOND-1:0]) + (SECOND+2)'(y_carry);
+    assign x_round = x_drop[SECOND+1:SECOND];
+    assign y_round = y_drop[SECOND+1:SECOND];
+    assign x_base_shifted = x_base[stage] >>> SECOND;
+    assign x_step_shifted = x_step >>> SECOND;
+    assign y_base_shifted = y_base[stage] >>> SECOND;
+    assign y_step_shifted = y_step >>> SECOND;
+
+    // rows of x plus, x minus, y plus and y minus
+    // A subtracted row is inverted, and its plus one joins the small row.
+    assign rows[0][0] = x_base[stage];
+    assign rows[0][1] = x_step;
+    assign rows[0][2] = y_base_shifted;
+    assign rows[0][3] = y_step_shifted;
+    assign rows[0][4] = 18'(x_carry) + 18'(y_round);
+    assign rows[1][0] = x_base[stage];
+    assign rows[1][1] = x_step;
+    assign rows[1][2] = ~y_base_shifted;
+    assign rows[1][3] = ~y_step_shifted;
+    assign rows[1][4] = 18'(x_carry) + 18'd2 - 18'(y_round);
+    assign rows[2][0] = y_base[stage];
+    assign rows[2][1] = y_step;
+    assign rows[2][2] = x_base_shifted;
+    assign rows[2][3] = x_step_shifted;
+    assign rows[2][4] = 18'(y_carry) + 18'(x_round);
+    assign rows[3][0] = y_base[stage];
+    assign rows[3][1] = y_step;
+    assign rows[3][2] = ~x_base_shifted;
+    assign rows[3][3] = ~x_step_shifted;
+    assign rows[3][4] = 18'(y_carry) + 18'd2 - 18'(x_round);
+
+    for (genvar result = 0; result < 4; result++) begin : g_result
+      logic [35:0] level_1;
+      logic [35:0] level_2;
+      logic [35:0] level_3;
+
+      // compress five rows to two
+      assign level_1 = compress(rows[result][0], rows[result][1], rows[result][2]);
+      assign level_2 = compress(rows[result][3], level_1[17:0], level_1[35:18]);
+      assign level_3 = compress(rows[result][4], level_2[17:0], level_2[35:18]);
+
+      // add the low half, and the high half for either carry
+      assign low_sum[result] = (SPLIT+1)'(level_3[SPLIT-1:0]) + (SPLIT+1)'(level_3[18+SPLIT-1:18]);
+      assign high_sum[result][0] = level_3[17:SPLIT] + level_3[35:18+SPLIT];
+      assign high_sum[result][1] = level_3[17:SPLIT] + level_3[35:18+SPLIT] + (18-SPLIT)'(1);
+    end
+
+    assign next_up = angle_base[stage] + (first_dir ? ATAN[FIRST] + ATAN[SECOND] : ATAN[SECOND] - ATAN[FIRST]);
+    assign next_down = angle_base[stage] + (first_dir ? ATAN[FIRST] - ATAN[SECOND] : 16'd0 - ATAN[FIRST] - ATAN[SECOND]);
+
+    // x plus with y minus, or x minus with y plus
+    always_ff @(posedge clk) begin
+      cordic_angle[stage+1] <= up ? next_up : next_down;
+    end
+
+    if (stage < 6) begin : g_store
+      always_ff @(posedge clk) begin
+        if (up) begin
+          x_select[stage+1] <= low_sum[0][SPLIT];
+          x_low[stage+1] <= low_sum[0][SPLIT-1:0];
+          x_high[stage+1] <= high_sum[0];
+          y_select[stage+1] <= low_sum[3][SPLIT];
+          y_low[stage+1] <= low_sum[3][SPLIT-1:0];
+          y_high[stage+1] <= high_sum[3];
+        end else begin
+          x_select[stage+1] <= low_sum[1][SPLIT];
+          x_low[stage+1] <= low_sum[1][SPLIT-1:0];
+          x_high[stage+1] <= high_sum[1];
+          y_select[stage+1] <= low_sum[2][SPLIT];
+          y_low[stage+1] <= low_sum[2][SPLIT-1:0];
+          y_high[stage+1] <= high_sum[2];
+        end
+      end
+    end else begin : g_sign
+      // keep only the sign of the last y
+      always_ff @(posedge clk) begin
+        if (up) begin
+          last_select <= low_sum[3][SPLIT];
+          last_negative <= {high_sum[3][1][17-SPLIT], high_sum[3][0][17-SPLIT]};
+        end else begin
+          last_select <= low_sum[2][SPLIT];
+          last_negative <= {high_sum[2][1][17-SPLIT], high_sum[2][0][17-SPLIT]};
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (middle_y >= 0) begin
-        cordic_x[stage+1] <= middle_x + (middle_y >>> SECOND);
-        cordic_y[stage+1] <= middle_y - (middle_x >>> SECOND);
-        cordic_angle[stage+1] <= middle_angle + ATAN[SECOND];
-      end else begin
-        cordic_x[stage+1] <= middle_x - (middle_y >>> SECOND);
-        cordic_y[stage+1] <= middle_y + (middle_x >>> SECOND);
-        cordic_angle[stage+1] <= middle_angle - ATAN[SECOND];
+    // keep both outcomes of iteration 14 after the last pair
+    // Iteration 14 moves the angle only, by one, and iteration 15 adds an
+    // arctangent of 0, so the result is a choice between two flops.
+    if (stage == 6) begin : g_last
+      always_ff @(posedge clk) begin
+        if (up) begin
+          angle_plus <= next_up + ATAN[14];
+          angle_minus <= next_up - ATAN[14];
+        end else begin
+          angle_plus <= next_down + ATAN[14];
+          angle_minus <= next_down - ATAN[14];
+        end
       end
     end
   end
 
-  // iteration 14 moves the angle only; iteration 15 adds an arctangent of 0
+  assign last_up = !last_negative[last_select];
   assign done = stage_valid[STAGES];
-  assign angle = (cordic_y[7] >= 0) ? cordic_angle[7] + ATAN[14] : cordic_angle[7] - ATAN[14];
+  assign angle = last_up ? angle_plus : angle_minus;
 
 endmodule
