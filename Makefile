@@ -51,8 +51,9 @@ validate:
 	$(SIGNOFF) validate signoff/ulc_port.toml
 	$(SIGNOFF) validate signoff/ulc_top.toml
 
-early-port: $(BUILD)/ulc_port/synth.v
-	$(SIGNOFF) run signoff/ulc_port.toml --early $< --out $(BUILD)/signoff-work/ulc_port.early
+# The partition is judged on its placed layout, so that taps count too
+early-port: $(BUILD)/ulc_port/placed.odb
+	$(SIGNOFF) run signoff/ulc_port.toml --early $(BUILD)/ulc_port/placed.def --out $(BUILD)/signoff-work/ulc_port.early
 
 early-top: $(BUILD)/ulc_top/synth.v
 	$(SIGNOFF) run signoff/ulc_top.toml --early $< --out $(BUILD)/signoff-work/ulc_top.early
@@ -62,3 +63,4 @@ FORCE:
 # Layout
 # The layout flow adds its own targets once its make file is in place.
 -include flow/layout.mk
+include tools/eqcheck.mk
