@@ -36,7 +36,9 @@ port_ingress    clk_rx      captures MAC beats, drops a frame
                             whose first beat finds no room, keeps one FIFO entry for an
                             end word, counts drops
 port_fifo       both        64-word two-clock FIFO on ``fakeregfile_64x64``, 7-bit Gray
-                            pointers, flush handshake on a reset of either side
+                            pointers, length and exponent checks of each frame as it is
+                            written, a Gray count of complete frames, flush handshake
+                            on a reset of either side
 port_unpack     clk_core    header parsing and checks, BFP unpacking, one sample a cycle
 port_derotate   clk_core    phase ``phi + s * k``, sine and cosine, one complex multiply
 port_estimate   clk_core    pilot stripping with the Gold sequence, sums, CORDIC, update
@@ -56,6 +58,16 @@ binary and counts the free words, because the ingress needs that count to
 keep an entry for an end word and to drop a frame at its first beat. A free
 count of zero is the reference's full condition (top two Gray bits
 different, the rest equal).
+
+The core side starts a frame only once the whole frame is in the FIFO. The
+write side checks the frame's length against its eCPRI payload size and
+every PRB exponent as the words go in, and writes the verdict into the side
+band of the frame's first word when its last word arrives. A Gray count of
+complete frames, which steps by one a frame, crosses to the core side
+beside the pointers. The unpacker can then drop a bad frame before any of
+its samples is written. A frame is at most 33 words, so it always fits in
+64, and the cost is up to one frame time (about 224 ``clk_core`` cycles) of
+latency ahead of the unpacker.
 
 Top units
 ---------
@@ -191,6 +203,13 @@ adder tree                                    3
 rounding, saturation and output register      2
 total                                         17
 ===========================================  ======
+
+The launch is decided a cycle ahead, into a register of its own, from
+registered comparisons of every partition's write position with the read
+position, so that the eight comparisons and the launch do not share one
+cycle. This works because reads are at least 4 cycles apart with one
+multiplier. The adder tree takes the masked partial sums into registers of
+its own and uses parallel-prefix adders in each stage.
 
 The 17 cycles leave one of the 18 allowed by the interface. ``top_out`` holds
 one place for every read in flight, so that a read launched on a credit
@@ -437,7 +456,9 @@ partition macro area                      1,639 um2
 partition utilization                     54%
 top column, weight RAM row                58.8 um wide at least
 channel                                   10.8 um
-partition area and outline                to be fixed by the first synthesis
+partition cells, first synthesis          34,854 (runs/ 001)
+partition core                            110.16 x 120.96 um (runs/ 002)
+top die                                   543.24 x 274.32 um, 1.98:1 (runs/ 003)
 ========================================  =====================================
 
 Routing and power
