@@ -29,7 +29,7 @@ First round
        (4.5 us paced, 1.6 us at line rate). A sample beyond the window waits, so
        unread data is never overwritten, and the frames that then find the FIFO
        full are dropped and counted.
-     - runs ``skew`` (within the window) and ``overflow`` (past it)
+     - run ``skew`` (300 positions of skew, then one RU 900 positions ahead)
    * - R2
      - Ports 0 and 1 share a CDM group with cover [+1, -1]. Adjacent pilots give
        N(abs(H0)^2 - abs(H1)^2); with abs(H1) > abs(H0) the angle is pi and the
@@ -52,21 +52,22 @@ First round
      - Every partition has the same depth, one top flop each way plus the
        partition's own port flops. The adder tree asserts that all valids
        coincide. Read latency 17 cycles.
-     - run ``workload`` (read latency figure); assertion in the adder tree
+     - run ``workload`` (read latency figure); assertions in the adder tree
    * - R5
      - A position that restarts every slot reuses addresses across the slot
        boundary at 273 PRBs, so an early RU overwrites unread data.
      - high
      - Running position from the absolute symbol number, compared modulo a power
        of two; width changes only at a resynchronization. S1 refines the moduli.
-     - run ``widths`` (189 and 273 PRBs across a slot boundary)
+     - run ``slot273`` (273 PRBs across a slot boundary); the generator also
+       builds ``slot189``, which is left out of the default set for time
    * - R6
      - A core reset alone clears the read pointer while the write pointer stays,
        so stale words are read, and the pointer jump can be caught half changed.
      - high
      - A reset on either side flushes both sides of the FIFO by handshake. Every
        reset is held at least 32 ns with its clock running.
-     - run ``resets``
+     - runs ``resets`` and ``short_resets``
    * - R7
      - A bad frame shows only at ``tlast``; a frame cut by overflow loses ``tlast``
        and the next header is parsed as payload.
@@ -74,7 +75,9 @@ First round
      - Drop a whole frame only at its first beat, keep an entry for an error end
        word, check headers before any write, count pilots only at a good
        ``tlast``, and document that an errored frame's samples may be used.
-     - run ``errors``
+     - runs ``estimate`` (FCS error on a DMRS frame), ``frame_length`` and
+       ``skew`` (frames dropped for no room). A cut in mid-frame is not shown
+       to happen in ``skew``.
    * - R8
      - A partition read in flight when the core resets never returns; after a cfg
        reset a stale acknowledge answers the next access.
@@ -82,14 +85,14 @@ First round
      - Requests carry a toggle that the acknowledge returns; a cfg reset clears
        the core side; core and partition accesses end with SLVERR during a core
        reset.
-     - run ``access``
+     - run ``registers``
    * - R9
      - If the ``clk_cfg`` divider is reset by neither reset alone, it starts
        unknown and four-state simulation never sees ``clk_cfg`` toggle.
      - medium
      - The divider is reset while both resets are low, and ``rst_cfg_n`` rises at
        least three ``clk_cfg`` cycles after ``rst_core_n``.
-     - four-state simulation script; run ``resets``
+     - four-state simulation script; runs ``resets`` and ``short_resets``
    * - R10
      - With top flops at 350 ps and 100 ps of cross-level skew, any partition tree
        over about 255 ps fails at the top.
@@ -132,14 +135,14 @@ Second round
      - The position uses the symbol modulo 2048 and is compared modulo 8192.
        2048 x 12 x width is a multiple of 8192 for every width, and the frameId
        wrap (71,680 symbols) is a multiple of 2048.
-     - model test of the position at widths 1, 24, 189 and 273; run ``widths``
+     - model test of the position at widths 1, 24, 189 and 273; run ``slot273``
    * - S2
      - A lost message leaves old samples at its addresses, and the write position
        moves past them, so the top combines stale data unmarked.
      - high
      - A message that starts beyond its antenna's expected position first has the
        gap written as zeros, counted under GAP_POSITIONS.
-     - run ``gaps``
+     - run ``late_ru`` (a lost message)
    * - S3
      - Summing raw pilots for the phase cancels once the delay turns their phase
        through a full cycle across the band (about 10 ns at 273 PRBs), and inverts
@@ -159,7 +162,7 @@ Second round
      - Positions are 13 bits and compared modulo 8192, so data up to 4096
        positions late (44 us at 273 PRBs) is seen as late, dropped and counted,
        and the partition is timed out. Beyond that it would alias.
-     - run ``late``
+     - run ``late_ru`` (an RU 20 us late)
    * - S5
      - Nothing ties a weight block to its slot, so late weights or a block cut by
        a reset leave the banks one slot off.
@@ -168,7 +171,7 @@ Second round
        ``wt_tlast``. A slot is read only from a bank tagged with that slot; after
        WT_TIMEOUT it is read as it is with ``cmb_tuser`` set. ``wt_tready`` stays
        low while the target bank is being read.
-     - run ``weights``
+     - run ``late_weights``
    * - S6
      - Inputs with a zero minimum input delay into flops 330 to 420 ps down the
        clock tree need about 3,700 hold buffers at the top.
