@@ -214,9 +214,7 @@ module ulc_top (
   logic [7:0] port_ps_layer;
   logic [7:0][17:0] port_ps_re;
   logic [7:0][17:0] port_ps_im;
-  // verilator lint_off UNUSEDSIGNAL
   logic [7:0][3:0] port_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   // up pipeline flops
   logic [7:0] reg_ack_q;
@@ -235,8 +233,9 @@ module ulc_top (
   logic sum_last;
   logic sum_user;
 
-  // chains are stitched in layout
-  assign scan_out = '0;
+  // partition chains pass straight through; the top's own are stitched in layout
+  assign scan_out[31:0] = port_scan_out;
+  assign scan_out[36:32] = '0;
 
   top_clocks u_clocks (
     .clk_core        (clk_core),
