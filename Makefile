@@ -64,3 +64,5 @@ FORCE:
 # The layout flow adds its own targets once its make file is in place.
 -include flow/layout.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
+include tools/fourstate/fourstate.mk
