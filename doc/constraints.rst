@@ -114,7 +114,7 @@ flops that they hold, so their logic must fit in the window as well.
 Scan chains 4k to 4k+2 pass the top into the ``clk_core`` flops of
 partition k, and 4k+3 into its ``clk_rx`` flops. Chains 32 to 34 are on
 ``clk_core`` and 35 and 36 on ``clk_cfg``. The top's 300 ps and its wire
-fit inside the partition's scan budget of 600.
+fit inside the partition's scan budget of 450.
 
 Partition budgets
 -----------------
@@ -130,14 +130,18 @@ Share of the 941.2 ps cycle                         ps
 setup uncertainty                                   28.3
 cross-level skew, as planned for the clock spine    100
 top flop, clock to output                           70
-top wire and repeaters, to the partition's pin      430
-partition, from its pin to its port flop            312.9
+top wire and repeaters, to the partition's pin      280
+partition, from its pin to its port flop            462.9
 ==================================================  ======
 
-The partition therefore sees its interface inputs 600 ps after its mean
-clock arrival (100 + 70 + 430), and gives the top 600 ps after its outputs
-(wire, skew and the top flop's setup), keeping 312.9 ps from its own clock
-to the pin. The minimum delay of both is -100, the planned cross-level
+The partition therefore sees its interface inputs 450 ps after its mean
+clock arrival (100 + 70 + 280), and gives the top 450 ps after its outputs
+(wire, skew and the top flop's setup), keeping 462.9 ps from its own clock
+to the pin. The share inside the partition is the larger one because the
+hold repair of a -100 ps minimum delay takes about 140 ps of delay at the
+fast corner, which is about 250 ps at the slow one. A split of 600 and 312.9
+was tried first and left hold 40 ps short at the fast corner with setup at
+0 on the same paths. The minimum delay of both is -100, the planned cross-level
 skew, so that hold on every path between the levels is repaired inside the
 partition and the top needs no hold buffers on them.
 
@@ -150,16 +154,16 @@ south edge to the north row of partitions, 2750 in all, with a minimum of
 Ports                                 Dir   Clock     Max   Min
 ====================================  ====  ========  ====  ====
 fh_tdata, fh_tkeep, fh_tvalid, ...    in    clk_rx    2750  0
-rst_core_n, rd_*, wb_*, reg_req, ...  in    clk_core  600   -100
-reg_ack, reg_rdata, st_*, ps_*        out   clk_core  600   -100
-scan_in[2:0], scan_out[2:0]           both  clk_core  600   -100
-scan_in[3], scan_out[3]               both  clk_rx    600   -100
+rst_core_n, rd_*, wb_*, reg_req, ...  in    clk_core  450   -100
+reg_ack, reg_rdata, st_*, ps_*        out   clk_core  450   -100
+scan_in[2:0], scan_out[2:0]           both  clk_core  450   -100
+scan_in[3], scan_out[3]               both  clk_rx    450   -100
 ====================================  ====  ========  ====  ====
 
 ``rst_core_n`` of the partition comes from the top's reset synchronizer and
 is timed like any other interface input. The partition registers it at
 the port before it fans out, so only that one flop must fit in the
-312.9 ps.
+462.9 ps.
 
 Exceptions
 ----------

@@ -41,33 +41,33 @@ input_ns = [0.0, 2.75]
 
 [[timing.port]]
 name = "rst_core_n"
-input_ns = [-0.1, 0.6]
+input_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "rd_*"
-input_ns = [-0.1, 0.6]
+input_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "wb_*"
-input_ns = [-0.1, 0.6]
+input_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "reg_*"
-input_ns = [-0.1, 0.6]
-output_ns = [-0.1, 0.6]
+input_ns = [-0.1, 0.45]
+output_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "st_*"
-output_ns = [-0.1, 0.6]
+output_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "ps_*"
-output_ns = [-0.1, 0.6]
+output_ns = [-0.1, 0.45]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [-0.1, 0.6]
-output_ns = [-0.1, 0.6]
+input_ns = [-0.1, 0.45]
+output_ns = [-0.1, 0.45]
 
 # Crossings
 [[crossing]]

@@ -45,32 +45,33 @@ set_input_delay {*}$rx_clock -max 2750 $fronthaul_inputs
 set_input_delay {*}$rx_clock -min 0 $fronthaul_inputs
 
 # Interface to the top, flop to flop in one clk_core cycle
-# 941.2 less 28.3 of uncertainty leaves 912.9. The partition keeps 312.9
+# 941.2 less 28.3 of uncertainty leaves 912.9. The partition keeps 462.9
 # from its pin to its port flop (or from that flop to its pin), and the
-# delay of 600 holds 100 of cross-level skew, about 70 of the top flop's
-# clock to output and 430 of top wire and repeaters. The minimum of -100
+# delay of 450 holds 100 of cross-level skew, about 70 of the top flop's
+# clock to output and 280 of top wire and repeaters. The minimum of -100
 # is the planned cross-level skew, so that hold on these paths is
-# repaired here and not in the top.
+# repaired here and not in the top; the hold buffers that this takes at the
+# fast corner cost about 250 ps at the slow one, which the 462.9 must hold.
 set interface_inputs [get_ports {rst_core_n rd_cmd rd_group rd_pos wb_data wb_beat wb_load reg_req reg_sel reg_write reg_addr reg_wdata}]
-set_input_delay {*}$core_clock -max 600 $interface_inputs
+set_input_delay {*}$core_clock -max 450 $interface_inputs
 set_input_delay {*}$core_clock -min -100 $interface_inputs
 
 set interface_outputs [get_ports {reg_ack reg_rdata st_wpos st_valid st_seen st_slot st_irq ps_valid ps_layer ps_re ps_im}]
-set_output_delay {*}$core_clock -max 600 $interface_outputs
+set_output_delay {*}$core_clock -max 450 $interface_outputs
 set_output_delay {*}$core_clock -min -100 $interface_outputs
 
 # Scan ports, three chains on clk_core and one on clk_rx
 # They pass the top like the interface and get its budget.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_clock -max 600 $core_chains
+set_input_delay {*}$core_clock -max 450 $core_chains
 set_input_delay {*}$core_clock -min -100 $core_chains
-set_input_delay {*}$rx_clock -max 600 [get_ports {scan_in[3]}]
+set_input_delay {*}$rx_clock -max 450 [get_ports {scan_in[3]}]
 set_input_delay {*}$rx_clock -min -100 [get_ports {scan_in[3]}]
 
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$core_clock -max 600 $core_chains
+set_output_delay {*}$core_clock -max 450 $core_chains
 set_output_delay {*}$core_clock -min -100 $core_chains
-set_output_delay {*}$rx_clock -max 600 [get_ports {scan_out[3]}]
+set_output_delay {*}$rx_clock -max 450 [get_ports {scan_out[3]}]
 set_output_delay {*}$rx_clock -min -100 [get_ports {scan_out[3]}]
 
 # Receive reset
