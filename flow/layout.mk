@@ -1,4 +1,4 @@
-# Layout through placement
+# Layout flow
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_FLOW := $(LAYOUT_ROOT)/flow
@@ -106,3 +106,98 @@ $(BUILD_DIR)/ulc_port/abstract/ulc_port.lef: $(BUILD_DIR)/ulc_port/placed.odb $(
 .PHONY: place-port place-top
 place-port: $(BUILD_DIR)/ulc_port/placed.odb
 place-top: $(BUILD_DIR)/ulc_top/placed.odb
+
+# Clock tree, routing and finishing of the partition
+# Each stage keeps a stamp with the hash of its database, hooks and
+# settings, so it redoes only when one of them changes in content.
+PORT_RESULTS := $(ulc_port_RESULTS)
+PORT_OUT := $(BUILD_DIR)/ulc_port
+PORT_CORNERS ?= WC BC
+PORT_VIEW_CORNERS ?= WC TC BC
+# From the tree on, clock gates may be sized up, and hold repair may use
+# the delay cells (HB*xp67), because an interface input needs several
+# times a buffer's delay. The small cells stay barred letter by letter.
+PORT_SMALL_CELLS = $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*) HAxp5_ASAP7*
+PORT_DONT_USE = $(filter-out ICG* *xp*_ASAP7*,$(LAYOUT_DONT_USE)) $(PORT_SMALL_CELLS) ICGx1_ASAP7* ICG*DC_ASAP7*
+PORT_STAGE = $(ulc_port_ORFS) CORNERS="$(PORT_CORNERS)" DONT_USE_CELLS="$(PORT_DONT_USE)" $(PORT_TOOL_VARS)
+
+define layout_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+PORT_CTS_INPUTS := $(PORT_OUT)/placed.odb $(PORT_RESULTS)/3_place.sdc $(abspath $(PORT_SDC)) \
+  $(LAYOUT_FLOW)/ulc_port/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl \
+  $(wildcard $(LAYOUT_ROOT)/tools/layout_*.tcl)
+PORT_GRT_INPUTS := $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_port/route.mk \
+  $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl
+PORT_ROUTE_INPUTS := $(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
+PORT_FINAL_INPUTS := $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
+PORT_VIEW_INPUTS := $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc $(abspath $(PORT_SDC)) \
+  $(LAYOUT_FLOW)/ulc_port/write_abstract.tcl
+
+$(PORT_OUT)/stamps/cts.stamp: $(PORT_CTS_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_CTS_INPUTS),$(PORT_STAGE))
+
+$(PORT_OUT)/stamps/grt.stamp: $(PORT_GRT_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_GRT_INPUTS),$(PORT_STAGE))
+
+$(PORT_OUT)/stamps/route.stamp: $(PORT_ROUTE_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_ROUTE_INPUTS),$(PORT_STAGE))
+
+$(PORT_OUT)/stamps/final.stamp: $(PORT_FINAL_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_FINAL_INPUTS),$(PORT_STAGE))
+
+$(PORT_OUT)/stamps/views.stamp: $(PORT_VIEW_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_VIEW_INPUTS),$(ulc_port_ORFS) $(PORT_VIEW_CORNERS))
+
+# Clock tree, with its repair in the hook
+$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc &: $(PORT_OUT)/stamps/cts.stamp
+	$(PORT_STAGE) do-4_1_cts do-4_cts
+
+# Global route with repair, judged before detailed routing
+$(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc &: $(PORT_OUT)/stamps/grt.stamp
+	$(PORT_STAGE) do-5_1_grt
+
+# Detailed route and antenna repair, once global routing has left no
+# overflow and setup within the floor (ps) at every corner
+PORT_ROUTE_SETUP_FLOOR ?= -20
+PORT_GRT_JUDGE = awk -v floor=$(PORT_ROUTE_SETUP_FLOOR) \
+  '$$1 == "overflow_edges" && $$2 > 0 { print "Global route overflows on " $$2 " edges"; bad = 1 } \
+   $$1 ~ /^setup_wns_/ && $$2 < floor { print "Global route misses setup: " $$1 " " $$2; bad = 1 } \
+   END { exit bad }'
+
+$(PORT_RESULTS)/5_2_route.odb: $(PORT_OUT)/stamps/route.stamp
+	@$(PORT_GRT_JUDGE) $(PORT_OUT)/global_route_figures.txt || \
+	  { echo "Read the congestion and paths in $(PORT_OUT)/global_route_timing.rpt first"; exit 1; }
+	$(PORT_STAGE) do-5_2_route
+
+# Fillers, the final database and its DEF
+$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc &: $(PORT_OUT)/stamps/final.stamp
+	$(PORT_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Merged GDS, then the routed figures and the files for sign-off
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.odb
+	$(PORT_STAGE) do-gds
+
+$(PORT_OUT)/final.def: $(PORT_RESULTS)/6_final.gds
+	$(PORT_STAGE) run RUN_SCRIPT=$(LAYOUT_FLOW)/route/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_OUT)/final.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_OUT)/final.v
+	cp $(PORT_RESULTS)/6_final.def $@
+
+# Timing views for the top, one corner a session
+$(PORT_OUT)/views/ulc_port.lef: $(PORT_OUT)/stamps/views.stamp
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(abspath $(PORT_SDC)) > $(@D)/ulc_port.sdc
+	for corner in $(PORT_VIEW_CORNERS); do \
+	  $(ulc_port_ORFS) run CORNER=$$corner RUN_SCRIPT=$(LAYOUT_FLOW)/ulc_port/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner LAYOUT_ABSTRACT=$(@D) LAYOUT_ABSTRACT_DB=6_final.odb || exit 1; \
+	done
+
+.PHONY: cts-port grt-port route-port views-port
+cts-port: $(PORT_RESULTS)/4_cts.odb
+grt-port: $(PORT_RESULTS)/5_1_grt.odb
+route-port: $(PORT_OUT)/final.def
+views-port: $(PORT_OUT)/views/ulc_port.lef

@@ -37,3 +37,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing
+include $(LAYOUT_FLOW)/ulc_port/cts.mk
+include $(LAYOUT_FLOW)/ulc_port/route.mk
