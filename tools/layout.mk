@@ -3,3 +3,10 @@
 # The router takes OpenROAD's command line and scripts, and runs the stock flow
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 LAYOUT_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# Clock tree of the partition
+# The tree builder's own skew and slew limits replace the stock options,
+# so the cluster size, buffers and root cell are given here again.
+PORT_TOOL_VARS = LAYOUT_CLOCK_BALANCE_TCL=$(LAYOUT_ROOT)/tools/layout_balance_clocks.tcl \
+  CTS_ARGS="-max_skew 20 -max_slew 50 -sink_clustering_size 32 -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"
