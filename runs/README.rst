@@ -65,3 +65,14 @@ this file give the cause and fix of each run that decided something.
      -
      - 10,001
      - 543.24 x 274.32 um die
+   * - 004
+     - 7ac2d65
+     - ulc_port
+     - routed, GDS, views
+     - +7.3 SS
+     - 0
+     - +9.6 FF, +23.2 SS
+     - 0
+     - 0 router markers
+     - 44,117
+     - 6,321.6 cells, 55.98% of the core
