@@ -41,6 +41,7 @@ input_ns = [0.0, 2.75]
 
 [[timing.port]]
 name = "rst_core_n"
+modes = ["func"]
 input_ns = [-0.1, 0.45]
 
 [[timing.port]]
@@ -68,6 +69,12 @@ output_ns = [-0.1, 0.45]
 name = "scan_*"
 input_ns = [-0.1, 0.45]
 output_ns = [-0.1, 0.45]
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register bus carries 32-bit write data to every level, and no partition register has a writable bit above 15"
 
 # Crossings
 [[crossing]]

@@ -80,6 +80,13 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 
 # FIFO crossings between clk_rx and clk_core
+# Collect the first stages of the synchronizers into clk_core
+set core_synchronizers {}
+foreach cell [all_registers -cells -clock clk_core] {
+  if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
+    lappend core_synchronizers $cell
+  }
+}
 # Every crossing enters the first stage of a ulc_sync: the Gray write and
 # read pointers, the Gray count of finished frames, the flush request,
 # acknowledge and level, and the drop toggle. Bound each path to one
@@ -87,23 +94,18 @@ set_false_path -hold -from [get_ports rst_rx_n]
 # of the faster clock, and drop hold, which the two stages make harmless.
 # The stages are taken by their own clock, so that a scan path within one
 # domain keeps its hold check.
-set core_synchronizers {}
-foreach cell [all_registers -cells -clock clk_core] {
-  if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
-    lappend core_synchronizers $cell
-  }
-}
 set_max_delay 941.2 -ignore_clock_latency -from [get_clocks clk_rx] -to $core_synchronizers
 set_false_path -hold -from [get_clocks clk_rx] -to $core_synchronizers
 
-# Bound the paths from clk_core into the clk_rx stages the same way, for
-# the same reason.
+# Collect the first stages into clk_rx
 set rx_synchronizers {}
 foreach cell [all_registers -cells -clock clk_rx] {
   if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
     lappend rx_synchronizers $cell
   }
 }
+# Bound the paths from clk_core into the clk_rx stages the same way, for
+# the same reason.
 set_max_delay 941.2 -ignore_clock_latency -from [get_clocks clk_core] -to $rx_synchronizers
 set_false_path -hold -from [get_clocks clk_core] -to $rx_synchronizers
 

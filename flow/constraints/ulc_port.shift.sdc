@@ -52,7 +52,7 @@ set_input_delay {*}$rx_clock -min 0 $fronthaul_inputs
 # is the planned cross-level skew, so that hold on these paths is
 # repaired here and not in the top; the hold buffers that this takes at the
 # fast corner cost about 250 ps at the slow one, which the 462.9 must hold.
-set interface_inputs [get_ports {rst_core_n rd_cmd rd_group rd_pos wb_data wb_beat wb_load reg_req reg_sel reg_write reg_addr reg_wdata}]
+set interface_inputs [get_ports {rd_cmd rd_group rd_pos wb_data wb_beat wb_load reg_req reg_sel reg_write reg_addr reg_wdata}]
 set_input_delay {*}$core_clock -max 450 $interface_inputs
 set_input_delay {*}$core_clock -min -100 $interface_inputs
 
@@ -83,9 +83,24 @@ set_output_delay {*}$rx_clock -min -100 [get_ports {scan_out[3]}]
 set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 
+# Core reset
+# With test_mode at 1 the partition's reset register is bypassed and
+# rst_core_n, which the top passes from its own pin past its synchronizer,
+# reaches every core flop directly. The tester holds it steady while it
+# shifts, so bound it like rst_rx_n and drop hold.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
 # FIFO crossings between clk_rx and clk_core
 # The functional crossings keep their bounds in shift, where the chains
 # never mix the two clocks.
+# Collect the first stages of the synchronizers into clk_core
+set core_synchronizers {}
+foreach cell [all_registers -cells -clock clk_core] {
+  if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
+    lappend core_synchronizers $cell
+  }
+}
 # Every crossing enters the first stage of a ulc_sync: the Gray write and
 # read pointers, the Gray count of finished frames, the flush request,
 # acknowledge and level, and the drop toggle. Bound each path to one
@@ -93,23 +108,18 @@ set_false_path -hold -from [get_ports rst_rx_n]
 # of the faster clock, and drop hold, which the two stages make harmless.
 # The stages are taken by their own clock, so that a scan path within one
 # domain keeps its hold check.
-set core_synchronizers {}
-foreach cell [all_registers -cells -clock clk_core] {
-  if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
-    lappend core_synchronizers $cell
-  }
-}
 set_max_delay 941.2 -ignore_clock_latency -from [get_clocks clk_rx] -to $core_synchronizers
 set_false_path -hold -from [get_clocks clk_rx] -to $core_synchronizers
 
-# Bound the paths from clk_core into the clk_rx stages the same way, for
-# the same reason.
+# Collect the first stages into clk_rx
 set rx_synchronizers {}
 foreach cell [all_registers -cells -clock clk_rx] {
   if {[string match *u_sync_*.meta* [get_full_name $cell]]} {
     lappend rx_synchronizers $cell
   }
 }
+# Bound the paths from clk_core into the clk_rx stages the same way, for
+# the same reason.
 set_max_delay 941.2 -ignore_clock_latency -from [get_clocks clk_core] -to $rx_synchronizers
 set_false_path -hold -from [get_clocks clk_core] -to $rx_synchronizers
 
