@@ -73,16 +73,16 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb $(LAYOUT_FL
 # Copy the database last, so that a failed check is redone on the next call
 $(BUILD_DIR)/$(1)/placed.odb: $$($(1)_RESULTS)/3_place.odb
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/layout_picture.py --def $(BUILD_DIR)/$(1)/placed.def \
-	  --out $(BUILD_DIR)/$(1)/placed.png $(if $(filter ulc_top,$(1)),--lef $(BUILD_DIR)/ulc_port/abstract/ulc_port.lef)
+	  --out $(BUILD_DIR)/$(1)/placed.png $(if $(filter ulc_top,$(1)),--lef $(BUILD_DIR)/ulc_port/views/ulc_port.lef)
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_floorplan.py --level $(1) --def $(BUILD_DIR)/$(1)/placed.def \
 	  --plan $(BUILD_DIR)/$(1)/floorplan/plan.json --config $(LAYOUT_FLOW)/$(1)/config.mk \
 	  --chains $(BUILD_DIR)/$(1)/flow/reports/asap7/$(1)/base/scan_chains.rpt \
-	  $(if $(filter ulc_top,$(1)),--lef $(BUILD_DIR)/ulc_port/abstract/ulc_port.lef)
+	  $(if $(filter ulc_top,$(1)),--lef $(BUILD_DIR)/ulc_port/views/ulc_port.lef)
 	cp $$< $$@
 endef
 
 $(eval $(call layout_level,ulc_port,$(PORT_NETLIST),$(PORT_SDC)))
-$(eval $(call layout_level,ulc_top,$(TOP_NETLIST),$(TOP_SDC),$(BUILD_DIR)/ulc_port/abstract/ulc_port.lef))
+$(eval $(call layout_level,ulc_top,$(TOP_NETLIST),$(TOP_SDC),$(BUILD_DIR)/ulc_port/views/ulc_port.lef))
 
 # Floorplans from the netlists
 $(BUILD_DIR)/ulc_port/floorplan/plan.json: $(PORT_NETLIST) $(LAYOUT_FLOW)/floorplan/gen_floorplan.py
@@ -128,8 +128,8 @@ define layout_stamp
 endef
 
 PORT_CTS_INPUTS := $(PORT_OUT)/placed.odb $(PORT_RESULTS)/3_place.sdc $(abspath $(PORT_SDC)) \
-  $(LAYOUT_FLOW)/ulc_port/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl \
-  $(wildcard $(LAYOUT_ROOT)/tools/layout_*.tcl)
+  $(LAYOUT_FLOW)/ulc_port/cts.mk $(filter-out %/top_pre_cts.tcl %/top_post_cts.tcl %/top_clock_spine.tcl,$(wildcard $(LAYOUT_FLOW)/cts/*.tcl)) \
+  $(LAYOUT_FLOW)/route/report_stage.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_*.tcl)
 PORT_GRT_INPUTS := $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_port/route.mk \
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl
 PORT_ROUTE_INPUTS := $(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
@@ -163,13 +163,13 @@ $(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc &: $(PORT_OUT)/stamps/gr
 # Detailed route and antenna repair, once global routing has left no
 # overflow and setup within the floor (ps) at every corner
 PORT_ROUTE_SETUP_FLOOR ?= -20
-PORT_GRT_JUDGE = awk -v floor=$(PORT_ROUTE_SETUP_FLOOR) \
+grt_judge = awk -v floor=$(1) \
   '$$1 == "overflow_edges" && $$2 > 0 { print "Global route overflows on " $$2 " edges"; bad = 1 } \
    $$1 ~ /^setup_wns_/ && $$2 < floor { print "Global route misses setup: " $$1 " " $$2; bad = 1 } \
    END { exit bad }'
 
 $(PORT_RESULTS)/5_2_route.odb: $(PORT_OUT)/stamps/route.stamp
-	@$(PORT_GRT_JUDGE) $(PORT_OUT)/global_route_figures.txt || \
+	@$(call grt_judge,$(PORT_ROUTE_SETUP_FLOOR)) $(PORT_OUT)/global_route_figures.txt || \
 	  { echo "Read the congestion and paths in $(PORT_OUT)/global_route_timing.rpt first"; exit 1; }
 	$(PORT_STAGE) do-5_2_route
 
@@ -201,3 +201,65 @@ cts-port: $(PORT_RESULTS)/4_cts.odb
 grt-port: $(PORT_RESULTS)/5_1_grt.odb
 route-port: $(PORT_OUT)/final.def
 views-port: $(PORT_OUT)/views/ulc_port.lef
+
+# Clock tree, routing and finishing of the top
+# The partitions enter by their routed views, one Liberty file a corner.
+TOP_RESULTS := $(ulc_top_RESULTS)
+TOP_OUT := $(BUILD_DIR)/ulc_top
+TOP_CORNERS ?= WC BC
+TOP_DONT_USE = $(PORT_DONT_USE)
+TOP_STAGE = $(ulc_top_ORFS) CORNERS="$(TOP_CORNERS)" DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_TOOL_VARS)
+TOP_VIEWS := $(PORT_OUT)/views/ulc_port.lef $(foreach corner,$(TOP_CORNERS),$(PORT_OUT)/views/ulc_port_$(corner).lib)
+
+TOP_CTS_INPUTS := $(TOP_OUT)/placed.odb $(TOP_RESULTS)/3_place.sdc $(abspath $(TOP_SDC)) $(TOP_VIEWS) \
+  $(LAYOUT_FLOW)/ulc_top/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl
+TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
+  $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk
+TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
+  $(PORT_OUT)/final.gds
+
+$(TOP_OUT)/stamps/cts.stamp: $(TOP_CTS_INPUTS) FORCE
+	$(call layout_stamp,$(TOP_CTS_INPUTS),$(TOP_STAGE))
+
+$(TOP_OUT)/stamps/grt.stamp: $(TOP_GRT_INPUTS) FORCE
+	$(call layout_stamp,$(TOP_GRT_INPUTS),$(TOP_STAGE))
+
+$(TOP_OUT)/stamps/route.stamp: $(TOP_ROUTE_INPUTS) FORCE
+	$(call layout_stamp,$(TOP_ROUTE_INPUTS),$(TOP_STAGE))
+
+$(TOP_OUT)/stamps/final.stamp: $(TOP_FINAL_INPUTS) FORCE
+	$(call layout_stamp,$(TOP_FINAL_INPUTS),$(TOP_STAGE))
+
+# Top tree, clock spine, weight RAM clocks and receive clocks, with repair in the hook
+$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_OUT)/stamps/cts.stamp
+	$(TOP_STAGE) do-4_1_cts do-4_cts
+
+# Global route with repair, judged before detailed routing
+$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_OUT)/stamps/grt.stamp
+	$(TOP_STAGE) do-5_1_grt
+
+TOP_ROUTE_SETUP_FLOOR ?= -20
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_OUT)/stamps/route.stamp
+	@$(call grt_judge,$(TOP_ROUTE_SETUP_FLOOR)) $(TOP_OUT)/global_route_figures.txt || \
+	  { echo "Read the congestion and paths in $(TOP_OUT)/global_route_timing.rpt first"; exit 1; }
+	$(TOP_STAGE) do-5_2_route
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc &: $(TOP_OUT)/stamps/final.stamp
+	$(TOP_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS with the partition's own layout merged in
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_STAGE) do-gds
+
+$(TOP_OUT)/final.def: $(TOP_RESULTS)/6_final.gds
+	$(TOP_STAGE) run RUN_SCRIPT=$(LAYOUT_FLOW)/route/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
+	cp $(TOP_RESULTS)/6_final.def $@
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_OUT)/final.def

@@ -12,6 +12,9 @@ import sys
 
 # Planning figures
 PARTITION_UTILIZATION = 0.54
+# Standard-cell area of the routed partition over the synthesized (scan flops
+# counted), as measured on a routed partition: 6,321.6 against 5,996.3 um2
+PARTITION_GROWTH = 1.0543
 TOP_COLUMN_UTILIZATION = 0.50
 CHANNEL = 10.8
 TOP_ASPECT = 2.0
@@ -173,7 +176,8 @@ def plan_port(args, sizes, lef_dir):
         print(f"gen_floorplan: no LEF size for {', '.join(missing)}", file=sys.stderr)
         sys.exit(1)
     cells = sum(count for master, count in counts.items() if master not in PORT_MACROS.values())
-    core_area = (standard + macro) / PARTITION_UTILIZATION
+    # Size for the routed cells, so that repair does not take the core past its utilization
+    core_area = (standard * PARTITION_GROWTH + macro) / PARTITION_UTILIZATION
 
     # Size the top column from the planned top cell count, so that the partition does not follow the top's netlist
     ram_width, ram_height = sizes[TOP_MACRO]
@@ -204,7 +208,9 @@ def plan_port(args, sizes, lef_dir):
         "cells": cells,
         "standard_area": round(standard, 1),
         "macro_area": round(macro, 1),
-        "utilization": PARTITION_UTILIZATION,
+        "utilization": round((standard + macro) / core_area, 4),
+        "routed_utilization": PARTITION_UTILIZATION,
+        "growth": PARTITION_GROWTH,
         "die": [0, 0, die_width, die_height],
         "core": [CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 4), round(CORE_MARGIN + core_height, 4)],
         "top_column": snap(column),

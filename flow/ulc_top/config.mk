@@ -10,11 +10,12 @@ export ASAP7_USE_VT ?= RVT LVT SLVT
 export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
 export SDC_FILE = $(LAYOUT_SDC)
 
-# Weight RAMs, and the partition as a hard macro from its placed abstract
+# Weight RAMs, and the partition as a hard macro from its routed views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(LAYOUT_PORT)/abstract/ulc_port.lef
+                         $(LAYOUT_PORT)/views/ulc_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(LAYOUT_PORT)/abstract/ulc_port_WC.lib
+                         $(LAYOUT_PORT)/views/ulc_port_WC.lib
+export ADDITIONAL_GDS = $(LAYOUT_PORT)/final.gds
 
 # Floorplan
 -include $(LAYOUT_FLOORPLAN)/floorplan.mk
@@ -38,3 +39,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing
+include $(LAYOUT_FLOW)/ulc_top/cts.mk
+include $(LAYOUT_FLOW)/ulc_top/route.mk

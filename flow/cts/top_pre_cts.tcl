@@ -1,0 +1,23 @@
+# Block clock pins of ulc_top off the tree
+
+# Detach every macro and partition clock pin; the spine, the receive
+# clocks and the weight RAMs are wired after the tree
+source $::env(LAYOUT_FLOW)/cts/detach_macro_clocks.tcl
+
+set block [ord::get_db_block]
+set ::spine_pins {}
+set ::receive_pins {}
+set ::ram_clock_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry pin_name root
+  set master [[[$block findITerm $pin_name] getInst] getMaster]
+  if { [$master getName] != "ulc_port" } {
+    lappend ::ram_clock_pins $entry
+  } elseif { $root == "clk_core" } {
+    lappend ::spine_pins $entry
+  } else {
+    lappend ::receive_pins $entry
+  }
+}
+set ::macro_clock_pins {}
+puts "Spine pins [llength $::spine_pins], receive clock pins [llength $::receive_pins], RAM clock pins [llength $::ram_clock_pins]"

@@ -1,0 +1,9 @@
+# Routing and finishing of ulc_top
+
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW)/route/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export OR_SEED = 7
+
+# The weight RAMs have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
