@@ -76,3 +76,14 @@ this file give the cause and fix of each run that decided something.
      - 0 router markers
      - 44,117
      - 6,321.6 cells, 55.98% of the core
+   * - 005
+     - 7ac2d65
+     - ulc_port
+     - sign-off without the function group
+     - +9.2 (sign-off)
+     - 0
+     - -51.1 shift FF
+     - 0
+     - V1.S.3 markers
+     - 40,173 (synthesis)
+     - 6,321.6 cells
