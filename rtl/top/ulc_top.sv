@@ -189,18 +189,20 @@ module ulc_top (
   logic [7:0] reg_addr_top;
   logic [31:0] reg_wdata_top;
 
-  // down pipeline flops
-  logic [1:0] rd_cmd;
-  logic rd_group;
-  logic [12:0] rd_pos;
-  logic [31:0] wb_data;
-  logic [1:0] wb_beat;
+  // down pipeline flops, one set for each partition
+  logic [7:0] port_rst_q;
+  logic [7:0] port_rst_n;
+  logic [7:0][1:0] rd_cmd;
+  logic [7:0] rd_group;
+  logic [7:0][12:0] rd_pos;
+  logic [7:0][31:0] wb_data;
+  logic [7:0][1:0] wb_beat;
   logic [7:0] wb_load;
-  logic reg_req;
+  logic [7:0] reg_req;
   logic [7:0] reg_sel;
-  logic reg_write;
-  logic [7:0] reg_addr;
-  logic [31:0] reg_wdata;
+  logic [7:0] reg_write;
+  logic [7:0][7:0] reg_addr;
+  logic [7:0][31:0] reg_wdata;
 
   // partition outputs
   logic [7:0] port_reg_ack;
@@ -420,28 +422,44 @@ module ulc_top (
   );
 
   // pipeline flops towards the partitions
+  // Each partition gets its own copy, so that the flop can sit beside the
+  // partition's pins instead of one flop driving all eight across the die.
+  // The reset takes the same path, a cycle behind the top's own, except in
+  // test mode, where it must act straight from the pin like every other.
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < 8; port++) begin
+      port_rst_q[port] <= rst_core_sync_n;
+    end
+  end
+
+  assign port_rst_n = test_mode ? {8{rst_core_sync_n}} : port_rst_q;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_sync_n) begin
-      rd_cmd <= RD_IDLE;
+      rd_cmd <= '0;
       wb_load <= 8'd0;
-      reg_req <= 1'b0;
+      reg_req <= 8'd0;
       reg_sel <= 8'd0;
     end else begin
-      rd_cmd <= launch_cmd;
+      for (int port = 0; port < 8; port++) begin
+        rd_cmd[port] <= launch_cmd;
+        reg_req[port] <= reg_req_top;
+      end
       wb_load <= wb_load_top;
-      reg_req <= reg_req_top;
       reg_sel <= reg_sel_top;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    rd_group <= launch_group;
-    rd_pos <= launch_pos;
-    wb_data <= wb_data_top;
-    wb_beat <= wb_beat_top;
-    reg_write <= reg_write_top;
-    reg_addr <= reg_addr_top;
-    reg_wdata <= reg_wdata_top;
+    for (int port = 0; port < 8; port++) begin
+      rd_group[port] <= launch_group;
+      rd_pos[port] <= launch_pos;
+      wb_data[port] <= wb_data_top;
+      wb_beat[port] <= wb_beat_top;
+      reg_write[port] <= reg_write_top;
+      reg_addr[port] <= reg_addr_top;
+      reg_wdata[port] <= reg_wdata_top;
+    end
   end
 
   // pipeline flops from the partitions
@@ -471,7 +489,7 @@ module ulc_top (
   ulc_port u_port0 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx0),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[0]),
     .rst_rx_n   (rst_rx0_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -482,17 +500,17 @@ module ulc_top (
     .fh_tvalid  (fh0_tvalid),
     .fh_tlast   (fh0_tlast),
     .fh_tuser   (fh0_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[0]),
+    .rd_group   (rd_group[0]),
+    .rd_pos     (rd_pos[0]),
+    .wb_data    (wb_data[0]),
+    .wb_beat    (wb_beat[0]),
     .wb_load    (wb_load[0]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[0]),
     .reg_sel    (reg_sel[0]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[0]),
+    .reg_addr   (reg_addr[0]),
+    .reg_wdata  (reg_wdata[0]),
     .reg_ack    (port_reg_ack[0]),
     .reg_rdata  (port_reg_rdata[0]),
     .st_wpos    (port_st_wpos[0]),
@@ -509,7 +527,7 @@ module ulc_top (
   ulc_port u_port1 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx1),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[1]),
     .rst_rx_n   (rst_rx1_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -520,17 +538,17 @@ module ulc_top (
     .fh_tvalid  (fh1_tvalid),
     .fh_tlast   (fh1_tlast),
     .fh_tuser   (fh1_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[1]),
+    .rd_group   (rd_group[1]),
+    .rd_pos     (rd_pos[1]),
+    .wb_data    (wb_data[1]),
+    .wb_beat    (wb_beat[1]),
     .wb_load    (wb_load[1]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[1]),
     .reg_sel    (reg_sel[1]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[1]),
+    .reg_addr   (reg_addr[1]),
+    .reg_wdata  (reg_wdata[1]),
     .reg_ack    (port_reg_ack[1]),
     .reg_rdata  (port_reg_rdata[1]),
     .st_wpos    (port_st_wpos[1]),
@@ -547,7 +565,7 @@ module ulc_top (
   ulc_port u_port2 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx2),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[2]),
     .rst_rx_n   (rst_rx2_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -558,17 +576,17 @@ module ulc_top (
     .fh_tvalid  (fh2_tvalid),
     .fh_tlast   (fh2_tlast),
     .fh_tuser   (fh2_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[2]),
+    .rd_group   (rd_group[2]),
+    .rd_pos     (rd_pos[2]),
+    .wb_data    (wb_data[2]),
+    .wb_beat    (wb_beat[2]),
     .wb_load    (wb_load[2]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[2]),
     .reg_sel    (reg_sel[2]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[2]),
+    .reg_addr   (reg_addr[2]),
+    .reg_wdata  (reg_wdata[2]),
     .reg_ack    (port_reg_ack[2]),
     .reg_rdata  (port_reg_rdata[2]),
     .st_wpos    (port_st_wpos[2]),
@@ -585,7 +603,7 @@ module ulc_top (
   ulc_port u_port3 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx3),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[3]),
     .rst_rx_n   (rst_rx3_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -596,17 +614,17 @@ module ulc_top (
     .fh_tvalid  (fh3_tvalid),
     .fh_tlast   (fh3_tlast),
     .fh_tuser   (fh3_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[3]),
+    .rd_group   (rd_group[3]),
+    .rd_pos     (rd_pos[3]),
+    .wb_data    (wb_data[3]),
+    .wb_beat    (wb_beat[3]),
     .wb_load    (wb_load[3]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[3]),
     .reg_sel    (reg_sel[3]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[3]),
+    .reg_addr   (reg_addr[3]),
+    .reg_wdata  (reg_wdata[3]),
     .reg_ack    (port_reg_ack[3]),
     .reg_rdata  (port_reg_rdata[3]),
     .st_wpos    (port_st_wpos[3]),
@@ -623,7 +641,7 @@ module ulc_top (
   ulc_port u_port4 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx4),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[4]),
     .rst_rx_n   (rst_rx4_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -634,17 +652,17 @@ module ulc_top (
     .fh_tvalid  (fh4_tvalid),
     .fh_tlast   (fh4_tlast),
     .fh_tuser   (fh4_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[4]),
+    .rd_group   (rd_group[4]),
+    .rd_pos     (rd_pos[4]),
+    .wb_data    (wb_data[4]),
+    .wb_beat    (wb_beat[4]),
     .wb_load    (wb_load[4]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[4]),
     .reg_sel    (reg_sel[4]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[4]),
+    .reg_addr   (reg_addr[4]),
+    .reg_wdata  (reg_wdata[4]),
     .reg_ack    (port_reg_ack[4]),
     .reg_rdata  (port_reg_rdata[4]),
     .st_wpos    (port_st_wpos[4]),
@@ -661,7 +679,7 @@ module ulc_top (
   ulc_port u_port5 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx5),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[5]),
     .rst_rx_n   (rst_rx5_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -672,17 +690,17 @@ module ulc_top (
     .fh_tvalid  (fh5_tvalid),
     .fh_tlast   (fh5_tlast),
     .fh_tuser   (fh5_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[5]),
+    .rd_group   (rd_group[5]),
+    .rd_pos     (rd_pos[5]),
+    .wb_data    (wb_data[5]),
+    .wb_beat    (wb_beat[5]),
     .wb_load    (wb_load[5]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[5]),
     .reg_sel    (reg_sel[5]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[5]),
+    .reg_addr   (reg_addr[5]),
+    .reg_wdata  (reg_wdata[5]),
     .reg_ack    (port_reg_ack[5]),
     .reg_rdata  (port_reg_rdata[5]),
     .st_wpos    (port_st_wpos[5]),
@@ -699,7 +717,7 @@ module ulc_top (
   ulc_port u_port6 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx6),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[6]),
     .rst_rx_n   (rst_rx6_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -710,17 +728,17 @@ module ulc_top (
     .fh_tvalid  (fh6_tvalid),
     .fh_tlast   (fh6_tlast),
     .fh_tuser   (fh6_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[6]),
+    .rd_group   (rd_group[6]),
+    .rd_pos     (rd_pos[6]),
+    .wb_data    (wb_data[6]),
+    .wb_beat    (wb_beat[6]),
     .wb_load    (wb_load[6]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[6]),
     .reg_sel    (reg_sel[6]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[6]),
+    .reg_addr   (reg_addr[6]),
+    .reg_wdata  (reg_wdata[6]),
     .reg_ack    (port_reg_ack[6]),
     .reg_rdata  (port_reg_rdata[6]),
     .st_wpos    (port_st_wpos[6]),
@@ -737,7 +755,7 @@ module ulc_top (
   ulc_port u_port7 (
     .clk_core   (clk_core),
     .clk_rx     (clk_rx7),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (port_rst_n[7]),
     .rst_rx_n   (rst_rx7_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
@@ -748,17 +766,17 @@ module ulc_top (
     .fh_tvalid  (fh7_tvalid),
     .fh_tlast   (fh7_tlast),
     .fh_tuser   (fh7_tuser),
-    .rd_cmd     (rd_cmd),
-    .rd_group   (rd_group),
-    .rd_pos     (rd_pos),
-    .wb_data    (wb_data),
-    .wb_beat    (wb_beat),
+    .rd_cmd     (rd_cmd[7]),
+    .rd_group   (rd_group[7]),
+    .rd_pos     (rd_pos[7]),
+    .wb_data    (wb_data[7]),
+    .wb_beat    (wb_beat[7]),
     .wb_load    (wb_load[7]),
-    .reg_req    (reg_req),
+    .reg_req    (reg_req[7]),
     .reg_sel    (reg_sel[7]),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_write  (reg_write[7]),
+    .reg_addr   (reg_addr[7]),
+    .reg_wdata  (reg_wdata[7]),
     .reg_ack    (port_reg_ack[7]),
     .reg_rdata  (port_reg_rdata[7]),
     .st_wpos    (port_st_wpos[7]),
