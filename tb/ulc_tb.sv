@@ -47,6 +47,8 @@ module ulc_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h17;
   localparam logic [7:0] OP_CHECK_PINS = 8'h18;
   localparam logic [7:0] OP_WRITE_READ = 8'h19;
+  localparam logic [7:0] OP_TEST_MODE = 8'h1A;
+  localparam logic [7:0] OP_CHOICES = 8'h1B;
 
   // access flags
   localparam int FLAG_SLVERR_TOO = 2;
@@ -288,6 +290,10 @@ module ulc_tb;
     $readmemh({test_dir, "/script.hex"}, script);
     $readmemh({data_dir, "/wt.hex"}, weights);
     $readmemh({data_dir, "/exp.hex"}, expected);
+
+    // Refuse a run whose files are missing, which would otherwise end at once
+    if (script[0] === '0 || expected[0] === '0 || weights[0] === '0 || $isunknown(script[0]))
+      fail($sformatf("no script or streams in %s and %s", test_dir, data_dir));
     setup_done = 1'b1;
   end
 
@@ -413,6 +419,7 @@ module ulc_tb;
   int exp_index = 0;
   longint unsigned zero_left = 0;
   int tolerated = 0;
+  int choices = 4;
   bit discard = 1'b1;
   bit segment_complete = 1'b0;
   int ready_mode = READY_HIGH;
@@ -468,7 +475,7 @@ module ulc_tb;
       end
       KIND_CHOICE: begin
         matched = 1'b0;
-        for (int n = 0; n <= 3; n++) begin
+        for (int n = 0; n < choices; n++) begin
           want = expected[exp_index + n][63:0];
           if (!matched && data === want && last === record[64]) begin
             matched = 1'b1;
@@ -479,7 +486,7 @@ module ulc_tb;
         if (!matched)
           fail($sformatf("segment %0d beat %0d: got %s, expected %s or one of its partial sums", segment_number,
                          segment_beat, beat_text(data, last, user), beat_text(record[63:0], record[64], record[65])));
-        exp_index += 4;
+        exp_index += choices;
       end
       default: fail($sformatf("segment %0d: output beat %s after the last expected beat", segment_number,
                               beat_text(data, last, user)));
@@ -538,7 +545,7 @@ module ulc_tb;
     wt_ready_seen = (wt_tready === 1'b1);
 
     // Watch for an answer that no access asked for
-    if (response_monitor && clk_cfg_phase === 1'b1) begin
+    if (response_monitor && (clk_cfg_phase === 1'b1 || test_mode === 1'b1)) begin
       if (cfg_bvalid === 1'b1 && !access_write_open)
         fail("cfg_bvalid without a write in progress");
       if (cfg_rvalid === 1'b1 && !access_read_open)
@@ -636,6 +643,7 @@ module ulc_tb;
   bit access_abort = 1'b0;
 
   // Sample just before a clk_cfg rising edge and return at the drive point after it
+  // In test mode clk_cfg is clk_core, so every core edge counts.
   task automatic cfg_edge();
     int guard;
     guard = 0;
@@ -646,7 +654,7 @@ module ulc_tb;
         fail("clk_cfg_phase stopped toggling");
         finish_run();
       end
-    end while (clk_cfg_phase !== 1'b1);
+    end while (clk_cfg_phase !== 1'b1 && test_mode !== 1'b1);
     s_awready = cfg_awready;
     s_wready = cfg_wready;
     s_bvalid = cfg_bvalid;
@@ -875,10 +883,11 @@ module ulc_tb;
     return $sformatf("rst_rx%0d_n", domain - DOMAIN_RX);
   endfunction
 
-  // Pulse one reset at a random phase to every receive clock
-  task automatic pulse_reset(input int domain, input int cycles);
+  // Pulse one reset at a random phase to every receive clock, or at the core drive point
+  task automatic pulse_reset(input int domain, input int cycles, input bit aligned = 1'b0);
     @(core_drive);
-    #($urandom_range(0, 6399) * 0.001);
+    if (!aligned)
+      #($urandom_range(0, 6399) * 0.001);
     $display("ulc_tb: cycle %0d, %s low for %0d core cycles", core_cycle, domain_name(domain), cycles);
     set_reset(domain, 1'b0);
     #(cycles * core_period);
@@ -1002,7 +1011,7 @@ module ulc_tb;
           ready_low_share = int'(op[63:32]);
         end
 
-        OP_RESET_PULSE: pulse_reset(int'(op[111:104]), int'(op[95:64]));
+        OP_RESET_PULSE: pulse_reset(int'(op[111:104]), int'(op[95:64]), op[96]);
 
         OP_RESET_ASSERT: begin
           @(core_drive);
@@ -1069,6 +1078,13 @@ module ulc_tb;
                    measure_burst, latency_cycles);
           $display("FIGURE read_latency_cycles %0d", latency_cycles - 1);
           $display("FIGURE cycles_per_subcarrier %0.3f", real'(window_cycles) / real'(measure_beats));
+
+          // Hold the figures to their limits, latency in cycles and rate in thousandths of a cycle
+          if (op[15:0] != 16'd0 && latency_cycles - 1 > longint'(op[15:0]))
+            fail($sformatf("read latency of %0d cycles, limit %0d", latency_cycles - 1, op[15:0]));
+          if (op[31:16] != 16'd0 && window_cycles * 1000 > longint'(op[31:16]) * longint'(measure_beats))
+            fail($sformatf("%0d cycles for %0d subcarriers, limit %0d.%03d a subcarrier", window_cycles,
+                           measure_beats, op[31:16] / 1000, op[31:16] % 1000));
         end
 
         OP_FIGURE_ESTIMATE: begin
@@ -1083,7 +1099,10 @@ module ulc_tb;
           end
           if (largest == 0)
             fail("no partition recorded an estimate latency");
-          $display("FIGURE estimate_latency_cycles %0d", largest);
+          if (op[95:64] != 32'd0 && largest > op[95:64])
+            fail($sformatf("estimate latency of %0d cycles, limit %0d", largest, op[95:64]));
+          if (op[32])
+            $display("FIGURE estimate_latency_cycles %0d", largest);
         end
 
         OP_CHECK_TOLERATED: begin
@@ -1115,6 +1134,14 @@ module ulc_tb;
         end
 
         OP_WRITE_READ: axi_write_read(op[79:64], op[63:32]);
+
+        OP_CHOICES: choices = int'(op[95:64]);
+
+        OP_TEST_MODE: begin
+          @(core_drive);
+          test_mode = op[64];
+          $display("ulc_tb: cycle %0d, test_mode %0b", core_cycle, test_mode);
+        end
 
         default: begin
           fail($sformatf("unknown script operation %02h", op[119:112]));

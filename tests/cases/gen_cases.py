@@ -3,6 +3,7 @@
 
 import cmath
 import copy
+import itertools
 import math
 import random
 import sys
@@ -54,6 +55,13 @@ OP_SEGMENT = 0x16
 OP_WATCHDOG = 0x17
 OP_CHECK_PINS = 0x18
 OP_WRITE_READ = 0x19
+OP_TEST_MODE = 0x1A
+OP_CHOICES = 0x1B
+
+# Performance limits of the interface, in core cycles
+READ_LATENCY_LIMIT = 18
+SUBCARRIER_CYCLES_LIMIT = 4
+ESTIMATE_LATENCY_LIMIT = 32
 
 # Pins of OP_CHECK_PINS
 PIN_WT_TREADY = 1 << 0
@@ -74,6 +82,9 @@ FLAG_NONZERO = 1 << 4
 # Reset domains
 CORE = 0
 CFG = 1
+
+# Core cycles from a short core reset to a read that the 32-cycle stretch must still refuse
+SHORT_RESET_PROBE = 18
 
 
 def rx_domain(port):
@@ -505,10 +516,10 @@ def case_workload():
 
     # Measure once the buffers have filled, then go on with random back-pressure
     case.op(OP_WAIT_BEATS, 500)
-    case.op(OP_MEASURE, 1200, 256)
+    case.op(OP_MEASURE, 1200, 256, (1000 * SUBCARRIER_CYCLES_LIMIT << 16) | READ_LATENCY_LIMIT)
     case.ready(READY_RANDOM, 48)
     segment.finish()
-    case.op(OP_FIGURE_ESTIMATE)
+    case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT, 1)
     segment.check_counters()
     segment.check_estimates()
     case.read(TOP["OUT_BEATS"], count)
@@ -543,6 +554,16 @@ def case_estimate():
         if port == 4:
             bad = radios[4].symbol_frames(rng, width, slot_number, 2, False, ud_iq_width=8)[0]
             per_symbol[2].insert(1, (bad, False))
+
+            # Send a DMRS frame with an FCS error, then again: the copy is late, its pilots count
+            frame, _ = per_symbol[3][1]
+            per_symbol[3].insert(1, (frame, True))
+
+            # Follow good DMRS frames with frames that fail the header and the length check
+            bad = radios[4].symbol_frames(rng, width, slot_number, 3, True, ud_iq_width=8)[2]
+            per_symbol[3].insert(1, (bad, False))
+            short = radios[4].symbol_frames(rng, width, slot_number, 3, True, truncate=3)[2]
+            per_symbol[3].insert(4, (short, False))
         if port == 5:
             bad = radios[5].symbol_frames(rng, width, slot_number, 5, False, first_prb=8, prbs=8,
                                           num_prb=5)[0]
@@ -585,6 +606,7 @@ def case_estimate():
     beats = segment.release(count)
     case.expect(beats)
     segment.finish()
+    case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT)
     segment.check_counters()
     segment.check_estimates()
     check_flatness(segment, 0)
@@ -622,15 +644,25 @@ def case_frame_length():
     segment = Segment(case, width, radios, out_shift=2)
     segment.configure()
     wrong = {0: dict(extra=b"abc"), 1: dict(truncate=5), 2: dict(extra=bytes(8)), 3: dict(truncate=28),
-             4: dict(extra=bytes(29)), 5: dict(truncate=1)}
+             4: dict(extra=bytes(29)), 5: dict(truncate=1), 6: dict(truncate=6), 7: dict(truncate=1)}
 
-    # Ports 0 to 2 send it behind the antenna's next position, ports 3 to 5 exactly at it
+    # Ports 0 to 2 send it behind the antenna's next position, ports 3 to 7 exactly at it
     def modify(port, per_symbol):
         if port in wrong:
             first_prb = 4 if port < 3 else 8
             bad = radios[port].symbol_frames(rng, width, slot_number, 1, False, first_prb=first_prb,
                                              **wrong[port])[1]
             per_symbol[1].insert(2, (bad, False))
+
+        # Put a high exponent and then four extra bytes in front of a good frame
+        frame, _ = per_symbol[0][2]
+        high = bytearray(frame)
+        high[32 + 28 * 2] = (high[32 + 28 * 2] & 0xF0) | 8
+        per_symbol[0][2:2] = [(bytes(high), False), (frame + bytes(4), False)]
+
+        # Flag an FCS error on the last frame of symbol 0
+        frame, _ = per_symbol[0][-1]
+        per_symbol[0][-1] = (frame, True)
 
     standard_traffic(segment, rng, slot_number, range(3), modify=modify)
     segment.add_weights(slot_number, random_weights(rng, width))
@@ -675,35 +707,45 @@ def case_skew():
     segment.check_counters()
     estimates = segment.estimates()
 
-    # Past the window: port 5 runs 900 positions ahead and must overflow
-    early = 5
+    # Past the window: ports 1 and 3 run 900 positions ahead and must overflow
+    early_ports = (1, 3)
     segment = Segment(case, width, radios, dmrs_mask=1 << 1, est_enable=False, timeout=8000,
                       estimates=estimates)
     segment.configure(part_irq_enable=0x19)
-    offsets = [int(900 * rate) if port != early else 0 for port in range(PORTS)]
+    offsets = [int(900 * rate) if port not in early_ports else 0 for port in range(PORTS)]
     offsets = [offset + int(rng.uniform(0, 40) * rate) for offset in offsets]
     standard_traffic(segment, rng, 21, range(6), offsets)
     segment.add_weights(21, random_weights(rng, width))
     segment.run_model()
     count = 6 * 12 * width
+    case.op(OP_CHOICES, 4 ** len(early_ports))
     primary = segment.release(count)
+
+    # Accept any antennas of the early RUs at zero
     alternatives = []
-    for antennas in ([0], [1], [0, 1]):
+    for zeroed in itertools.product(([], [0], [1], [0, 1]), repeat=len(early_ports)):
+        if not any(zeroed):
+            continue
         partitions = list(segment.model.partitions)
-        clone = copy.copy(partitions[early])
-        clone.written = [{index: (0, 0) for index in store} if antenna in antennas else store
-                         for antenna, store in enumerate(partitions[early].written)]
-        partitions[early] = clone
+        for early, antennas in zip(early_ports, zeroed):
+            clone = copy.copy(partitions[early])
+            clone.written = [{index: (0, 0) for index in store} if antenna in antennas else store
+                             for antenna, store in enumerate(partitions[early].written)]
+            partitions[early] = clone
         alternatives.append(model.combine_output(partitions, segment.model.start_position,
                                                  segment.model.start_sym, width, segment.mask,
                                                  segment.weights, segment.out_shift, None, count))
+    assert len(alternatives) + 1 == 4 ** len(early_ports)
     case.expect_choices(primary, alternatives)
     segment.finish(settle=2000)
     case.op(OP_CHECK_TOLERATED, 1)
-    case.read(part_address(early, "FRAMES_DROPPED"), nonzero=True)
-    case.read(part_address(early, "GAP_POSITIONS"), nonzero=True)
-    case.read(part_address(early, "IRQ_STATUS"), 0x11, 0x11)
-    segment.check_counters([port for port in range(PORTS) if port != early])
+    for early in early_ports:
+        case.read(part_address(early, "FRAMES_DROPPED"), nonzero=True)
+        case.read(part_address(early, "GAP_POSITIONS"), nonzero=True)
+        case.read(part_address(early, "IRQ_STATUS"), 0x11, 0x11)
+        case.read(part_address(early, "HEADER_ERRORS"), 0)
+        case.read(part_address(early, "FRAMES_ERRORED"), 0)
+    segment.check_counters([port for port in range(PORTS) if port not in early_ports])
     return case
 
 
@@ -750,6 +792,7 @@ def case_slot_boundary(width, seed, name):
     count = 14 * subcarriers + 12 * 48
     case.expect(segment.release(count))
     segment.finish()
+    case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT)
     segment.check_counters()
     segment.check_estimates()
     case.read(TOP["WT_BLOCKS"], 2)
@@ -910,16 +953,62 @@ def case_registers():
     case.read(TOP["TIMEOUT"], 4096)
     case.read(part_address(4, "NID"), 0x1234, 0xFFFF)
     case.op(OP_CHECK_PINS, PIN_WT_TREADY | PIN_CMB_TVALID, PIN_WT_TREADY)
+
+    # A core reset of two cycles is stretched to 32: a read late in the stretch fails, one after it passes
+    case.op(OP_RESET_PULSE, 2, p=CORE, r=1)
+    case.wait_cycles(SHORT_RESET_PROBE)
+    case.read(TOP["STATUS"], answer=SLVERR, mask=0)
+    case.wait_cycles(40)
+    case.read(TOP["STATUS"], 0, 0xFF)
+
+    # Discard 257 weight blocks of one beat, so that WT_ERRORS counts past 255
+    case.wt.append(KIND_SEGMENT << 132)
+    for number in range(257):
+        case.wt.append((KIND_BEAT << 132) | (1 << 128) | number % 256)
+    case.op(OP_RELEASE_WT)
+    case.op(OP_WAIT_WT)
+    case.wait_cycles(40)
+    case.read(TOP["WT_ERRORS"], 257)
+    case.read(TOP["WT_BLOCKS"], 0)
+    case.read(TOP["IRQ_STATUS"], 0x04, 0x07)
+    case.write(TOP["WT_ERRORS"], 0)
+    case.read(TOP["WT_ERRORS"], 0)
+
+    # Test mode: the reset synchronizers are bypassed and clk_cfg is clk_core
+    domains = [CORE, CFG] + [rx_domain(port) for port in range(PORTS)]
+    for domain in domains:
+        case.op(OP_RESET_ASSERT, p=domain)
+    case.op(OP_TEST_MODE, 1)
+    case.wait_cycles(8)
+    for domain in domains:
+        if domain != CFG:
+            case.op(OP_RESET_RELEASE, p=domain)
+    case.wait_cycles(8)
+    case.op(OP_RESET_RELEASE, p=CFG)
+    case.wait_cycles(8)
+    width = 2
+    slot_number = 30
+    radios = radios_for(rng)
+    segment = Segment(case, width, radios, out_shift=2, dmrs_mask=1 << 1)
+    segment.configure()
+    standard_traffic(segment, rng, slot_number, range(3))
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    count = 3 * 12 * width
+    case.expect(segment.release(count))
+    segment.finish()
+    segment.check_counters()
+    segment.check_estimates()
     return case
 
 
 def case_late_ru():
     rng = random.Random(606)
-    case = Case("late_ru", "an RU 20 us late is timed out, a lost message is filled with zeros")
+    case = Case("late_ru", "two RUs 20 us late are timed out, a lost message is filled with zeros")
     case.op(OP_WATCHDOG, 150000)
     width = 12
     slot_number = 80
-    late = 4
+    late_ports = (3, 4)
     lossy = 2
     radios = radios_for(rng)
     segment = Segment(case, width, radios, timeout=6000, out_shift=6)
@@ -929,7 +1018,7 @@ def case_late_ru():
 
     for port in range(PORTS):
         radio = radios[port]
-        symbols = range(4) if port == late else range(14)
+        symbols = range(4) if port in late_ports else range(14)
         per_symbol = []
         for symbol in symbols:
             dmrs = bool((segment.dmrs_mask >> symbol) & 1)
@@ -937,22 +1026,23 @@ def case_late_ru():
             per_symbol.append([(frame, False) for frame in frames])
         if port == lossy:
             del per_symbol[4][1]
-        offset = late_offset if port == late else int(rng.uniform(0, 40))
+        offset = late_offset if port in late_ports else int(rng.uniform(0, 40))
         segment.add_frames(port, line_rate_schedule(per_symbol, offset, symbol_period))
 
     segment.add_weights(slot_number, random_weights(rng, width))
-    segment.run_model(late_ports=[late])
+    segment.run_model(late_ports=late_ports)
     count = 14 * 12 * width
-    beats = segment.release(count, timed_out={late: set(range(count))})
+    beats = segment.release(count, timed_out={late: set(range(count)) for late in late_ports})
     case.expect(beats)
     segment.finish(settle=500)
-    segment.check_counters(skip={(late, "FRAMES_OK")})
-    case.read(part_address(late, "LATE_MESSAGES"), 16)
+    segment.check_counters(skip={(late, "FRAMES_OK") for late in late_ports})
+    for late in late_ports:
+        case.read(part_address(late, "LATE_MESSAGES"), 16)
+        case.read(part_address(late, "IRQ_STATUS"), 0x08, 0x08)
     case.read(part_address(lossy, "GAP_POSITIONS"), 96)
     case.read(part_address(lossy, "IRQ_STATUS"), 0x10, 0x10)
-    case.read(part_address(late, "IRQ_STATUS"), 0x08, 0x08)
     case.read(TOP["IRQ_STATUS"], 0x01, 0x01)
-    case.read(TOP["STATUS"], 1 << late, 0xFF)
+    case.read(TOP["STATUS"], sum(1 << late for late in late_ports), 0xFF)
     return case
 
 
