@@ -52,7 +52,8 @@ $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro
 	$$($(1)_ORFS) do-2_3_floorplan_tapcell
 
 # Power grid
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_FLOW)/pdn/$(1).pdn.tcl
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_FLOW)/pdn/$(1).pdn.tcl \
+    $(wildcard $(LAYOUT_FLOW)/$(1)/post_pdn.tcl)
 	$$($(1)_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # First global placement and scan stitch
