@@ -213,9 +213,11 @@ TOP_STAGE = $(ulc_top_ORFS) CORNERS="$(TOP_CORNERS)" DONT_USE_CELLS="$(TOP_DONT_
 TOP_VIEWS := $(PORT_OUT)/views/ulc_port.lef $(foreach corner,$(TOP_CORNERS),$(PORT_OUT)/views/ulc_port_$(corner).lib)
 
 TOP_CTS_INPUTS := $(TOP_OUT)/placed.odb $(TOP_RESULTS)/3_place.sdc $(abspath $(TOP_SDC)) $(TOP_VIEWS) \
-  $(LAYOUT_FLOW)/ulc_top/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl
+  $(LAYOUT_FLOW)/ulc_top/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl \
+  $(LAYOUT_FLOW)/ulc_top/net_layers.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
-  $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl
+  $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl $(LAYOUT_FLOW)/ulc_top/net_layers.tcl \
+  $(LAYOUT_FLOW)/ulc_top/pre_global_route.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk
 TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(PORT_OUT)/final.gds

@@ -105,6 +105,18 @@ proc buffer_before_pin { iterm master prefix } {
   return [lindex $::spine_cells end]
 }
 
+# Arrival at every block clock pin and the mean at the top registers
+proc write_spine_record { path } {
+  set record [open $path w]
+  foreach entry [concat $::spine_pins $::receive_pins $::ram_clock_pins] {
+    lassign $entry name root
+    puts $record [format "%s %s %.1f" $name $root [clock_arrival $name $root]]
+  }
+  puts $record [format "top_registers clk_core %.1f" [mean [register_arrivals clk_core]]]
+  puts $record [format "top_registers clk_cfg %.1f" [mean [register_arrivals clk_cfg]]]
+  close $record
+}
+
 proc refresh_timing {} {
   estimate_parasitics -placement
 }

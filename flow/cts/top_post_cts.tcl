@@ -34,6 +34,16 @@ puts [format "Spine: middle channel at %.2f um, clock pin at %.2f %.2f" $middle 
 set port_net [[$block findBTerm clk_core] getNet]
 set tree_loads [$port_net getITerms]
 
+# Give the port one load, a root buffer beside it: the spine, the top tree
+# and the divider branch each cost the port's weak driver time otherwise
+foreach iterm $tree_loads {
+  $iterm disconnect
+}
+set clock_root [spine_buffer $port_net BUFx24_ASAP7_75t_SL $clock_x [expr { $clock_y - 3 }] clock_root]
+foreach iterm $tree_loads {
+  $iterm connect $clock_root
+}
+
 # Trunk down the top column to the middle channel, with no cell over the weight RAMs
 set ram_bottom [expr { $clock_y - 2 }]
 foreach inst [$block getInsts] {
@@ -41,8 +51,8 @@ foreach inst [$block getInsts] {
     set ram_bottom [expr { min($ram_bottom, [spine_microns [[$inst getBBox] yMin]] - 2) }]
   }
 }
-set trunk [spine_buffer $port_net $trunk_cell $clock_x [expr { $clock_y - 8 }] spine_trunk]
-set trunk [spine_path $trunk [list [list $clock_x [expr { $clock_y - 8 }]] [list $clock_x $ram_bottom]] $trunk_cell spine_trunk 1000]
+set trunk_start [llength $::spine_cells]
+set trunk [spine_path $clock_root [list [list $clock_x [expr { $clock_y - 3 }]] [list $clock_x $ram_bottom]] $trunk_cell spine_trunk 1000]
 set trunk [spine_path $trunk [list [list $clock_x $ram_bottom] [list $clock_x $middle]] $trunk_cell spine_trunk $step]
 
 # Taps in the channel beside each partition pin, nearest first, one per side and column
@@ -78,10 +88,73 @@ foreach direction {-1 1} {
 }
 refresh_timing
 
+# Clock the divider of clk_cfg from the port by a path of its own, so
+# that the divided clock reaches its registers with the core registers.
+# The path starts at the clock root and is built before any latency is
+# tuned. Hung on the port net itself, its long first wire delayed every
+# clock pin behind the port by about 60 ps, spine and top tree alike.
+set cfg_source [$block findITerm [get_full_name [lindex [get_property [get_clocks clk_cfg] sources] 0]]]
+set divider {}
+set divider_step 90.0
+set frontier [list [$cfg_source getInst]]
+for { set depth 0 } { $depth < 4 && $divider == {} } { incr depth } {
+  set next {}
+  foreach inst $frontier {
+    foreach input [$inst getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+        continue
+      }
+      set driver [[$input getNet] getFirstOutput]
+      if { $driver == "NULL" || $driver == {} } {
+        continue
+      }
+      if { [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]] } {
+        set divider [[$driver getInst] findITerm CLK]
+      } else {
+        lappend next [$driver getInst]
+      }
+    }
+  }
+  set frontier $next
+}
+if { $divider != {} && $divider != "NULL" } {
+  set before [mean [register_arrivals clk_cfg]]
+  lassign [pin_point $divider] divider_x divider_y
+  $divider disconnect
+  set end [spine_path $clock_root [list [list $clock_x [expr { $clock_y - 10 }]] [list $divider_x [expr { $clock_y - 10 }]] \
+    [list $divider_x $divider_y]] $trunk_cell cfg_divider $divider_step]
+  $divider connect $end
+
+  # Take the fastest threshold for the divider, its inverter and the mux
+  # gate: they stand in the latency of every clk_cfg register
+  set fast_cells [list [$divider getInst]]
+  set mux_inst [$cfg_source getInst]
+  lappend fast_cells $mux_inst
+  foreach input [$mux_inst getITerms] {
+    if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+      set driver [[$input getNet] getFirstOutput]
+      if { $driver != "NULL" && $driver != {} && [regexp {^INV} [[[$driver getInst] getMaster] getName]] } {
+        lappend fast_cells [$driver getInst]
+      }
+    }
+  }
+  foreach inst [lsort -unique $fast_cells] {
+    set fast [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    set master [[ord::get_db] findMaster $fast]
+    if { $master != "NULL" } {
+      $inst swapMaster $master
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    puts "Clock path cell [$inst getName] now [[$inst getMaster] getName]"
+  }
+  refresh_timing
+  puts [format "Divider %s: clk_cfg registers from %.1f to %.1f ps" [$divider getName] $before [mean [register_arrivals clk_cfg]]]
+}
+
 # Delay the top's own tree to its target with a chain at its root
 set arrivals [register_arrivals clk_core]
 puts [format "Top registers before the root delay: mean %.1f ps over %d" [mean $arrivals] [llength $arrivals]]
-set root_net $port_net
+set root_net $clock_root
 for { set round 0 } { $round < 12 && [mean $arrivals] < $top_target - 5 } { incr round } {
   set shortfall [expr { $top_target - [mean $arrivals] }]
   set master [expr { $shortfall > 25 ? "BUFx6f_ASAP7_75t_SL" : "BUFx3_ASAP7_75t_SL" }]
@@ -109,7 +182,7 @@ proc latest { pairs } {
 }
 set pins [spine_arrivals]
 puts "Spine arrivals: $pins"
-set trunk_first [lindex $::spine_cells 0]
+set trunk_first [lindex $::spine_cells $trunk_start]
 for { set round 0 } { $round < 12 && [latest $pins] < $spine_target - $spine_tolerance - 10 } { incr round } {
   set input [[$trunk_first findITerm A] getNet]
   set out [spine_buffer $input BUFx4f_ASAP7_75t_SL [expr { $clock_x + 3 + 1.5 * $round }] [expr { $clock_y - 8.5 }] spine_delay]
@@ -192,6 +265,11 @@ foreach entry $::receive_pins {
 # net that passes nearby with the arrival that gives the planned lead
 set lead_low $::env(LAYOUT_RAM_LEAD_MIN)
 set lead_high $::env(LAYOUT_RAM_LEAD_MAX)
+
+# Leaf nets near the RAMs arrive with the registers, so look as far as the
+# level above them, and allow for the delay of the RAM clock buffer and its wire
+set ram_reach 120
+set ram_buffer_delay 25
 set register_mean [mean [register_arrivals clk_core]]
 set tree_nets {}
 foreach net [$block getNets] {
@@ -223,19 +301,19 @@ foreach entry $::ram_clock_pins {
         continue
       }
       lassign [pin_point $load] load_x load_y
-      if { abs($load_x - $x) + abs($load_y - $y) > 40 } {
+      if { abs($load_x - $x) + abs($load_y - $y) > $ram_reach } {
         continue
       }
       set arrival [clock_arrival [$load getName] clk_core]
       if { $arrival != {} } {
-        lappend ranked [list $net [expr { abs($register_mean - ($lead_low + $lead_high) / 2.0 - 10 - $arrival) }]]
+        lappend ranked [list $net [expr { abs($register_mean - ($lead_low + $lead_high) / 2.0 - $ram_buffer_delay - $arrival) }]]
       }
       break
     }
   }
   set ranked [lsort -real -index 1 $ranked]
   set best {}
-  foreach choice [lrange $ranked 0 5] {
+  foreach choice [lrange $ranked 0 9] {
     $iterm disconnect
     set out [spine_buffer [lindex $choice 0] BUFx4f_ASAP7_75t_SL [expr { $x - 3 }] $y ram_clock]
     $iterm connect $out
@@ -275,48 +353,57 @@ foreach entry $::ram_clock_pins {
     [expr { $register_mean - [clock_arrival $name clk_core] }] $register_mean]
 }
 
-# Clock the divider of clk_cfg from the port by a path of its own, so
-# that the divided clock reaches its registers with the core registers
-set cfg_source [$block findITerm [get_full_name [lindex [get_property [get_clocks clk_cfg] sources] 0]]]
-set divider {}
-set frontier [list [$cfg_source getInst]]
-for { set depth 0 } { $depth < 4 && $divider == {} } { incr depth } {
-  set next {}
-  foreach inst $frontier {
-    foreach input [$inst getITerms] {
-      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
-        continue
-      }
-      set driver [[$input getNet] getFirstOutput]
-      if { $driver == "NULL" || $driver == {} } {
-        continue
-      }
-      if { [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]] } {
-        set divider [[$driver getInst] findITerm CLK]
-      } else {
-        lappend next [$driver getInst]
-      }
-    }
-  }
-  set frontier $next
-}
-if { $divider != {} && $divider != "NULL" } {
-  set before [mean [register_arrivals clk_cfg]]
-  lassign [pin_point $divider] divider_x divider_y
-  $divider disconnect
-  set end [spine_path $port_net [list [list $clock_x [expr { $clock_y - 8 }]] [list $divider_x [expr { $clock_y - 8 }]] \
-    [list $divider_x $divider_y]] $branch_cell cfg_divider $step]
-  $divider connect $end
-  refresh_timing
-  puts [format "Divider %s: clk_cfg registers from %.1f to %.1f ps" [$divider getName] $before [mean [register_arrivals clk_cfg]]]
-}
-
 # Keep the hand-built cells as they are through repair
 foreach inst $::spine_cells {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
+
+# Give the divider's scan successor a buffer of its own. The divider's
+# output is on the source path of clk_cfg, where a hold buffer changes
+# that clock, so repair could not pad this path behind the output itself.
+if { $divider != {} && $divider != "NULL" } {
+  set divider_inst [$divider getInst]
+  foreach output [$divider_inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    set scan_loads {}
+    foreach load [[$output getNet] getITerms] {
+      if { [[$load getMTerm] getName] == "SI" } {
+        lappend scan_loads $load
+      }
+    }
+    if { [llength $scan_loads] == 0 } {
+      continue
+    }
+    lassign [pin_point $output] out_x out_y
+    set net [$output getNet]
+    foreach load $scan_loads {
+      $load disconnect
+    }
+    set isolated [spine_buffer $net BUFx2_ASAP7_75t_SL [expr { $out_x + 1 }] $out_y divider_scan]
+    $isolated setSigType SIGNAL
+    set_dont_touch [get_cells [[lindex $::spine_cells end] getName]]
+    foreach load $scan_loads {
+      $load connect $isolated
+    }
+    puts "Divider scan output isolated: [llength $scan_loads] loads"
+  }
+}
+
+# Keep the tree builder's buffers as built through the repairs
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if { [regexp {^clk(buf|load)_} [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+    incr tree_cells
+  }
+}
+puts "Tree cells kept: $tree_cells"
 global_connect
+source $::env(LAYOUT_FLOW)/ulc_top/net_layers.tcl
+write_spine_record $::env(LAYOUT_OUT)/clock_spine_built.txt
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -331,14 +418,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Record the spine after legalization
-set record [open $::env(LAYOUT_OUT)/clock_spine.txt w]
-foreach entry [concat $::spine_pins $::receive_pins $::ram_clock_pins] {
-  lassign $entry name root
-  puts $record [format "%s %s %.1f" $name $root [clock_arrival $name $root]]
-}
-puts $record [format "top_registers clk_core %.1f" [mean [register_arrivals clk_core]]]
-puts $record [format "top_registers clk_cfg %.1f" [mean [register_arrivals clk_cfg]]]
-close $record
+write_spine_record $::env(LAYOUT_OUT)/clock_spine.txt
 
 source $::env(LAYOUT_FLOW)/route/report_stage.tcl
 report_stage cts

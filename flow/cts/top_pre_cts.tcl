@@ -21,3 +21,18 @@ foreach entry $::macro_clock_pins {
 }
 set ::macro_clock_pins {}
 puts "Spine pins [llength $::spine_pins], receive clock pins [llength $::receive_pins], RAM clock pins [llength $::ram_clock_pins]"
+
+# Release the regions of the partitions' pipeline registers. They have done
+# their work in placement; kept, they bar the tree's and the repairs' buffers
+# from the edge channels, and leaves there came out at 157 ps of slew.
+foreach group [$block getGroups] {
+  if { ![regexp {^(pipeline|inputs|outputs)_port\d$} [$group getName]] } {
+    continue
+  }
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}

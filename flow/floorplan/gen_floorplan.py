@@ -25,6 +25,7 @@ HOLD_BUFFERS_PER_PIN = 5
 HOLD_BUFFER_AREA = 0.27 * 0.27
 KEEP_OUT_DENSITY = 0.5
 KEEP_OUT_MIN = 2.16
+CHANNEL_ROW_HALO = 0.54
 TOP_CELLS_ESTIMATE = 15000
 
 PORT_MACROS = {"fifo": "fakeregfile_64x64", "buffer": "fakeram_256x64"}
@@ -416,6 +417,37 @@ def plan_top(args, sizes, lef_dir):
         macros.append(f"fence_port_flops {name} {{{patterns}}} {{{' '.join(str(value) for value in box)}}}\n")
     macros.insert(3, FENCE_PROC)
 
+    # The buses of the outer columns leave their partitions' east edges into
+    # a narrow column channel. Their pipeline registers in the top are held in
+    # the edge channels, so that these buses run along the die's edges and
+    # not through the middle channel, which all other traffic of the outer
+    # columns shares with the spine.
+    inner_west = column_x[1]
+    inner_east = snap(column_x[2] + part_width)
+    south = (CORE_MARGIN, snap_down(row_y[0] - CHANNEL_ROW_HALO, ROW))
+    north = (snap(row_y[1] + part_height + CHANNEL_ROW_HALO, ROW), round(die_height - CORE_MARGIN, 4))
+    # The inputs of the north row sit in the lower half of its edge, far
+    # from the north channel, so their registers keep to the end of the
+    # north channel next to the partition's column channel. Further in, the
+    # wire after the register missed its share of the cycle; in the column
+    # channel itself, their sources reached them by the middle channel.
+    near = 4 * CHANNEL
+    pipelines = [
+        ("pipeline_port0", 0, "both", (inner_west, south[0], column_left, south[1])),
+        ("outputs_port1", 1, "output", (inner_west, north[0], column_left, north[1])),
+        ("inputs_port1", 1, "input", (inner_west, north[0], snap(inner_west + near), north[1])),
+        ("pipeline_port6", 6, "both", (column_right, south[0], inner_east, south[1])),
+        ("outputs_port7", 7, "output", (column_right, north[0], inner_east, north[1])),
+        ("inputs_port7", 7, "input", (snap_down(inner_east - near), north[0], inner_east, north[1])),
+    ]
+    macros.append("\n# Hold the outer partitions' pipeline registers in the edge channel of their row\n")
+    plan["pipelines"] = {}
+    for name, index, direction, box in pipelines:
+        box = [round(value, 4) for value in box]
+        plan["pipelines"][name] = {"partition": f"u_port{index}", "direction": direction, "box": box}
+        macros.append(f"fence_partition_pipelines {name} u_port{index} {direction} {{{' '.join(str(value) for value in box)}}}\n")
+    macros.insert(3, PIPELINE_PROC)
+
     macros.append("\n# Fix the partitions\n")
     macros.append("foreach inst [macros_of ulc_port] {\n  $inst setPlacementStatus FIRM\n}\n")
     macros.insert(3, PARTITION_PROC)
@@ -436,7 +468,14 @@ def plan_top(args, sizes, lef_dir):
     pins.append("\n# Combined output on the east edge\n")
     pins.append(f"set_io_pin_constraint -region right:{GRID}-{snap_down(die_height - GRID)} -pin_names [port_names {{cmb_*}}]\n")
     pins.append("\n# Register port, test and resets on the west edge\n")
-    pins.append(f"set_io_pin_constraint -region left:{GRID}-{snap_down(die_height - GRID)} -pin_names [port_names {{cfg_* clk_cfg_phase scan_* test_mode rst_core_n rst_cfg_n}}]\n")
+    own_scan = " ".join(f"scan_in[{chain}] scan_out[{chain}]" for chain in range(4 * PARTITION_INSTANCES, 4 * PARTITION_INSTANCES + 5))
+    pins.append(f"set_io_pin_constraint -region left:{GRID}-{snap_down(die_height - GRID)} -pin_names [port_names {{cfg_* clk_cfg_phase scan_en {own_scan} test_mode rst_core_n rst_cfg_n}}]\n")
+    pins.append("\n# Scan ports of each row at its end of the west edge, so that the lanes run along the die's edge and not the middle channel\n")
+    lane_span = 4 * CHANNEL
+    for row, (low, high) in enumerate([(GRID, snap(GRID + lane_span)), (snap_down(die_height - GRID - lane_span), snap_down(die_height - GRID))]):
+        chains = [4 * index + bit for index in range(row, PARTITION_INSTANCES, 2) for bit in range(4)]
+        names = " ".join(f"scan_in[{chain}] scan_out[{chain}]" for chain in chains)
+        pins.append(f"set_io_pin_constraint -region left:{low}-{high} -pin_names [port_names {{{names}}}]\n")
     pins.append("\n# Place the core clock on the north edge above the top column\n")
     clock_x = round((column_left + column_right) / 2, 3)
     pins.append(f"place_pin -pin_name clk_core -layer M5 -location {{{clock_x} {die_height}}} -pin_size {{0.024 0.192}} -force_to_die_boundary\n")
@@ -469,6 +508,84 @@ FENCE_PROC = """proc fence_port_flops { name patterns box } {
     }
   }
   utl::info FLW 902 "$name: $count boundary flops fenced"
+}
+"""
+
+
+PIPELINE_PROC = """proc fence_partition_pipelines { name partition direction box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \\
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+  set group [odb::dbGroup_create $region $name]
+  set members {}
+  foreach iterm [[$block findInst $partition] getITerms] {
+    if { [$iterm getSigType] != "SIGNAL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+
+    if { $direction != "both" && [string toupper $direction] != [$iterm getIoType] } {
+      continue
+    }
+
+    # Take the partition's own pipeline register of an input, behind an inverter if need be
+    if { [$iterm getIoType] == "INPUT" } {
+      set loads 0
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isInputSignal] } {
+          incr loads
+        }
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $loads > 1 || $driver == "NULL" || $driver == {} } {
+        continue
+      }
+      set inst [$driver getInst]
+      if { [regexp {^(INV|BUF)} [[$inst getMaster] getName]] } {
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        if { $source == "NULL" || $source == {} } {
+          continue
+        }
+        lappend members $inst
+        set inst [$source getInst]
+      }
+      if { [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+        lappend members $inst
+      }
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if { [$inst getName] == $partition || ![$load isInputSignal] } {
+        continue
+      }
+      lappend members $inst
+
+      # Take a masking gate together with the registers that it feeds
+      if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            foreach next [[$output getNet] getITerms] {
+              if { [$next isInputSignal] && [regexp {^(DFF|SDF)} [[[$next getInst] getMaster] getName]] } {
+                lappend members [$next getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set count 0
+  foreach inst [lsort -unique $members] {
+    if { [$inst getGroup] == "NULL" } {
+      $group addInst $inst
+      incr count
+    }
+  }
+  utl::info FLW 903 "$name: $count pipeline registers and gates of $partition held"
 }
 """
 
