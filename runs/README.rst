@@ -87,3 +87,14 @@ this file give the cause and fix of each run that decided something.
      - V1.S.3 markers
      - 40,173 (synthesis)
      - 6,321.6 cells
+   * - 006
+     - f2ba878
+     - ulc_top
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 10 of 10, mutants pass
