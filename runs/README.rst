@@ -98,3 +98,14 @@ this file give the cause and fix of each run that decided something.
      -
      -
      - bench 10 of 10, mutants pass
+   * - 007
+     - 2ad752f
+     - ulc_top
+     - clock tree, global route
+     - -126.0 (scan ports only)
+     - -1,600
+     - +36.9 SS, +11.8 FF
+     - 91 edges
+     -
+     - 24,115
+     -
