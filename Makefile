@@ -66,3 +66,15 @@ FORCE:
 include tools/eqcheck.mk
 include scripts/checks.mk
 include tools/fourstate/fourstate.mk
+
+# Whole sign-off
+# Every level is rebuilt to GDS, the partition first, then the sign-off
+# command runs on each level and the project's own checks follow. A step
+# that fails stops the target; its failure is the next work.
+.PHONY: signoff
+signoff:
+	$(MAKE) route-port views-port
+	$(SIGNOFF) run signoff/ulc_port.toml --out $(BUILD)/signoff/ulc_port
+	$(MAKE) route-top
+	$(SIGNOFF) run signoff/ulc_top.toml --out $(BUILD)/signoff/ulc_top
+	$(MAKE) checks check-fourstate check-flat-timing
