@@ -49,3 +49,7 @@ Mutant   Why no test catches it yet
 Bench figures of the workload run, unchanged through both commits:
 ``cycles_per_subcarrier`` 4.000, ``read_latency_cycles`` 18,
 ``estimate_latency_cycles`` 31.
+
+Coverage of the RTL by all ten runs at commit 2ad752f (bench unchanged
+since f2ba878): 99.19% of lines (2,459 of 2,479) and 98.41% of branches
+(1,302 of 1,323), against 90% for each.
