@@ -1,10 +1,11 @@
 # Power grid end caps of ulc_port
 
-# Lengthen the M2 pad of each M1 to M5 via stack. Without M2 rails the
-# generated pad ends 5 nm past its outer V1 cuts, and the deck counts such
-# a cut as having no end cap. It then wants 30 nm corner to corner from a
-# pin access via or a scan flop's own V1 on the next M2 track, which sit
-# 27 to 29 nm away. A 10 nm end cap brings the limit down to 27 nm.
+# Lengthen the M2 of each V1 via of the grid past its outer cuts. A
+# generated via ends as little as 2 nm past them, at the end of a rail or
+# of an M2 pad, and the deck counts such a cut as having no end cap. It then
+# wants 30 nm corner to corner from a pin access via or a scan flop's own V1
+# on the next M2 track, which sit 27 to 29 nm away. A 10 nm end cap brings
+# the limit down to 27 nm.
 set block [ord::get_db_block]
 set m2 [[ord::get_db_tech] findLayer M2]
 set end_cap [expr { round(0.010 * [$block getDbUnitsPerMicron]) }]
@@ -36,4 +37,4 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "Lengthened the M2 pads of $lengthened V1 stacks"
+puts "Lengthened the M2 of $lengthened V1 vias"
