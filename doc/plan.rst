@@ -448,6 +448,9 @@ rows. The outline is then 4 partitions, 4 channels and the column wide and
 2 partitions and 3 channels high. A 2:1 outline fixes the partition's shape
 at width = height + (2 x channel - column) / 4, and its area fixes the
 rest. The floorplan generator solves this from the synthesized netlists.
+Repair and the clock tree add about 5% to the partition's cell area (a
+factor of 1.0543 in run 004), so the core is sized for 54% after routing,
+which is 51.8% of the synthesized area.
 
 ========================================  =====================================
 Figure                                    Value
@@ -457,8 +460,9 @@ partition utilization                     54%
 top column, weight RAM row                58.8 um wide at least
 channel                                   10.8 um
 partition cells, first synthesis          34,854 (runs/ 001)
-partition core                            110.16 x 120.96 um (runs/ 002)
-top die                                   543.24 x 274.32 um, 1.98:1 (runs/ 003)
+partition core, first placement           110.16 x 120.96 um (runs/ 002)
+partition core, sized for routing         117.72 x 126.36 um, die 119.88 x 128.52
+top die                                   582.12 x 289.44 um, 2.01:1 (runs/ 007)
 ========================================  =====================================
 
 Routing and power
@@ -468,8 +472,14 @@ Partitions route signals on M2 to M6 and bring their supply pins out on M6.
 The top routes signals up to M7, and only M7 crosses a partition. M8 and
 M9 carry power only.
 
-The partition grid has M1 rails and M5 and M6 straps on a 4.32 um pitch,
-with M5 straps at 2.16 um over its macros. The top adds M7 straps on a
+The partition grid has M1 and M2 rails, M5 straps on a 3.24 um pitch and
+M6 straps on 4.32 um, both centred in the core so that no edge is left
+unfed, and M5 straps at 1.08 um over its macros. The macro halo is 0.27 um
+above and below, so that the core straps reach the last rail beside each
+macro; a wider halo left that rail without a via and put 1.29% of drop on
+it (runs/ 005). The M2 pads of the rail vias are lengthened past their
+cuts, because the deck counts an end of exactly 5 nm as none and then asks
+30 nm to the via on the next track. The top adds M7 straps on a
 10.8 um pitch and M8 and M9 on 21.6 um, denser at 7.2 um over the weight
 RAMs, and joins the partitions' M6 pins through M7 vias.
 
