@@ -109,3 +109,14 @@ this file give the cause and fix of each run that decided something.
      -
      - 24,115
      -
+   * - 008
+     - 66cf40e
+     - ulc_port
+     - routed, sign-off without gate simulation
+     - +9.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 43,568
+     - 6,288.5 cells, 53.29% of the core
