@@ -120,3 +120,14 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 43,568
      - 6,288.5 cells, 53.29% of the core
+   * - 009
+     - b44d29e
+     - ulc_top
+     - global placement, detailed placement
+     - -298.2 (scan ports)
+     - -7,388.3
+     -
+     -
+     -
+     - 12,027 (synthesis)
+     - 582.12 x 289.44 um die
