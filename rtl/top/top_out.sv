@@ -143,6 +143,17 @@ module top_out #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) resync |-> !sum_valid);
+  // arm the checks once a reset has been seen
+  // From a random power-up state the reset synchronizer can read inactive for
+  // the first cycles, so the checks wait for the reset to have acted once.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) resync |-> !sum_valid);
 
 endmodule

@@ -191,11 +191,22 @@ module top_sum (
   assign sum_last = launch_last[BEAT_DELAY];
   assign sum_user = launch_user[BEAT_DELAY];
 
+  // arm the checks once a reset has been seen
+  // From a random power-up state the reset synchronizer can read inactive for
+  // the first cycles, so the checks wait for the reset to have acted once.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // every enabled partition delivers in the same cycle, and when the top expects it
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ((ps_valid & enable_mask) == 8'd0) || ((ps_valid & enable_mask) == enable_mask));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ((ps_valid & enable_mask) == 8'd0)
     || (launch_valid[LAYER0_DELAY] && ((ps_layer & enable_mask) == 8'd0))
     || (launch_valid[LAYER0_DELAY+1] && ((ps_layer & enable_mask) == enable_mask)));
