@@ -131,3 +131,14 @@ this file give the cause and fix of each run that decided something.
      -
      - 12,027 (synthesis)
      - 582.12 x 289.44 um die
+   * - 010
+     - 66cf40e
+     - ulc_port
+     - gate simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - 60 of 80 runs pass; random start 1 fails at the first edge
