@@ -20,10 +20,10 @@ EQCHECK_LIBS := $(foreach flavour,RVT LVT SLVT, \
   $(foreach group,SIMPLE AO OA,$(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_211120.lib.gz)) \
   $(EQCHECK_LIB_DIR)/fakeregfile_64x64.lib $(EQCHECK_LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: eqcheck-port
+.PHONY: equiv-port
 
 # Reference from the RTL, without the scan outputs that the layout stitches
-$(EQCHECK_PORT_REFERENCE): $(PORT_SOURCES) tools/eqcheck.mk
+$(EQCHECK_PORT_REFERENCE): $(PORT_SOURCES) tools/equivalence.mk
 	@mkdir -p $(@D)
 	@echo "Writing the equivalence reference of ulc_port"
 	@$(GATESYN) ref --top ulc_port $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
@@ -42,7 +42,7 @@ $(EQCHECK_PORT_DIR)/placed.v: $(EQCHECK_PORT_DB) flow/ulc_port/write_netlist.tcl
 	@mv -f $@.partial $@
 
 # Proof, which passes on the checker's exit 0 alone
-eqcheck-port: $(EQCHECK_PORT_REFERENCE) $(EQCHECK_PORT_NETLIST) $(BUILD)/ulc_port/synth.v
+equiv-port: $(EQCHECK_PORT_REFERENCE) $(EQCHECK_PORT_NETLIST) $(BUILD)/ulc_port/synth.v
 	@EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) tools/eqcheck/check_port.sh $(EQCHECK_PORT_RUN) \
 	  $(EQCHECK_PORT_REFERENCE) $(EQCHECK_PORT_NETLIST) $(BUILD)/ulc_port/stages \
 	  $(EQCHECK_THREADS) $(EQCHECK_WALL_S) $(EQCHECK_LIBS)
