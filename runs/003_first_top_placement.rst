@@ -25,3 +25,6 @@ derate, about 500 ps remain for its logic, and the path uses more.
 
 Next. Scan port budgets by chain clock; a shorter ready path in the output
 buffer.
+
+.. image:: ../doc/layout_top.png
+   :width: 420
