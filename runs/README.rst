@@ -142,3 +142,14 @@ this file give the cause and fix of each run that decided something.
      -
      -
      - 60 of 80 runs pass; random start 1 fails at the first edge
+   * - 011
+     - 97a0d2b
+     - ulc_port
+     - gate simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - 80 of 80 runs pass
