@@ -153,3 +153,14 @@ this file give the cause and fix of each run that decided something.
      -
      -
      - 80 of 80 runs pass
+   * - 012
+     - 50a9ec3
+     - ulc_port
+     - whole sign-off
+     - +9.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 43,568
+     - SIGNOFF PASS

@@ -1,0 +1,18 @@
+name,figure,value
+ulc_port,bench_cycles,17432
+ulc_port,bench_cycles_per_subcarrier,4
+ulc_port,bench_estimate_latency_cycles,31
+ulc_port,bench_read_latency_cycles,18
+ulc_port,cell_area_um2,6288.46
+ulc_port,core_area_um2,14875.1
+ulc_port,die_area_um2,15407
+ulc_port,excepted_endpoints,2964
+ulc_port,exceptions,22
+ulc_port,hold_slack_ns,0.00557
+ulc_port,max_delays_ns,3.9412
+ulc_port,period_ns,0.9412
+ulc_port,power_mw,32.9615
+ulc_port,setup_slack_ns,0.009005
+ulc_port,synth_cells,40173
+ulc_port,timed_endpoints,27354
+ulc_port,wire_length_um,173506
