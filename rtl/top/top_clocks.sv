@@ -26,6 +26,10 @@ module top_clocks (
   );
 
   // divide clk_core by two
+  // In simulation the clk_cfg flops take the values that clk_core flops get at the same
+  // edge, while the chip takes the old ones. The register answer and the core reset state
+  // change only on edges where clk_cfg falls, so of what the clk_cfg side reads only the
+  // interrupt status can differ, by one clk_cfg cycle on cfg_irq.
   always_ff @(posedge clk_core) begin
     if (!divider_rst_n) begin
       divider_q <= 1'b0;
@@ -54,11 +58,16 @@ module top_clocks (
 
   // A core reset pulse shorter than the specified 32 ns is held for 32 cycles, because
   // the partitions take the reset a cycle after the top and a one-cycle reset lets their
-  // partial sums in flight reach a top that has already left reset. The count has five
-  // bits, so after 32 cycles of reset it is zero whatever its power-up value.
+  // partial sums in flight reach a top that has already left reset. The count is cleared
+  // while both domain resets are low, as at power-up, because a count left to run down from
+  // its power-up value stays unknown in four-state simulation and keeps the core reset
+  // unknown after its release. A pulse of both resets together that is shorter than 32
+  // cycles is therefore not stretched.
   always_ff @(posedge clk_core) begin
     if (!core_sync_n && core_run_n) begin
       core_hold <= 5'd31;
+    end else if (!divider_rst_n) begin
+      core_hold <= 5'd0;
     end else if (core_hold != 5'd0) begin
       core_hold <= core_hold - 5'd1;
     end

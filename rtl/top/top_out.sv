@@ -30,7 +30,7 @@ module top_out #(
   localparam int BUFFER_DEPTH = OUT_CREDITS - 1;
   localparam int POINTER_BITS = $clog2(BUFFER_DEPTH);
 
-  logic [65:0] buffer [BUFFER_DEPTH];
+  logic [65:0] buffer [2**POINTER_BITS];
   logic [BUFFER_DEPTH-1:0] buffer_clock;
   logic [POINTER_BITS-1:0] wr_ptr;
   logic [POINTER_BITS-1:0] rd_ptr;
@@ -119,6 +119,13 @@ module top_out #(
     end
 
     assign buffer[e] = entry;
+  end
+
+  // The pointers wrap at the last entry and never reach the spare indexes after reset. These
+  // read the entry that the pointer names without its top bit, the cheapest choice, so that
+  // simulation and the netlist give the same value there.
+  for (genvar e = BUFFER_DEPTH; e < 2**POINTER_BITS; e++) begin : g_spare
+    assign buffer[e] = buffer[e - 2**(POINTER_BITS - 1)];
   end
 
   // load the output register

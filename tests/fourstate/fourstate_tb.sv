@@ -118,6 +118,7 @@ module fourstate_tb;
       check_output("wt_tready", 64'(wt_tready), 1);
       check_output("clk_cfg_phase", 64'(clk_cfg_phase), 1);
       check_output("scan_out", 64'(scan_out), 37);
+      check_output("partition core resets", 64'(dut.port_rst_n), 8);
     end
     if (checking_cfg) begin
       check_output("cfg_awready", 64'(cfg_awready), 1);
