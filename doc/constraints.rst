@@ -113,8 +113,11 @@ flops that they hold, so their logic must fit in the window as well.
 
 Scan chains 4k to 4k+2 pass the top into the ``clk_core`` flops of
 partition k, and 4k+3 into its ``clk_rx`` flops. Chains 32 to 34 are on
-``clk_core`` and 35 and 36 on ``clk_cfg``. The top's 300 ps and its wire
-fit inside the partition's scan budget of 450.
+``clk_core`` and 35 and 36 on ``clk_cfg``. The scan budgets are timed in
+``shift``. In ``func`` the top's scan ports are false paths (see
+Exceptions), because the west edge lies up to 550 um from the chains of
+the east partitions, more than a ``clk_core`` cycle less 300 ps and the
+partition's share can carry.
 
 Partition budgets
 -----------------
@@ -203,6 +206,18 @@ rst_rx0_n to rst_rx7_n         top    3000    straight to the partitions, the to
 rst_core_n, rst_cfg_n, shift   top    5000    the bypass reaches every flop of the domain,
                                               half the shift period
 =============================  =====  ======  ===============================================
+
+In ``func`` every path from a ``scan_in`` port and to a ``scan_out`` port
+of the top is false. With ``scan_en`` at 0 each scan flop loads its D
+input, so a scan input reaches only SI pins that are not selected, and a
+scan output carries the last flop of a chain, which the tester reads only
+in ``shift``. ``make check-scan-paths`` proves the first two facts on the
+routed netlists of both levels: every ``scan_in`` port reaches only SI
+pins through buffers and inverters, every SE pin of a scan flop or clock
+gate follows ``scan_en`` with even polarity, the Liberty next state of the
+scan flops is the SE mux, and every ``scan_out`` port is driven by a scan
+flop through buffers and inverters alone. The partition keeps its scan
+budgets in both modes.
 
 Case analysis on ``test_mode`` and ``scan_en`` and the generated clock on
 the mux gate are the only other exceptions, with one disabled arc. The

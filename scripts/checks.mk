@@ -16,7 +16,7 @@ DEF_READER ?= openroad
 # Layouts under test; override to check another stage
 CHECK_PORT_DEF ?= $(BUILD)/ulc_port/placed.def
 CHECK_TOP_DEF ?= $(BUILD)/ulc_top/placed.def
-CHECK_PORT_LEF ?= $(BUILD)/ulc_port/abstract/ulc_port.lef
+CHECK_PORT_LEF ?= $(BUILD)/ulc_port/views/ulc_port.lef
 CHECK_PORT_HOLD_DEF ?= $(BUILD)/ulc_port/final.def
 CHECK_TOP_HOLD_DEF ?= $(BUILD)/ulc_top/final.def
 CHECK_PORT_RESULTS ?= $(BUILD)/ulc_port/flow/results/asap7/ulc_port/base
@@ -45,9 +45,9 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_
   $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeram_256x64.lef fakeram_256x128.lef)
 
 .PHONY: checks check-slvt check-utilization check-hold-buffers check-clock-tree check-clock-tree-port \
-  check-clock-tree-top check-flat-timing check-scan check-scan-port check-scan-top
+  check-clock-tree-top check-flat-timing check-scan check-scan-port check-scan-top check-scan-paths
 
-checks: check-slvt check-utilization check-hold-buffers check-clock-tree check-scan
+checks: check-slvt check-utilization check-hold-buffers check-clock-tree check-scan check-scan-paths
 
 # Threshold mix and floorplan
 check-slvt:
@@ -137,5 +137,12 @@ check-scan-top: $(CHECKS_OUT)/scan/ulc_top.v $(CHECKS_OUT)/scan/ulc_port.v $(CHE
 	  --netlist $(CHECKS_OUT)/scan/ulc_top.v --netlist $(CHECKS_OUT)/scan/ulc_port.v \
 	  --chains $(CHECK_TOP_CHAINS) --partition-chains $(CHECK_PORT_CHAINS) --cells $(CHECKS_OUT)/scan/cells.v \
 	  --out $(CHECKS_OUT)/scan/top --simulator verilator --timeout $(CHECK_TIMEOUT)
+
+# Proof of the functional-mode scan exceptions on the routed netlists
+CHECK_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_*.lib*))
+
+check-scan-paths:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_scan_paths.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --port-netlist $(CHECK_PORT_NETLIST) $(addprefix --liberty ,$(CHECK_SEQ_LIBS))
 
 FORCE:

@@ -144,6 +144,15 @@ set cfg_chains [get_ports {scan_out[35] scan_out[36]}]
 set_output_delay {*}$cfg_clock -max 300 $cfg_chains
 set_output_delay {*}$cfg_clock -min 0 $cfg_chains
 
+# Scan paths outside shift
+# With scan_en held at 0 every scan flop loads its D input, so a scan
+# input reaches only deselected SI pins, and a scan output carries the
+# last flop of a chain, which is read only in shift. Both are timed in the
+# shift mode at the scan clock. Without these exceptions the far
+# partitions' chains would need 550 um in about 300 ps at the core clock.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # Resets
 # rst_core_n and rst_cfg_n are asynchronous and enter only the reset
 # synchronizers of top_clocks, on clk_core and clk_cfg. Bound each to one
