@@ -4,7 +4,3 @@
 # the top it buffers every net over a partition, thousands of cells that
 # crowd the channels
 set_signoff_parts -noise_cures 0
-
-# Give long late nets a wider spacing where setup repair on global routes
-# finds room, for the scan lanes that cross the die
-set_opt_config -wide_late_nets 1
