@@ -17,7 +17,6 @@ PORT_NETLIST ?= $(BUILD)/ulc_port/synth.v
 PORT_SDC ?= flow/constraints/ulc_port.func.sdc
 TOP_NETLIST ?= $(BUILD)/ulc_top/synth.v
 TOP_SDC ?= flow/constraints/ulc_top.func.sdc
-ABSTRACT_CORNERS ?= WC
 
 # Stock flow for one level: $(1) level, $(2) netlist, $(3) constraints, $(4) views of blocks
 define layout_level
@@ -94,16 +93,6 @@ $(BUILD_DIR)/ulc_top/floorplan/plan.json: $(TOP_NETLIST) $(BUILD_DIR)/ulc_port/f
 	$(PYTHON) $(LAYOUT_FLOW)/floorplan/gen_floorplan.py --level ulc_top --netlist $(TOP_NETLIST) \
 	  --partition-plan $(BUILD_DIR)/ulc_port/floorplan/plan.json --out $(dir $@)
 
-# Partition abstract from the placed database, one corner a session
-$(BUILD_DIR)/ulc_port/abstract/ulc_port.lef: $(BUILD_DIR)/ulc_port/placed.odb $(PORT_SDC) \
-    $(LAYOUT_FLOW)/ulc_port/write_abstract.tcl
-	mkdir -p $(dir $@)
-	grep -v set_driving_cell $(ulc_port_RESULTS)/3_place.sdc > $(dir $@)/ulc_port.sdc
-	for corner in $(ABSTRACT_CORNERS); do \
-	  $(ulc_port_ORFS) run CORNER=$$corner RUN_SCRIPT=$(LAYOUT_FLOW)/ulc_port/write_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner LAYOUT_ABSTRACT=$(dir $@) || exit 1; \
-	done
-
 .PHONY: place-port place-top
 place-port: $(BUILD_DIR)/ulc_port/placed.odb
 place-top: $(BUILD_DIR)/ulc_top/placed.odb
@@ -129,7 +118,7 @@ define layout_stamp
 endef
 
 PORT_CTS_INPUTS := $(PORT_OUT)/placed.odb $(PORT_RESULTS)/3_place.sdc $(abspath $(PORT_SDC)) \
-  $(LAYOUT_FLOW)/ulc_port/cts.mk $(filter-out %/top_pre_cts.tcl %/top_post_cts.tcl %/top_clock_spine.tcl,$(wildcard $(LAYOUT_FLOW)/cts/*.tcl)) \
+  $(LAYOUT_FLOW)/ulc_port/cts.mk $(filter-out %/top_%.tcl,$(wildcard $(LAYOUT_FLOW)/cts/*.tcl)) \
   $(LAYOUT_FLOW)/route/report_stage.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_*.tcl)
 PORT_GRT_INPUTS := $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_port/route.mk \
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl

@@ -33,13 +33,6 @@ proc port_lane_nets { pattern } {
   return $lanes
 }
 
-# Route the partitions' scan lanes on M6 and M7, whose resistance is about a
-# third of the lower layers', because these paths cross the die inside a
-# fraction of a cycle
-set lane_names [lmap net [port_lane_nets {^scan_(in|out)\[([12]?[0-9]|3[01])\]$}] { $net getName }]
-set_net_routing -layers M6-M7 [get_nets $lane_names]
-puts "Scan lanes on M6 to M7: [llength $lane_names] nets"
-
 # Take the fronthaul of the north row straight up over its south neighbour
 # on M7: from the column channel along the middle channel it took a sixth
 # of that channel's tracks
