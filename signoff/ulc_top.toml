@@ -1,4 +1,4 @@
-include = "signoff/ulc_top.limits.toml"
+include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top.bumps.toml"]
 design = "designs/ulc_top.json"
 
 [files]
@@ -22,9 +22,9 @@ model = ["macros/fakeram_256x64.sv"]
 # The RU-port partition, hardened apart
 [[macro]]
 name = "ulc_port"
-lef = "build/ulc_port/abstract/ulc_port.lef"
+lef = "build/ulc_port/views/ulc_port.lef"
 gds = "build/ulc_port/final.gds"
-lib = { slow = "build/ulc_port/abstract/ulc_port_WC.lib", typical = "build/ulc_port/abstract/ulc_port_TC.lib", fast = "build/ulc_port/abstract/ulc_port_BC.lib" }
+lib = { slow = "build/ulc_port/views/ulc_port_WC.lib", typical = "build/ulc_port/views/ulc_port_TC.lib", fast = "build/ulc_port/views/ulc_port_BC.lib" }
 
 # Modes
 [[mode]]
