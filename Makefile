@@ -67,6 +67,14 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include tools/fourstate/fourstate.mk
 
+# The committed bump feed points must match the routed top's M9 stripes
+.PHONY: check-bumps
+check-bumps:
+	python3 scripts/gen_bump_sources.py --def $(BUILD)/ulc_top/final.def --out $(BUILD)/ulc_top/bumps.toml
+	@cmp -s $(BUILD)/ulc_top/bumps.toml signoff/ulc_top.bumps.toml || \
+	  { echo "FAIL: signoff/ulc_top.bumps.toml is stale; copy $(BUILD)/ulc_top/bumps.toml over it"; exit 1; }
+	@echo "PASS: bump feed points match the layout"
+
 # Whole sign-off
 # Every level is rebuilt to GDS, the partition first, then the sign-off
 # command runs on each level and the project's own checks follow. A step
@@ -76,5 +84,6 @@ signoff:
 	$(MAKE) route-port views-port
 	$(SIGNOFF) run signoff/ulc_port.toml --out $(BUILD)/signoff/ulc_port
 	$(MAKE) route-top
+	$(MAKE) check-bumps
 	$(SIGNOFF) run signoff/ulc_top.toml --out $(BUILD)/signoff/ulc_top
 	$(MAKE) checks check-fourstate check-flat-timing

@@ -408,8 +408,10 @@ south and north partition of column k and the fronthaul pins stay in port
 order along the south edge. Columns 0 and 1 are placed R0 and columns 2 and
 3 MY, so every partition's interface pins face the top column or the
 channel that runs to it. Channels between partitions, and between the
-partitions and the die edge, are 10.8 um wide (at most 12 um). The top
-places its repeaters and pipeline flops in them.
+partitions and the die edge, are 11.88 um wide (at most 12 um). The top
+places its repeaters and pipeline flops in them. At 10.8 um the south
+channel overflowed in global routing where the outer column's buses turn
+into it beside the fronthaul of the inner column (runs/ 013).
 
 =========================  =====================================================================
 Edge                       Pins
@@ -458,11 +460,11 @@ Figure                                    Value
 partition macro area                      1,639 um2
 partition utilization                     54%
 top column, weight RAM row                58.8 um wide at least
-channel                                   10.8 um
+channel                                   11.88 um (runs/ 013)
 partition cells, first synthesis          34,854 (runs/ 001)
 partition core, first placement           110.16 x 120.96 um (runs/ 002)
 partition core, sized for routing         117.72 x 126.36 um, die 119.88 x 128.52
-top die                                   582.12 x 289.44 um, 2.01:1 (runs/ 007)
+top die                                   586.44 x 292.68 um, 2.00:1, 171,640 um2 (runs/ 013)
 ========================================  =====================================
 
 Routing and power

@@ -368,10 +368,21 @@ if { $divider != {} && $divider != "NULL" } {
     if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
       continue
     }
+    # Look behind the buffers that placement's repair put on the output
     set scan_loads {}
-    foreach load [[$output getNet] getITerms] {
-      if { [[$load getMTerm] getName] == "SI" } {
-        lappend scan_loads $load
+    set nets [list [$output getNet]]
+    while { [llength $nets] } {
+      set next_net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$next_net getITerms] {
+        if { [$load isOutputSignal] } {
+          continue
+        }
+        if { [[$load getMTerm] getName] == "SI" } {
+          lappend scan_loads $load
+        } elseif { [regexp {^BUF} [[[$load getInst] getMaster] getName]] } {
+          lappend nets [[[$load getInst] findITerm Y] getNet]
+        }
       }
     }
     if { [llength $scan_loads] == 0 } {

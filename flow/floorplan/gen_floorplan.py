@@ -16,7 +16,7 @@ PARTITION_UTILIZATION = 0.54
 # counted), as measured on a routed partition: 6,321.6 against 5,996.3 um2
 PARTITION_GROWTH = 1.0543
 TOP_COLUMN_UTILIZATION = 0.50
-CHANNEL = 10.8
+CHANNEL = 11.88
 TOP_ASPECT = 2.0
 GRID = 1.08
 ROW = 0.27
@@ -426,6 +426,13 @@ def plan_top(args, sizes, lef_dir):
     inner_east = snap(column_x[2] + part_width)
     south = (CORE_MARGIN, snap_down(row_y[0] - CHANNEL_ROW_HALO, ROW))
     north = (snap(row_y[1] + part_height + CHANNEL_ROW_HALO, ROW), round(die_height - CORE_MARGIN, 4))
+    # The output registers of the north row keep out of the inputs' end of
+    # the channel, where both sets together overflowed global routing.
+    # In the south channel the registers keep to the part of the inner
+    # column next to the top column. The fronthaul pins of the inner column
+    # lie in the middle of its edge, and with the registers there the
+    # fronthaul's port buffers were pushed out to the corner, so that 150
+    # fronthaul nets ran along the channel twice and overflowed it.
     # The inputs of the north row sit in the lower half of its edge, far
     # from the north channel, so their registers keep to the end of the
     # north channel next to the partition's column channel. Further in, the
@@ -433,11 +440,11 @@ def plan_top(args, sizes, lef_dir):
     # channel itself, their sources reached them by the middle channel.
     near = 4 * CHANNEL
     pipelines = [
-        ("pipeline_port0", 0, "both", (inner_west, south[0], column_left, south[1])),
-        ("outputs_port1", 1, "output", (inner_west, north[0], column_left, north[1])),
+        ("pipeline_port0", 0, "both", (snap(inner_west + 0.55 * part_width), south[0], column_left, south[1])),
+        ("outputs_port1", 1, "output", (snap(inner_west + near), north[0], column_left, north[1])),
         ("inputs_port1", 1, "input", (inner_west, north[0], snap(inner_west + near), north[1])),
-        ("pipeline_port6", 6, "both", (column_right, south[0], inner_east, south[1])),
-        ("outputs_port7", 7, "output", (column_right, north[0], inner_east, north[1])),
+        ("pipeline_port6", 6, "both", (column_right, south[0], snap_down(column_right + 0.45 * part_width), south[1])),
+        ("outputs_port7", 7, "output", (column_right, north[0], snap_down(inner_east - near), north[1])),
         ("inputs_port7", 7, "input", (snap_down(inner_east - near), north[0], inner_east, north[1])),
     ]
     macros.append("\n# Hold the outer partitions' pipeline registers in the edge channel of their row\n")
@@ -447,6 +454,17 @@ def plan_top(args, sizes, lef_dir):
         plan["pipelines"][name] = {"partition": f"u_port{index}", "direction": direction, "box": box}
         macros.append(f"fence_partition_pipelines {name} u_port{index} {direction} {{{' '.join(str(value) for value in box)}}}\n")
     macros.insert(3, PIPELINE_PROC)
+
+    # The top's logic spread into the middle channel west of the top column,
+    # where every bus of the west columns enters it, and global routing
+    # overflowed there. A soft blockage keeps global placement out and lets
+    # repair and clock buffers in.
+    middle = (snap(row_y[0] + part_height + CHANNEL_ROW_HALO, ROW), snap_down(row_y[1] - CHANNEL_ROW_HALO, ROW))
+    box = [round(value, 4) for value in (inner_west, middle[0], column_left, middle[1])]
+    plan["soft_blockages"] = {"middle_west": box}
+    macros.append("\n# Keep the top's logic out of the middle channel west of the top column\n")
+    macros.append(f"soft_blockage {{{' '.join(str(value) for value in box)}}}\n")
+    macros.insert(3, SOFT_BLOCKAGE_PROC)
 
     macros.append("\n# Fix the partitions\n")
     macros.append("foreach inst [macros_of ulc_port] {\n  $inst setPlacementStatus FIRM\n}\n")
@@ -511,6 +529,16 @@ FENCE_PROC = """proc fence_port_flops { name patterns box } {
 }
 """
 
+
+SOFT_BLOCKAGE_PROC = """proc soft_blockage { box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \\
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]]
+  $blockage setSoft
+}
+"""
 
 PIPELINE_PROC = """proc fence_partition_pipelines { name partition direction box } {
   set block [ord::get_db_block]

@@ -72,6 +72,21 @@ proc report_stage { stage } {
 }
 
 # Count the markers of a router's report
+# Edges whose usage passes their capacity, in a congestion report
+proc count_overflow { path } {
+  set edges 0
+  if { [file exists $path] } {
+    set stream [open $path]
+    foreach line [split [read $stream] "\n"] {
+      if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity } {
+        incr edges
+      }
+    }
+    close $stream
+  }
+  return $edges
+}
+
 proc count_markers { path } {
   set markers 0
   if { [file exists $path] } {
