@@ -1,14 +1,11 @@
 # Combiner top, scan shift mode
 
 # Clocks (ps)
-# Every clock shifts at 100 MHz from the tester. The clk_cfg flops take
-# clk_core through the test clock mux, so clk_cfg has no clock of its own.
+# Every clock shifts at 100 MHz from the tester
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 foreach port {0 1 2 3 4 5 6 7} {
   create_clock -name clk_rx$port -period 10000 [get_ports clk_rx$port]
 }
-set_clock_uncertainty -setup 300 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # Hold the test controls at 1, as the tester does while it shifts: the
@@ -16,6 +13,29 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # mux passes clk_core and every flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# Configuration clock
+# The clk_cfg flops take clk_core through the test clock mux. Name that
+# branch clk_cfg on the gate that drives the mux's output, as in func,
+# so that the configuration port and the clk_cfg chains count from the
+# mean arrival of their own registers, which lie behind the mux and the
+# divided clock's tree.
+set cfg_mux u_clocks.u_cfg_clock_mux
+set cfg_clock_pin {}
+foreach pin [get_pins -of_objects [get_cells $cfg_mux/*] -filter "direction == output"] {
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {![string match $cfg_mux/* [get_full_name $load]]} {
+      set cfg_clock_pin $pin
+    }
+  }
+}
+if {$cfg_clock_pin eq ""} {
+  set cfg_clock_pin [get_pins $cfg_mux/clk]
+}
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 1 $cfg_clock_pin
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -34,11 +54,10 @@ set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers
 # The functional budgets stand in shift too, so that the flow repairs one
-# set of port paths for both modes. The configuration port follows
-# clk_core here.
+# set of port paths for both modes.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
-set cfg_clock $core_clock
+set cfg_clock [at_mean_arrival clk_cfg]
 
 # Fronthaul
 # Each port goes straight to its partition, which captures it.
@@ -79,7 +98,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports clk_cfg_phase]
 # Chains 4k to 4k+2 run through the clk_core flops of partition k and
 # 4k+3 through its clk_rx flops, 32 to 34 through the top's clk_core flops
 # and 35 and 36 through its clk_cfg flops. The top's 300 ps and its wire
-# fit inside the partition's scan budget of 600.
+# fit inside the partition's scan budget of 450.
 foreach port {0 1 2 3 4 5 6 7} {
   set first [expr {4 * $port}]
   set core_chains [get_ports [list "scan_in\[$first\]" "scan_in\[[expr {$first + 1}]\]" "scan_in\[[expr {$first + 2}]\]"]]
