@@ -118,7 +118,7 @@ define layout_stamp
 endef
 
 PORT_CTS_INPUTS := $(PORT_OUT)/placed.odb $(PORT_RESULTS)/3_place.sdc $(abspath $(PORT_SDC)) \
-  $(LAYOUT_FLOW)/ulc_port/cts.mk $(filter-out %/top_%.tcl,$(wildcard $(LAYOUT_FLOW)/cts/*.tcl)) \
+  $(LAYOUT_FLOW)/ulc_port/cts.mk $(filter-out $(wildcard $(LAYOUT_FLOW)/cts/top_*.tcl),$(wildcard $(LAYOUT_FLOW)/cts/*.tcl)) \
   $(LAYOUT_FLOW)/route/report_stage.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_*.tcl)
 PORT_GRT_INPUTS := $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_port/route.mk \
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl

@@ -149,6 +149,72 @@ if { $divider != {} && $divider != "NULL" } {
   }
   refresh_timing
   puts [format "Divider %s: clk_cfg registers from %.1f to %.1f ps" [$divider getName] $before [mean [register_arrivals clk_cfg]]]
+
+  # Give the mux's test arm the divider's clock through a delay equal to
+  # the divider's clock to output and inverter, so that the clk_cfg flops
+  # are clocked in shift as in func. From a leaf of the top tree they came
+  # 280 ps after the clk_core flops in shift, against 140 in func, and
+  # shift alone then missed hold on the configuration port.
+  set test_arm {}
+  set divider_arm {}
+  foreach input [$mux_inst getITerms] {
+    if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+      continue
+    }
+    set source [clock_source [$input getNet]]
+    if { $source != {} && [lindex $source 0] == "clk_core" } {
+      lappend test_arm $input
+    } else {
+      # Back through buffers and inverters to the divider
+      set net [$input getNet]
+      for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" || $driver == {} } {
+          break
+        }
+        if { [$driver getInst] == [$divider getInst] } {
+          lappend divider_arm $input
+          break
+        }
+        if { ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  if { [llength $test_arm] && [llength $divider_arm] } {
+    lassign [pin_point [lindex $test_arm 0]] arm_x arm_y
+    set arm_net [spine_buffer $end BUFx4f_ASAP7_75t_SL [expr { $arm_x - 1 }] $arm_y cfg_test_arm]
+    set arm_buffer [lindex $::spine_cells end]
+    unset_dont_touch [get_cells [$mux_inst getName]]
+    foreach input $test_arm {
+      $input disconnect
+      $input connect $arm_net
+    }
+    set_dont_touch [get_cells [$mux_inst getName]]
+    refresh_timing
+    set target [clock_arrival [[lindex $divider_arm 0] getName] clk_core]
+    set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core]
+    for { set round 0 } { $round < 8 && $target != {} && $arrival < $target - 4 } { incr round } {
+      set pad [buffer_before_pin [$arm_buffer findITerm A] [lindex $delay_cells 0] cfg_test_pad]
+      set best {}
+      foreach master $delay_cells {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        refresh_timing
+        set error [expr { abs([clock_arrival [[lindex $test_arm 0] getName] clk_core] - $target) }]
+        if { $best == {} || $error < [lindex $best 1] } {
+          set best [list $master $error]
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      refresh_timing
+      set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core]
+    }
+    puts [format "clk_cfg mux: test arm at %.1f ps, divider arm at %.1f ps" $arrival $target]
+  } else {
+    utl::warn FLW 932 "clk_cfg mux: [llength $test_arm] test arm and [llength $divider_arm] divider arm inputs found, arm left as built"
+  }
 }
 
 # Delay the top's own tree to its target with a chain at its root

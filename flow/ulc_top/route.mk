@@ -8,3 +8,7 @@ export OR_SEED = 7
 
 # The weight RAMs have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
+
+# Leave repair a fifth of the slew limit in hand: three long nets came out
+# of routing at 346 ps against the 320 ps limit at SS
+export SLEW_MARGIN = 20
