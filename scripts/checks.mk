@@ -14,15 +14,15 @@ FLAT_TIMER ?= sta
 DEF_READER ?= openroad
 
 # Layouts under test; override to check another stage
-CHECK_PORT_DEF ?= $(BUILD)/ulc_port/placed.def
-CHECK_TOP_DEF ?= $(BUILD)/ulc_top/placed.def
+CHECK_PORT_DEF ?= $(BUILD)/ulc_port/final.def
+CHECK_TOP_DEF ?= $(BUILD)/ulc_top/final.def
 CHECK_PORT_LEF ?= $(BUILD)/ulc_port/views/ulc_port.lef
 CHECK_PORT_HOLD_DEF ?= $(BUILD)/ulc_port/final.def
 CHECK_TOP_HOLD_DEF ?= $(BUILD)/ulc_top/final.def
 CHECK_PORT_RESULTS ?= $(BUILD)/ulc_port/flow/results/asap7/ulc_port/base
 CHECK_TOP_RESULTS ?= $(BUILD)/ulc_top/flow/results/asap7/ulc_top/base
-CHECK_PORT_CLOCK_DB ?= $(CHECK_PORT_RESULTS)/4_cts.odb
-CHECK_TOP_CLOCK_DB ?= $(CHECK_TOP_RESULTS)/4_cts.odb
+CHECK_PORT_CLOCK_DB ?= $(CHECK_PORT_RESULTS)/6_final.odb
+CHECK_TOP_CLOCK_DB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_PORT_SDC ?= flow/constraints/ulc_port.func.sdc
 CHECK_TOP_SDC ?= flow/constraints/ulc_top.func.sdc
 CHECK_PORT_VIEWS ?= $(BUILD)/ulc_port/views
@@ -40,6 +40,10 @@ CHECK_CORNERS ?= WC BC
 
 # Without SPEF the parasitics are estimated; global_routing once the database has routes
 CHECK_CLOCK_ESTIMATE ?= placement
+CHECK_PORT_CLOCK_SPEF_WC ?= $(CHECK_PORT_SPEF_WC)
+CHECK_PORT_CLOCK_SPEF_BC ?= $(CHECK_PORT_SPEF_BC)
+CHECK_TOP_CLOCK_SPEF_WC ?= $(CHECK_TOP_SPEF_WC)
+CHECK_TOP_CLOCK_SPEF_BC ?= $(CHECK_TOP_SPEF_BC)
 
 CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeram_256x64.lef fakeram_256x128.lef)
@@ -92,12 +96,14 @@ check-clock-tree-top: $(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/clock/ulc_
 	  $(addprefix --top ,$(filter %/ulc_top_WC.txt %/ulc_top_BC.txt,$^))
 
 # Flat timing of the routed levels, one corner a session
-CHECK_PORT_NETLIST ?= $(BUILD)/ulc_port/final.v
-CHECK_TOP_NETLIST ?= $(BUILD)/ulc_top/final.v
-CHECK_PORT_SPEF_WC ?= $(BUILD)/ulc_port/parasitics/WC.spef
-CHECK_PORT_SPEF_BC ?= $(BUILD)/ulc_port/parasitics/BC.spef
-CHECK_TOP_SPEF_WC ?= $(BUILD)/ulc_top/parasitics/WC.spef
-CHECK_TOP_SPEF_BC ?= $(BUILD)/ulc_top/parasitics/BC.spef
+# The sign-off runs' own netlists and extracted parasitics, SS as WC and FF as BC
+CHECK_SIGNOFF ?= $(BUILD)/signoff
+CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/ulc_port/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/ulc_top/layout/final.v
+CHECK_PORT_SPEF_WC ?= $(CHECK_SIGNOFF)/ulc_port/parasitics/SS.spef
+CHECK_PORT_SPEF_BC ?= $(CHECK_SIGNOFF)/ulc_port/parasitics/FF.spef
+CHECK_TOP_SPEF_WC ?= $(CHECK_SIGNOFF)/ulc_top/parasitics/SS.spef
+CHECK_TOP_SPEF_BC ?= $(CHECK_SIGNOFF)/ulc_top/parasitics/FF.spef
 
 check-flat-timing:
 	@mkdir -p $(CHECKS_OUT)/flat
@@ -115,7 +121,7 @@ check-flat-timing:
 	done
 
 # Scan shift through every chain of the stitched netlists
-$(CHECKS_OUT)/scan/%.v: $(BUILD)/%/placed.def
+$(CHECKS_OUT)/scan/%.v: $(BUILD)/%/final.def
 	@mkdir -p $(@D)
 	SCAN_LEFS="$(CHECK_LEFS) $(if $(filter ulc_top,$*),$(abspath $(CHECK_PORT_LEF)))" SCAN_DEF=$(abspath $<) \
 	  SCAN_NETLIST=$(abspath $@).new timeout $(CHECK_TIMEOUT) $(DEF_READER) -exit -no_init \

@@ -64,16 +64,24 @@ def bump_points(die, net_stripes, start):
     while bump_y <= y_high - PAD / 2:
         bump_x = x_low + start[0]
         while bump_x <= x_high - PAD / 2:
-            # Set the bump on its net's nearest stripe that spans it
-            spanning = [s for s in net_stripes if s[1] <= bump_y - PAD / 2 and s[2] >= bump_y + PAD / 2]
-            if not spanning:
-                sys.exit(f"FAIL: no stripe spans the bump at {bump_x:.1f} {bump_y:.1f}")
-            stripe_x = min(spanning, key=lambda s: abs(s[0] - bump_x))[0]
+            # Feed every stripe of the net under the bump, along its overlap
+            under = [s for s in net_stripes if abs(s[0] - bump_x) <= PAD / 2
+                     and s[1] < bump_y + PAD / 2 and s[2] > bump_y - PAD / 2]
+            if not under:
+                # No stripe under the pad: the bump is set on the nearest one that spans it
+                spanning = [s for s in net_stripes if s[1] <= bump_y - PAD / 2 and s[2] >= bump_y + PAD / 2]
+                if not spanning:
+                    sys.exit(f"FAIL: no stripe reaches the bump at {bump_x:.1f} {bump_y:.1f}")
+                nearest = min(spanning, key=lambda s: abs(s[0] - bump_x))
+                under = [(nearest[0], bump_y - PAD / 2, bump_y + PAD / 2, nearest[3])]
             bumps += 1
-            offset = -PAD / 2 + POINT_STEP / 2
-            while offset < PAD / 2:
-                points.append((round(stripe_x, 3), round(bump_y + offset, 3)))
-                offset += POINT_STEP
+            for stripe_x, low, high, _ in under:
+                offset = -PAD / 2 + POINT_STEP / 2
+                while offset < PAD / 2:
+                    y = bump_y + offset
+                    if low <= y <= high:
+                        points.append((round(stripe_x, 3), round(y, 3)))
+                    offset += POINT_STEP
             bump_x += PITCH
         bump_y += PITCH
     return bumps, points
@@ -90,7 +98,7 @@ def main():
     lines = [
         "# Bump feed points of ulc_top, written by scripts/gen_bump_sources.py",
         f"# from the top's layout: {PAD:.0f} um bumps on a {PITCH:.0f} um grid for each rail,",
-        f"# fed at points {POINT_STEP:.0f} um apart along the {args.layer} stripe under each bump.",
+        f"# fed at points {POINT_STEP:.0f} um apart along each {args.layer} stripe of the rail under a bump.",
         "# Do not edit; run the script again when the die or the grid changes.",
         "",
         "[power]",
