@@ -43,9 +43,12 @@ holds, and before the netlist exists the mux's output pin stands in. Paths
 between ``clk_cfg`` and ``clk_core`` are timed as they are, in one
 ``clk_core`` cycle on both edges, with no multicycle path.
 
-In shift the clock mux passes ``clk_core``, so the ``clk_cfg`` flops and
-the configuration port are timed against ``clk_core`` and no ``clk_cfg``
-is created.
+In shift the clock mux passes ``clk_core``. The mux's output gate then
+carries a ``clk_cfg`` generated from ``clk_core`` divided by one, so that the
+configuration port and the ``clk_cfg`` chains count from the mean arrival
+of their own registers, which lie behind the mux and the divided clock's
+tree, as in ``func``. Counted from the ``clk_core`` registers they missed
+hold in ``shift`` alone by up to 271 ps.
 
 Modes
 -----
@@ -114,7 +117,7 @@ flops that they hold, so their logic must fit in the window as well.
 Scan chains 4k to 4k+2 pass the top into the ``clk_core`` flops of
 partition k, and 4k+3 into its ``clk_rx`` flops. Chains 32 to 34 are on
 ``clk_core`` and 35 and 36 on ``clk_cfg``. The scan budgets are timed in
-``shift``. In ``func`` the top's scan ports are false paths (see
+``shift``. In ``func`` the top's scan ports have no setup check (see
 Exceptions), because the west edge lies up to 550 um from the chains of
 the east partitions, more than a ``clk_core`` cycle less 300 ps and the
 partition's share can carry.
@@ -207,11 +210,13 @@ rst_core_n, rst_cfg_n, shift   top    5000    the bypass reaches every flop of t
                                               half the shift period
 =============================  =====  ======  ===============================================
 
-In ``func`` every path from a ``scan_in`` port and to a ``scan_out`` port
-of the top is false. With ``scan_en`` at 0 each scan flop loads its D
-input, so a scan input reaches only SI pins that are not selected, and a
-scan output carries the last flop of a chain, which the tester reads only
-in ``shift``. ``make check-scan-paths`` proves the first two facts on the
+In ``func`` the setup of every path from a ``scan_in`` port and to a
+``scan_out`` port of the top is false. With ``scan_en`` at 0 each scan flop
+loads its D input, so a scan input reaches only SI pins that are not
+selected, and a scan output carries the last flop of a chain, which the
+tester reads only in ``shift``. Hold stays timed, because the layout repairs
+only the ``func`` constraints and the chain heads need the same padding in
+``shift``. ``make check-scan-paths`` proves the first two facts on the
 routed netlists of both levels: every ``scan_in`` port reaches only SI
 pins through buffers and inverters, every SE pin of a scan flop or clock
 gate follows ``scan_en`` with even polarity, the Liberty next state of the

@@ -147,11 +147,12 @@ set_output_delay {*}$cfg_clock -min 0 $cfg_chains
 # Scan paths outside shift
 # With scan_en held at 0 every scan flop loads its D input, so a scan
 # input reaches only deselected SI pins, and a scan output carries the
-# last flop of a chain, which is read only in shift. Both are timed in the
-# shift mode at the scan clock. Without these exceptions the far
-# partitions' chains would need 550 um in about 300 ps at the core clock.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# last flop of a chain, which is read only in shift. Their setup is timed
+# in shift at the scan clock; without this exception the far partitions'
+# chains would need 550 um in about 300 ps at the core clock. Hold stays
+# timed, so that the layout pads the chain heads as shift needs.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Resets
 # rst_core_n and rst_cfg_n are asynchronous and enter only the reset

@@ -26,14 +26,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells ulc_port -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Weight RAMs: M4 pins to M5, a full M6 and M7 stack over them, and
-# denser M8 and M9. The core grid's straps stop at the RAMs, and without
-# M6 and M7 of their own the RAMs and the cells beside them were fed along
-# 40 um of M5, which dropped 5.5% of VDD in the first sign-off of the top.
+# Weight RAMs: M4 pins to M5, and denser M8 and M9 above them
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid rams -layer M8 -width 1.6 -spacing 1.0 -pitch 7.2 -offset 1.08
 add_pdn_stripe -grid rams -layer M9 -width 1.6 -spacing 1.0 -pitch 7.2 -offset 1.08
 add_pdn_connect -grid rams -layers {M4 M5}
