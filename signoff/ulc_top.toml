@@ -80,7 +80,20 @@ name = "scan_*"
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb[0]", "cfg_wstrb[1]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "the configuration port takes full-word accesses only, so the byte address bits below the word and the write strobes are not read (interface specification, AXI4-Lite port)"
+
 # Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_port*.rst_core_n"]
+modes = ["func"]
+reason = "the test-mode bypass of the partitions' core reset: with test_mode at 0 its gate passes the top's reset flop, and the raw pin reaches the partitions only through the bypass arm, which serves shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
@@ -89,7 +102,7 @@ reason = "raw domain resets from the block's pins, taken through ulc_reset_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
+from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets while it shifts"
 
@@ -97,6 +110,12 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 scheme = "other"
 from = ["rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n", "rst_rx4_n", "rst_rx5_n", "rst_rx6_n", "rst_rx7_n"]
 reason = "receive resets pass straight to the partitions, which synchronize them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan inputs reach only SI pins, which scan_en at 0 deselects in func mode; make check-scan-paths proves this on the routed netlists"
 
 # Scan, stitched in layout
 [[inserted]]
