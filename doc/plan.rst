@@ -482,8 +482,14 @@ macro; a wider halo left that rail without a via and put 1.29% of drop on
 it (runs/ 005). The M2 pads of the rail vias are lengthened past their
 cuts, because the deck counts an end of exactly 5 nm as none and then asks
 30 nm to the via on the next track. The top adds M7 straps on a
-10.8 um pitch and M8 and M9 on 21.6 um, denser at 7.2 um over the weight
-RAMs, and joins the partitions' M6 pins through M7 vias.
+10.8 um pitch and M8 and M9 straps 2.0 um wide on 10.8 um, and joins the
+partitions' M6 pins through M7 vias. Its rails get the same lengthened
+pads. The weight RAMs' own grid has M5 straps on 2.16 um only, joined to
+the core's M6, with the same 0.27 um halo above and below. A RAM grid
+with straps of its own on M6 to M9 cuts the core's straps on those layers
+over the RAM column and leaves an island that meets the mesh only at the
+column's edges: it dropped 5.5% of VDD with M8 and M9 of its own and
+47.6% with M6 to M9 (runs/ 013).
 
 The static IR drop limit of 3% a rail is split between the levels, because
 their drops add: 0.5% inside each partition and 2.5% at the top. The macros
