@@ -208,7 +208,8 @@ TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(LAYOUT_FLO
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl $(LAYOUT_FLOW)/ulc_top/net_layers.tcl \
   $(LAYOUT_FLOW)/ulc_top/pre_global_route.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
-  $(LAYOUT_FLOW)/route/post_detail_route.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
+  $(LAYOUT_FLOW)/route/post_detail_route.tcl $(LAYOUT_FLOW)/ulc_top/pre_detail_route.tcl \
+  $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(PORT_OUT)/final.gds
 

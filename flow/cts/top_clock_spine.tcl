@@ -64,8 +64,12 @@ proc port_point { name } {
 }
 
 # Mean of the early and late rising arrival at a pin, at the slow corner
-proc clock_arrival { pin_name clock } {
-  with_output_to_variable text [list report_arrival -scene [lindex $::env(CORNERS) 0] -digits 3 $pin_name]
+# unless another is named
+proc clock_arrival { pin_name clock { scene "" } } {
+  if { $scene == "" } {
+    set scene [lindex $::env(CORNERS) 0]
+  }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin_name]
   set head "($clock ^) r "
   set at [string first $head $text]
   if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {

@@ -151,8 +151,10 @@ if { $divider != {} && $divider != "NULL" } {
   puts [format "Divider %s: clk_cfg registers from %.1f to %.1f ps" [$divider getName] $before [mean [register_arrivals clk_cfg]]]
 
   # Give the mux's test arm the divider's clock through a delay equal to
-  # the divider's clock to output and inverter, so that the clk_cfg flops
-  # are clocked in shift as in func. From a leaf of the top tree they came
+  # the divider's clock to output and inverter at the fast corner, where
+  # hold binds, so that the clk_cfg flops are clocked in shift as in func.
+  # Matched at the slow corner, the buffers came 25 ps later at the fast
+  # one and a clk_core to clk_cfg end missed hold in shift there. From a leaf of the top tree they came
   # 280 ps after the clk_core flops in shift, against 140 in func, and
   # shift alone then missed hold on the configuration port.
   set test_arm {}
@@ -194,24 +196,25 @@ if { $divider != {} && $divider != "NULL" } {
     }
     set_dont_touch [get_cells [$mux_inst getName]]
     refresh_timing
-    set target [clock_arrival [[lindex $divider_arm 0] getName] clk_core]
-    set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core]
+    set fast_scene [lindex $::env(CORNERS) end]
+    set target [clock_arrival [[lindex $divider_arm 0] getName] clk_core $fast_scene]
+    set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene]
     for { set round 0 } { $round < 8 && $target != {} && $arrival < $target - 4 } { incr round } {
       set pad [buffer_before_pin [$arm_buffer findITerm A] [lindex $delay_cells 0] cfg_test_pad]
       set best {}
       foreach master $delay_cells {
         $pad swapMaster [[ord::get_db] findMaster $master]
         refresh_timing
-        set error [expr { abs([clock_arrival [[lindex $test_arm 0] getName] clk_core] - $target) }]
+        set error [expr { abs([clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene] - $target) }]
         if { $best == {} || $error < [lindex $best 1] } {
           set best [list $master $error]
         }
       }
       $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
       refresh_timing
-      set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core]
+      set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene]
     }
-    puts [format "clk_cfg mux: test arm at %.1f ps, divider arm at %.1f ps" $arrival $target]
+    puts [format "clk_cfg mux at %s: test arm at %.1f ps, divider arm at %.1f ps" $fast_scene $arrival $target]
   } else {
     utl::warn FLW 932 "clk_cfg mux: [llength $test_arm] test arm and [llength $divider_arm] divider arm inputs found, arm left as built"
   }

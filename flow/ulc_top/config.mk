@@ -29,6 +29,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW)/scan/swap_scan.tcl
 
 # Power grid
 export PDN_TCL = $(LAYOUT_FLOW)/pdn/ulc_top.pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_FLOW)/ulc_top/post_pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_FLOW)/ulc_top/stitch.tcl

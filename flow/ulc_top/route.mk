@@ -2,6 +2,7 @@
 
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW)/ulc_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW)/route/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_FLOW)/ulc_top/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_FLOW)/route/post_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
