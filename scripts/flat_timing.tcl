@@ -7,8 +7,16 @@ proc env_or { name default } {
   return $default
 }
 
+# Worst register-to-register path between two clocks. Paths from and to the
+# top's ports are left to the top's own budgets: flat, the mean clock
+# arrival that those budgets count from takes in the partitions' flops too.
 proc worst { delay from to } {
-  set paths [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] \
+  set launch [all_registers -clock $from -edge_triggered]
+  set capture [all_registers -clock $to -edge_triggered]
+  if { [llength $launch] == 0 || [llength $capture] == 0 } {
+    return {}
+  }
+  set paths [find_timing_paths -path_delay $delay -from $launch -to $capture \
     -group_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
     return {}
@@ -42,14 +50,55 @@ set failed [catch {
       read_spef -path $instance $::env(FLAT_PORT_SPEF)
     }
     set parasitics spef
-    with_output_to_variable annotation { report_parasitic_annotation }
-    puts $annotation
-    if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if { ![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
          || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
       error "cannot read the parasitic annotation report"
     }
+
+    # Count only drivers that drive something: an unread input port or a
+    # carry output left open has no wire to annotate
+    set unannotated 0
+    set open_drivers 0
+    set section {}
+    foreach line [split $annotation "\n"] {
+      if { [regexp {^Found \d+ unannotated} $line] } {
+        set section full
+        continue
+      }
+      if { [regexp {^Found \d+ partially} $line] } {
+        set section partial
+        continue
+      }
+      set name [string trim $line]
+      if { $section != "full" || $name == "" } {
+        continue
+      }
+      set object [get_pins -quiet $name]
+      if { $object != {} } {
+        set net [get_nets -quiet -of_objects $object]
+      } elseif { [get_ports -quiet $name] != {} } {
+        set net [get_nets -quiet $name]
+      } else {
+        error "cannot find the unannotated driver $name"
+      }
+      set loads 0
+      if { $net != {} } {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if { $loads > 0 } {
+        incr unannotated
+        if { $unannotated <= 5 } {
+          puts "No parasitics: $name"
+        }
+      } else {
+        incr open_drivers
+      }
+    }
+    puts "Drivers without parasitics: $unannotated with loads, $open_drivers with none, $partial partially"
     if { $unannotated > 0 || $partial > 0 } {
-      error "$unannotated drivers have no parasitics and $partial have only some"
+      error "$unannotated drivers with loads have no parasitics and $partial have only some"
     }
   }
 
