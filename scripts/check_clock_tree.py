@@ -81,16 +81,27 @@ def judge_level(level, header, sinks, failures):
         gates = [arrival for kind, _, arrival in sinks[clock] if kind == "gate"]
         if gates:
             print("  %-10s %7d clock gates, %.1f to %.1f ps (not judged)" % ("", len(gates), min(gates), max(gates)))
+        sources = [(pin, arrival) for kind, pin, arrival in sinks[clock] if kind == "source"]
+        for pin, arrival in sources:
+            print("  %-10s divider %s at %.1f ps starts a generated clock (not judged)" % ("", pin, arrival))
+        macros = [arrival for kind, _, arrival in sinks[clock] if kind == "macro"]
+        flops = [arrival for kind, _, arrival in sinks[clock] if kind == "flop"]
+        if macros and flops:
+            mean_flop = sum(flops) / len(flops)
+            print("  %-10s %7d macro clock pins %.1f to %.1f ps ahead of the flops' mean" % (
+                "", len(macros), mean_flop - max(macros), mean_flop - min(macros)))
 
 
 def judge_across(top, partition, failures):
     _, top_sinks, top_ports = top
     _, part_sinks, _ = partition
-    print("Across the levels: top arrival at each partition pin plus the partition's own insertion")
+    print("Across the levels: top arrival at each partition pin plus the partition's own insertion, registers only")
     for clock in ("clk_core",):
         pins = top_ports.get(clock, {})
-        inner = [arrival for kind, _, arrival in part_sinks.get(clock, []) if kind in ("flop", "macro")]
-        outer = [arrival for kind, _, arrival in top_sinks.get(clock, []) if kind in ("flop", "macro")]
+        # Registers only: the macros' clock pins are set ahead of the
+        # registers on purpose, and the level check holds them
+        inner = [arrival for kind, _, arrival in part_sinks.get(clock, []) if kind == "flop"]
+        outer = [arrival for kind, _, arrival in top_sinks.get(clock, []) if kind == "flop"]
         core_pins = {pin: arrival for pin, arrival in pins.items() if pin.endswith("/clk_core")}
         if not core_pins or not inner or not outer:
             failures.append("across: no %s arrivals at %s" % (clock, "partition pins" if not core_pins else "sinks"))

@@ -36,6 +36,7 @@ if { [env_or CLOCK_SPEF ""] != "" } {
 }
 
 set partition [env_or CLOCK_PARTITION ulc_port]
+set source_pattern [env_or CLOCK_SOURCE_FLOPS {u_clocks.divider_q*}]
 set macro_pattern [env_or CLOCK_MACROS {^fake}]
 # Lines "sink CLOCK KIND PIN PS" and "port CLOCK PIN PS", judged by check_clock_tree.py
 set out [open $::env(CLOCK_OUT) w]
@@ -57,6 +58,9 @@ foreach clock [all_clocks] {
       set kind macro
     } elseif { [regexp {^ICG} $master] } {
       set kind gate
+    } elseif { [string match $source_pattern [get_full_name $cell]] } {
+      # A divider that makes a generated clock is part of that clock's path
+      set kind source
     } else {
       set kind flop
     }
