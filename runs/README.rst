@@ -164,3 +164,36 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 43,568
      - SIGNOFF PASS
+   * - 013
+     - 13099ca
+     - ulc_top
+     - global route, after the floorplan changes
+     - +71.5
+     - 0
+     - +39.7, +10.4 (FF)
+     - 0
+     -
+     - 24,790
+     - 586.44 x 292.68 um die
+   * - 013
+     - 4496c21
+     - ulc_top
+     - routed, filled, GDS
+     - +27.8
+     - 0
+     - +44.1, +15.1 (FF)
+     - 0
+     - 0
+     - 25,083
+     - 3,399.4 um2 of cells
+   * - 014
+     - 5d193a4
+     - ulc_top
+     - whole sign-off
+     - +36.1 (sign-off)
+     - 0
+     - +0.2 (sign-off, FF)
+     - 0
+     - 0
+     - 25,083
+     - SIGNOFF PASS

@@ -16,3 +16,20 @@ ulc_port,setup_slack_ns,0.009005
 ulc_port,synth_cells,40173
 ulc_port,timed_endpoints,27354
 ulc_port,wire_length_um,173506
+ulc_top,bench_cycles,17432
+ulc_top,bench_cycles_per_subcarrier,4
+ulc_top,bench_estimate_latency_cycles,31
+ulc_top,bench_read_latency_cycles,18
+ulc_top,cell_area_um2,3399.36
+ulc_top,core_area_um2,169745
+ulc_top,die_area_um2,171639
+ulc_top,excepted_endpoints,1464
+ulc_top,exceptions,15
+ulc_top,hold_slack_ns,0.000245
+ulc_top,max_delays_ns,8.9412
+ulc_top,period_ns,0.9412
+ulc_top,power_mw,306.758
+ulc_top,setup_slack_ns,0.036125
+ulc_top,synth_cells,11986
+ulc_top,timed_endpoints,21264
+ulc_top,wire_length_um,681686
