@@ -52,6 +52,22 @@ Leaving core reset starts a resynchronization on its own. A later reset of
 one domain alone has the effects listed in the interface specification, in
 section Clocks and resets.
 
+Test
+----
+
+The block has 37 scan chains, one for each ``scan_in`` and ``scan_out``
+bit: 4k to 4k+2 through the ``clk_core`` flops of partition k, 4k+3
+through its ``clk_rxk`` flops, 32 to 34 through the top's ``clk_core`` flops
+and 35 and 36 through its ``clk_cfg`` flops, which take ``clk_core`` through
+the test clock mux while ``test_mode`` is 1. Shift at 100 MHz with
+``test_mode`` and ``scan_en`` at 1, and drive each ``scan_in`` within 300 ps
+of the clock edge at the block's pins. The scan outputs are valid only in
+shift; in functional mode they carry the last flop of each chain and must
+not be sampled, and the scan inputs are not read, so their timing in that
+mode is free. The scan flops have an inverted output only, so a chain of an
+odd number of flops inverts its data; the layout's scan chain report gives
+each chain's length and polarity.
+
 Radio units
 -----------
 
