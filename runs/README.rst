@@ -197,3 +197,17 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 25,083
      - SIGNOFF PASS
+
+Outlines at RTL freeze
+----------------------
+
+The RTL is frozen at d060c41. The outlines that 54% utilization in the
+partition and channels of at most 12 um at the top gave, from the layouts
+of runs 012 and 014:
+
+==========  ========================  ========================  ============
+Level       Die (um)                  Core (um)                 Die area um2
+==========  ========================  ========================  ============
+ulc_port    119.88 x 128.52           117.72 x 126.36           15,407
+ulc_top     586.44 x 292.68           584.28 x 290.52           171,639
+==========  ========================  ========================  ============
