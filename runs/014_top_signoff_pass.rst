@@ -53,8 +53,8 @@ hold buffers                    7.96% of the top's cell area, 1.66% of the
 SLVT share                      9.4% top, 7.5% partition
 top channels                    11.90 um at most
 scan paths (func exceptions)    37 ports, 58,115 SE pins, 0 faults
-scan shift                      37 top chains shift on the layout of the
-                                earlier route (run before this one)
+scan shift                      all 4 partition chains and all 37 top
+                                chains shift on the routed netlists
 ==============================  ==============================================
 
 The hold slack at FF is 0.2 ps, met but with no margin: the router's
