@@ -98,7 +98,14 @@ fed at the bumps. The worst pins lie in the top column around the weight
 RAMs: cells in the 2.7 um gaps between the RAMs, whose rails join a core
 M5 strap with no M6 above it over the RAM span, the RAMs' own nodes and
 the cells just below them. A trial that gave the RAM grid its own M6 and M7
-read 47.6% on VDD at a RAM node (top-2) and was reverted.
+read 47.6% on VDD at a RAM node (top-2) and was reverted. The cause: a
+macro grid with straps of its own on a layer cuts the core grid's straps on
+that layer over the macro and its halo, so the RAM grid's M8 and M9 were
+islands over each RAM that met the mesh only at the column's edges, and the
+0.54 um halo kept the core's M5 off the VSS rail under RAM2. The RAM grid now
+keeps M5 alone, joined to the core's M6, with a 0.27 um halo above and
+below, and the core's M8 and M9 run at 10.8 um, 2.0 um wide: 1.69% on VDD
+and 1.99% on VSS in sign-off (run 014 reads 1.99%).
 
 Sign-off items
 --------------
@@ -111,4 +118,9 @@ signoff/pending. Structure needed the unread configuration inputs listed
 func and for the test-mode bypass of the partitions' core reset. Electrical
 missed the 320 ps slew limit on 3, then 22 pins (up to 350 ps) after
 detailed routing; a repair on the extracted routes now follows detailed
-routing.
+routing. Two 130 um fronthaul nets over the north row stayed at 340 ps
+behind a BUFx2, which the router's own extraction saw as within the limit,
+so every net over 80 um now gets at least a x4 driver before detailed
+routing. The last shift-mode hold miss (1.8 ps at FF, a clk_core to clk_cfg
+end) came from the clk_cfg mux's test arm, matched to the divider at SS
+and 25 ps late at FF; it is now matched at FF.
