@@ -433,7 +433,12 @@ of the ``clk_core`` pin, with a strip for the interface flops between them
 and the pins. At the top the three weight RAMs stand side by side at the
 north end of the top column, under the weight pins. The adder tree, the
 aligner and the read launch sit at mid height, where the partial sums and
-the read lines meet. Every macro has its pins toward the logic and a soft
+the read lines meet. The adder tree's first stage adds the partial sums of
+two partitions of one row ({0, 2}, {4, 6}, {1, 3} and {5, 7}), and its
+second stage those of a whole row, so that only its last stage crosses from
+one row to the other. Pairs within a column, as first built, carried every
+partial sum across the die's height in the first stage, and those paths
+were the worst of the placed top (run 015). Every macro has its pins toward the logic and a soft
 keep-out on its pin side wide enough for five hold buffers a pin at half
 density, never less than 2.16 um. That is 2.16 um for all three macros.
 

@@ -131,11 +131,21 @@ module top_sum (
     end
   end
 
-  // add the pairs
+  // Add the pairs of one row. Partition 2k is the south one of column k and 2k+1 the
+  // north one, so pairs within a column would carry every partial sum across the die's
+  // height in the first stage. Pairs within a row keep the first two stages in their
+  // row's half of the top column, and only the last stage crosses between the rows.
+  // Stage 1 holds the sums of partitions {0,2}, {4,6}, {1,3} and {5,7}, and stage 2
+  // those of the south row and the north row.
+  localparam int PAIR_FIRST[4] = '{0, 4, 1, 5};
+  localparam int PAIR_SECOND[4] = '{2, 6, 3, 7};
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      stage1_re[i] <= 19'(prefix_add({{4{ps_re[2*i][17]}}, ps_re[2*i]}, {{4{ps_re[2*i+1][17]}}, ps_re[2*i+1]}));
-      stage1_im[i] <= 19'(prefix_add({{4{ps_im[2*i][17]}}, ps_im[2*i]}, {{4{ps_im[2*i+1][17]}}, ps_im[2*i+1]}));
+      stage1_re[i] <= 19'(prefix_add({{4{ps_re[PAIR_FIRST[i]][17]}}, ps_re[PAIR_FIRST[i]]},
+                                     {{4{ps_re[PAIR_SECOND[i]][17]}}, ps_re[PAIR_SECOND[i]]}));
+      stage1_im[i] <= 19'(prefix_add({{4{ps_im[PAIR_FIRST[i]][17]}}, ps_im[PAIR_FIRST[i]]},
+                                     {{4{ps_im[PAIR_SECOND[i]][17]}}, ps_im[PAIR_SECOND[i]]}));
     end
   end
 
