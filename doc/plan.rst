@@ -438,9 +438,11 @@ two partitions of one row ({0, 2}, {4, 6}, {1, 3} and {5, 7}), and its
 second stage those of a whole row, so that only its last stage crosses from
 one row to the other. Pairs within a column, as first built, carried every
 partial sum across the die's height in the first stage, and those paths
-were the worst of the placed top (run 015). Every macro has its pins toward the logic and a soft
-keep-out on its pin side wide enough for five hold buffers a pin at half
-density, never less than 2.16 um. That is 2.16 um for all three macros.
+were the worst of the placed top (run 015).
+
+Every macro has its pins toward the logic and a soft keep-out on its pin
+side wide enough for five hold buffers a pin at half density, never less
+than 2.16 um. That is 2.16 um for all three macros.
 
 Sizing
 ~~~~~~
@@ -559,12 +561,24 @@ scripts/layout_picture.py              draws a placed level
 scripts/gen_trig_table.py              writes the derotator's quarter-wave sine table
 scripts/gen_gold_matrix.py             writes the Gold sequence start state table
 tests/cases/gen_cases.py               writes the testbench runs from the model
+tests/scan/run_scan_shift.py           shifts a pattern through every scan chain of a
+                                       routed level in gate simulation
+scripts/check_scan_paths.py            proves that the scan ports carry no functional
+                                       path while ``scan_en`` is 0
+scripts/flat_timing.tcl                times both levels flat, register to register,
+                                       at SS and FF with the sign-off SPEFs
+scripts/check_clock_tree.py            insertion delay and skew per clock, at each
+                                       level and across the levels
+scripts/check_hold_buffers.py          hold buffers as a share of cell area
+scripts/check_slvt.py                  share of SLVT cells
+scripts/check_utilization.py           utilization of the routed levels
+scripts/gen_bump_sources.py            writes the bump feed points for the IR analysis
+                                       from the routed top's M9 straps
 =====================================  =================================================
 
-The scan shift simulation through every chain, the four-state simulation
-after reset, flat timing across the hierarchy, the hold-buffer share, and
-insertion delay and skew per clock are required checks that have no script
-yet.
+The four-state simulation after reset runs from ``make check-fourstate``.
+``make checks``, ``make check-fourstate`` and ``make check-flat-timing``
+run every one of these on the routed levels.
 
 Figures that rest on the three SRAM macros are estimates, because the
 macros have a typical timing view only.
