@@ -539,7 +539,7 @@ slot273         the same at 273 PRBs
 resets          each reset alone in mid-traffic, pulses of 1 to 40 core cycles
 registers       reset values, fields, unmapped and broadcast addresses, accesses
                 next to and during resets
-late_ru         one RU 20 us late and timed out, one lost message read as zeros
+late_ru         two RUs 6 us late and timed out, one lost message read as zeros
 late_weights    short weight block, late weights read with ``cmb_tuser`` set
 ==============  ===================================================================
 

@@ -66,6 +66,7 @@ module ulc_tb;
   localparam int READY_LOW = 2;
 
   // clocks and resets
+  localparam real CORE_START = 1.0;
   real core_period = 0.9412;
   logic clk_core = 1'b0;
   logic clk_rx [PORTS];
@@ -73,6 +74,7 @@ module ulc_tb;
   logic rst_cfg_n = 1'b0;
   logic rst_rx_n [PORTS];
   event core_drive;
+  realtime drive_time = -1.0;
   longint unsigned core_cycle = 0;
 
   // test ports
@@ -322,6 +324,15 @@ module ulc_tb;
     endcase
   endfunction
 
+  // Place a receive clock edge on the falling edge of clk_core in the core cycle in which it falls
+  // An edge of its own would cost the simulator a time step. Every flop of the block is on a rising edge, so a
+  // simulation without delays sees the same order of rising edges, and each receive clock keeps its mean period.
+  function automatic real on_core_fall(input real moment);
+    longint cycle;
+    cycle = (moment > CORE_START) ? longint'($floor((moment - CORE_START) / core_period)) : 0;
+    return CORE_START + (real'(cycle) + 0.5) * core_period;
+  endfunction
+
   for (genvar port = 0; port < PORTS; port++) begin : g_fh
     logic [95:0] records [FH_DEPTH];
     logic [95:0] record;
@@ -398,18 +409,21 @@ module ulc_tb;
       fh_loaded[port] = 1'b1;
     end
 
-    // Clock and source share one process to keep the scheduler light
+    // Clock and source share one process, and the source drives at the falling edge
     initial begin
-      period = 6.4 * (1.0 + rx_ppm(port) * 1.0e-6);
+      real moment;
       clk_rx[port] = 1'b0;
-      #(0.3 + 0.77 * port);
+      wait (setup_done);
+      period = 6.4 * (1.0 + rx_ppm(port) * 1.0e-6);
+      moment = 0.3 + 0.77 * port;
       forever begin
+        #(on_core_fall(moment) - $realtime);
         clk_rx[port] = 1'b1;
-        #(0.8);
-        step();
-        #(period * 0.5 - 0.8);
+        moment += period * 0.5;
+        #(on_core_fall(moment) - $realtime);
         clk_rx[port] = 1'b0;
-        #(period * 0.5);
+        step();
+        moment += period * 0.5;
       end
     end
   end
@@ -612,19 +626,22 @@ module ulc_tb;
     end
   endfunction
 
-  // Core clock: drive an eighth of a period after the rising edge, sample before the falling edge
+  // Core clock: drive and sample at the falling edge
+  // Outputs change only at rising edges, so the falling edge serves as both the sample point of the last rising
+  // edge and the drive point for the next one. Ready is driven before the sample, because a beat is taken at the
+  // next rising edge with the ready driven now. The weight source moves on with the ready seen a cycle earlier.
   initial begin
-    #(1.0);
+    #(CORE_START);
     forever begin
       clk_core = 1'b1;
-      #(core_period * 0.125);
+      #(core_period * 0.5);
+      core_cycle++;
       drive_ready();
       drive_weights();
-      ->core_drive;
-      #(core_period * 0.375);
-      core_cycle++;
       sample_outputs();
+      drive_time = $realtime;
       clk_core = 1'b0;
+      ->core_drive;
       #(core_period * 0.5);
     end
   end
@@ -642,19 +659,19 @@ module ulc_tb;
   bit access_accepted = 1'b0;
   bit access_abort = 1'b0;
 
-  // Sample just before a clk_cfg rising edge and return at the drive point after it
-  // In test mode clk_cfg is clk_core, so every core edge counts.
+  // Sample at the drive point before a clk_cfg rising edge and return at the drive point after it
+  // A call made at such a drive point samples there. In test mode clk_cfg is clk_core, so every core edge counts.
   task automatic cfg_edge();
     int guard;
     guard = 0;
-    do begin
-      @(negedge clk_core);
+    while (!($realtime == drive_time && (clk_cfg_phase === 1'b1 || test_mode === 1'b1))) begin
+      @(core_drive);
       guard++;
       if (guard > 64) begin
         fail("clk_cfg_phase stopped toggling");
         finish_run();
       end
-    end while (clk_cfg_phase !== 1'b1 && test_mode !== 1'b1);
+    end
     s_awready = cfg_awready;
     s_wready = cfg_wready;
     s_bvalid = cfg_bvalid;
@@ -1126,7 +1143,7 @@ module ulc_tb;
 
         OP_CHECK_PINS: begin
           logic [6:0] pins;
-          @(negedge clk_core);
+          @(core_drive);
           pins = {cfg_rvalid, cfg_bvalid, cmb_tvalid, cfg_arready, cfg_wready, cfg_awready, wt_tready};
           if ((pins & op[70:64]) !== (op[38:32] & op[70:64]))
             fail($sformatf("pins {rvalid bvalid tvalid arready wready awready wt_tready} are %07b, expected %07b under %07b",

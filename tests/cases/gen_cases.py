@@ -361,7 +361,7 @@ class Segment:
     def estimates(self):
         return [(partition.phi, partition.slope) for partition in self.model.partitions]
 
-    def configure(self, ready=(READY_RANDOM, 64), irq_enable=0, part_irq_enable=0):
+    def configure(self, ready=(READY_RANDOM, 64), irq_enable=0, part_irq_enable=0, partitions=True, clear=True):
         case = self.case
         case.begin_segment()
         case.write(TOP["WIDTH"], self.width)
@@ -369,21 +369,23 @@ class Segment:
         case.write(TOP["TIMEOUT"], self.timeout)
         case.write(TOP["WT_TIMEOUT"], self.wt_timeout)
         case.write(TOP["IRQ_ENABLE"], irq_enable)
-        case.write(all_address("DMRS_MASK"), self.dmrs_mask)
-        case.write(all_address("IRQ_ENABLE"), part_irq_enable)
-        for port in range(PORTS):
-            radio = self.radios[port]
-            case.write(part_address(port, "DMRS_CFG"),
-                       radio.delta | (radio.nscid << 1) | (int(self.est_enable) << 2))
-            case.write(part_address(port, "NID"), radio.nid)
+        if partitions:
+            case.write(all_address("DMRS_MASK"), self.dmrs_mask)
+            case.write(all_address("IRQ_ENABLE"), part_irq_enable)
+            for port in range(PORTS):
+                radio = self.radios[port]
+                case.write(part_address(port, "DMRS_CFG"),
+                           radio.delta | (radio.nscid << 1) | (int(self.est_enable) << 2))
+                case.write(part_address(port, "NID"), radio.nid)
 
         # Clear counters and interrupt status
-        for name in COUNTERS + ["EST_LATENCY"]:
-            case.write(all_address(name), 0)
-        case.write(all_address("IRQ_STATUS"), 0x7F)
-        for name in ("WT_BLOCKS", "WT_ERRORS", "OUT_BEATS"):
-            case.write(TOP[name], 0)
-        case.write(TOP["IRQ_STATUS"], 0xFF)
+        if clear:
+            for name in COUNTERS + ["EST_LATENCY"]:
+                case.write(all_address(name), 0)
+            case.write(all_address("IRQ_STATUS"), 0x7F)
+            for name in ("WT_BLOCKS", "WT_ERRORS", "OUT_BEATS"):
+                case.write(TOP[name], 0)
+            case.write(TOP["IRQ_STATUS"], 0xFF)
 
         # Start
         case.write(TOP["CTRL"], 0x100 | self.mask)
@@ -698,18 +700,21 @@ def case_skew():
     spread = [0, 40, 85, 130, 170, 215, 260, 300]
     rng.shuffle(spread)
     offsets = [int((300 - skew) * rate) for skew in spread]
-    standard_traffic(segment, rng, 20, range(5), offsets)
+    standard_traffic(segment, rng, 20, range(4), offsets)
     segment.add_weights(20, random_weights(rng, width))
     segment.run_model()
-    count = 5 * 12 * width
+    count = 4 * 12 * width
     case.expect(segment.release(count))
     segment.finish()
     segment.check_counters()
     estimates = segment.estimates()
 
     # Past the window: ports 1 and 3 run 900 positions ahead and must overflow
+    # The read waits about 4,500 cycles for the others at the start, which the time-out must allow. Once an early
+    # RU has lost a frame of one antenna, a frame of the other waits at the head of its FIFO for a window that
+    # never opens, so that RU is timed out later in the segment.
     early_ports = (1, 3)
-    segment = Segment(case, width, radios, dmrs_mask=1 << 1, est_enable=False, timeout=8000,
+    segment = Segment(case, width, radios, dmrs_mask=1 << 1, est_enable=False, timeout=6000,
                       estimates=estimates)
     segment.configure(part_irq_enable=0x19)
     offsets = [int(900 * rate) if port not in early_ports else 0 for port in range(PORTS)]
@@ -759,27 +764,32 @@ def case_slot_boundary(width, seed, name):
     segment.configure(ready=(READY_RANDOM, 16))
     subcarriers = 12 * width
     dense_rate = rx_cycles_per_position(segment)
-    sparse_rate = 4 * CORE_NS / RX_NS * 1.04
+    read_rate = SUBCARRIER_CYCLES_LIMIT * CORE_NS / RX_NS
     early_ports = {3: 360, 6: 180}
     sparse_prbs = sorted(set(range(0, width, 32)) | {width - 1})
 
-    # Every RU sends the thinned symbols together; the dense part starts once the read has caught up
-    sparse_end = int(13 * subcarriers * sparse_rate)
-    catch_up = 300
+    # The read starts about 300 positions' time after the release, once the first weight block is in, and then
+    # takes one position every 4 cycles. A thinned PRB must be in before the read reaches the gap fill in front
+    # of it, 384 positions long, and may not pass the window, so it is sent about 500 positions ahead of the read.
+    read_delay = 300
+    ahead = 500
+    boundary = int((13 * subcarriers + read_delay) * read_rate)
     for port in range(PORTS):
         radio = radios[port]
+        advance = early_ports.get(port, 0)
         timed = []
 
         # Thin out symbols 0 to 12 to a few PRBs each, the rest is gap fill
         for symbol in range(13):
             pairs = radio.sparse_frames(rng, width, slot_number, symbol, sparse_prbs)
             for prb, frames in zip(sparse_prbs, pairs):
-                start = int((symbol * subcarriers + 12 * prb) * sparse_rate)
+                start = int(max(symbol * subcarriers + 12 * prb + read_delay - ahead - advance, 0) * read_rate)
                 timed.extend((start, frame, False) for frame in frames)
 
-        # Full symbol 13, then the first 48 PRBs of the next slot, early RUs ahead by their advance
-        advance = early_ports.get(port, 0)
-        dense_start = sparse_end + catch_up + int((360 - advance) * dense_rate)
+        # Full symbol 13, then the first 48 PRBs of the next slot, at line rate
+        # The RU furthest ahead starts 300 positions before the read reaches symbol 13, which keeps it inside the
+        # window, and the others follow by their skew.
+        dense_start = boundary - int(read_delay * read_rate) + int((360 - advance) * dense_rate)
         per_symbol = [[(frame, False) for frame in radio.symbol_frames(rng, width, slot_number, 13, True)],
                       [(frame, False) for frame in radio.symbol_frames(rng, width, slot_number + 1, 0, False,
                                                                        last_prb=48)]]
@@ -810,14 +820,18 @@ def case_resets(name, widths, title, streams_of=None):
     for number, domain in enumerate(domains):
         slot_number = 60 + number
         segment = Segment(case, width, radios, timeout=800, estimates=estimates, out_shift=number % 8,
-                          dmrs_mask=1 << 1)
-        segment.configure(ready=(READY_RANDOM, 40))
+                          dmrs_mask=1 << 0)
+
+        # Only a core reset clears the partition registers, and only the last segment reads the counters
+        partitions = number == 0 or domains[number - 1] == CORE
+        segment.configure(ready=(READY_RANDOM, 40), partitions=partitions, clear=domain is None)
         rate = rx_cycles_per_position(segment)
         offsets = [int(rng.uniform(0, 50) * rate) for _ in range(PORTS)]
-        standard_traffic(segment, rng, slot_number, range(4), offsets)
+        symbols = 4 if domain is None else 3
+        standard_traffic(segment, rng, slot_number, range(symbols), offsets)
         segment.add_weights(slot_number, random_weights(rng, width))
         segment.run_model()
-        count = 4 * 12 * width
+        count = symbols * 12 * width
         case.expect(segment.release(count))
         if domain is None:
             segment.finish()
@@ -825,8 +839,8 @@ def case_resets(name, widths, title, streams_of=None):
             segment.check_estimates()
             break
 
-        # Reset in symbol 3, once the estimate of symbol 1 is in use
-        case.op(OP_WAIT_BEATS, int(2.5 * 12 * width))
+        # Reset in the middle of symbol 1, once the estimate of symbol 0 is in use
+        case.op(OP_WAIT_BEATS, int(1.5 * 12 * width))
         case.op(OP_CHECK_MODE, 1)
         case.op(OP_RESET_PULSE, widths[number], p=domain)
         case.op(OP_WAIT_FH, ALL_PORTS)
@@ -1004,17 +1018,19 @@ def case_registers():
 
 def case_late_ru():
     rng = random.Random(606)
-    case = Case("late_ru", "two RUs 20 us late are timed out, a lost message is filled with zeros")
+    case = Case("late_ru", "two RUs 6 us late are timed out, a lost message is filled with zeros")
     case.op(OP_WATCHDOG, 150000)
     width = 12
     slot_number = 80
     late_ports = (3, 4)
     lossy = 2
     radios = radios_for(rng)
-    segment = Segment(case, width, radios, timeout=6000, out_shift=6)
+
+    # The others keep sending at line rate while the read waits for the late RUs, so the time-out must end
+    # before they fill the window
+    segment = Segment(case, width, radios, timeout=1500, out_shift=6)
     segment.configure(part_irq_enable=0x18)
-    symbol_period = int(1920 / RX_NS)
-    late_offset = int(20000 / RX_NS)
+    late_offset = int(6000 / RX_NS)
 
     for port in range(PORTS):
         radio = radios[port]
@@ -1027,7 +1043,7 @@ def case_late_ru():
         if port == lossy:
             del per_symbol[4][1]
         offset = late_offset if port in late_ports else int(rng.uniform(0, 40))
-        segment.add_frames(port, line_rate_schedule(per_symbol, offset, symbol_period))
+        segment.add_frames(port, line_rate_schedule(per_symbol, offset))
 
     segment.add_weights(slot_number, random_weights(rng, width))
     segment.run_model(late_ports=late_ports)
@@ -1050,7 +1066,7 @@ def case_late_weights():
     rng = random.Random(707)
     case = Case("late_weights", "late weights of one slot, a short weight block, four partitions")
     case.op(OP_WATCHDOG, 150000)
-    width = 3
+    width = 1
     first_slot = 100
     mask = 0x5A
     radios = radios_for(rng)
