@@ -197,6 +197,61 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 25,083
      - SIGNOFF PASS
+   * - 015
+     - 2408c98
+     - ulc_top
+     - placement, adder pairs by row, no repair
+     - -416.3
+     - -2,503.2
+     -
+     -
+     -
+     -
+     -
+   * - 015
+     - 2f55f22
+     - ulc_top
+     - placement with setup repair
+     - 0 (worst +87.2)
+     - 0
+     -
+     -
+     -
+     -
+     - 77% of the core with the partitions
+   * - 015
+     - 2f55f22
+     - ulc_top
+     - routed, filled, GDS
+     - +57.8
+     - 0
+     - +43.8, +18.7 (FF)
+     - 0
+     - 0
+     - 24,997
+     - 3,342.4 um2 of cells
+   * - 015
+     - 2f55f22
+     - ulc_port
+     - whole sign-off again, same GDS, top RTL changed
+     - +9.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 43,568
+     - SIGNOFF PASS
+   * - 015
+     - 2f55f22
+     - ulc_top
+     - whole sign-off
+     - +72.6 (sign-off)
+     - 0
+     - +18.3 (sign-off, FF)
+     - 0
+     - 0
+     - 24,997
+     - SIGNOFF PASS; clock check failed (clk_core 351.7 ps)
 
 Outlines at RTL freeze
 ----------------------
