@@ -252,6 +252,39 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 24,997
      - SIGNOFF PASS; clock check failed (clk_core 351.7 ps)
+   * - 016
+     - dd5abee
+     - ulc_top
+     - routed, filled, GDS, tree of 64-register clusters
+     - +81.2
+     - 0
+     - +46.4, +18.8 (FF)
+     - 0
+     - 0
+     - 24,688
+     - 3,313.1 um2 of cells
+   * - 016
+     - dd5abee
+     - ulc_port
+     - whole sign-off, same GDS, new bench
+     - +9.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 43,568
+     - SIGNOFF PASS
+   * - 016
+     - dd5abee
+     - ulc_top
+     - whole sign-off
+     - +88.7 (sign-off)
+     - 0
+     - +17.7 (sign-off, FF)
+     - 0
+     - 0
+     - 24,688
+     - SIGNOFF PASS
 
 Outlines at RTL freeze
 ----------------------
