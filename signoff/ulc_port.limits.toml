@@ -34,3 +34,7 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_estimate_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 15407

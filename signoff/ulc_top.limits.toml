@@ -68,3 +68,7 @@ max = 18
 [[goal]]
 figure = "bench_estimate_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 171640
