@@ -63,6 +63,7 @@ FORCE:
 # Layout
 # The layout flow adds its own targets once its make file is in place.
 -include flow/layout.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include tools/fourstate/fourstate.mk

@@ -128,6 +128,47 @@ Treat such beats as erased or of low reliability. Positions that an RU
 never sent are combined as zeros without ``cmb_tuser``, and are counted in
 that partition's GAP_POSITIONS.
 
+Views
+-----
+
+``make handoff`` writes the views of the partition and the top from their
+routed databases into ``build/handoff/ulc_port/`` and
+``build/handoff/ulc_top/``, and lists every file with its size and SHA-256
+in ``build/handoff/manifest.txt``. The target does not start the layout,
+so route both levels first. To take the views from another database, set
+``HANDOFF_PORT_DB`` or ``HANDOFF_TOP_DB``.
+
+In the table, LEVEL is ``ulc_port`` or ``ulc_top``, and CORNER is ``WC``
+(SS), ``TC`` (TT) or ``BC`` (FF).
+
+=====================  ==================  ================================================
+View                   File                Written from
+=====================  ==================  ================================================
+layout                 LEVEL.gds           the merged GDS of the layout flow
+abstract               LEVEL.lef           the routed database, with every used layer
+                                           blocked over the block
+timing                 LEVEL_CORNER.lib    the routed database and its extracted wires,
+                                           with one corner loaded
+parasitics             LEVEL_CORNER.spef   extraction of the routed database
+netlist                LEVEL.v             the routed database, without fill, decap and
+                                           tap cells
+physical netlist       LEVEL.phys.v        the routed database, with every cell
+power-aware netlist    LEVEL.pg.v          the routed database, with every cell and its
+                                           supply pins, for LVS
+constraints            LEVEL.func.sdc,     the constraints of each mode, as sign-off
+                       LEVEL.shift.sdc     reads them
+=====================  ==================  ================================================
+
+The timing views model the functional mode. They are written without the
+input drivers of the constraints, so you must drive the pins in your own
+constraints. Path exceptions with ``-through`` or ``-to`` are left out, so
+a view can be tighter than the block. The top's view contains the eight
+partitions by their own views at the same corner. The platform has a
+single set of extraction rules, so the three SPEF files of a level carry
+the same wires. Both constraint files source the sign-off helper
+``/opt/signoff/sdc.tcl`` for their port budgets, which must be present
+where you read them.
+
 Estimated figures
 -----------------
 
