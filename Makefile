@@ -66,6 +66,7 @@ FORCE:
 include flow/handoff.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 include tools/fourstate/fourstate.mk
 
 # The committed bump feed points must match the routed top's M9 stripes
