@@ -151,4 +151,16 @@ check-scan-paths:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/check_scan_paths.py --top-netlist $(CHECK_TOP_NETLIST) \
 	  --port-netlist $(CHECK_PORT_NETLIST) $(addprefix --liberty ,$(CHECK_SEQ_LIBS))
 
+# Hold, hold buffer and clock tables of the sign-off runs
+# Give the commit that the runs were made from. The generator fails when the
+# runs' committed inputs differ from that commit's files.
+TABLES_COMMIT ?= $(shell git -C $(CHECKS_ROOT) rev-parse --short HEAD)
+TABLES_OUT ?= $(CHECKS_ROOT)/doc/signoff_tables.rst
+
+.PHONY: tables
+tables: $(foreach corner,WC BC,$(CHECKS_OUT)/clock/ulc_port_$(corner).txt $(CHECKS_OUT)/clock/ulc_top_$(corner).txt)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/gen_signoff_tables.py --signoff $(CHECK_SIGNOFF) \
+	  --port-def $(CHECK_PORT_HOLD_DEF) --top-def $(CHECK_TOP_HOLD_DEF) --port-lef $(CHECK_PORT_LEF) \
+	  --clock-dir $(CHECKS_OUT)/clock --commit $(TABLES_COMMIT) --root $(CHECKS_ROOT) --out $(TABLES_OUT)
+
 FORCE:
