@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it, in two rounds. Each row below is a failing case that was worked through
 the plan step by step, with the change that answers it and the test or run
 that covers it. Rows R1 to R12 come from the first round, S1 to S6 from the
-second. The run names are those of the top-level testbench (tests/cases/README.rst).
+second, and T1 was found in the RTL after it was frozen. The run names are
+those of the top-level testbench (tests/cases/README.rst).
 
 First round
 -----------
@@ -149,12 +150,15 @@ Second round
        it near 15 ns.
      - high
      - The estimator takes the pilots after derotation, so it measures the slope
-       and phase left over after the current estimate and the sums stay coherent
-       once the slope is tracked. The first estimate after reset, made with a
-       zero slope, can still be wrong in phase for delays above about 5 ns; the
-       second DMRS symbol corrects it.
-     - model test at 15 ns; run ``estimate``. Open: the first estimate after
-       reset is not corrected within the symbol.
+       and phase left over after the current estimate. The phase is taken from
+       the pilots of the six PRBs in the middle of the band, which turn through
+       less than a cycle up to about 460 ns, and is carried to subcarrier 0 with
+       the symbol's own slope. The first estimate after a reset, made with a
+       zero slope, is then right in phase as well.
+     - model tests at 15 ns from the first and from the second DMRS symbol, run
+       ``estimate``, and a run with an RU at 15 ns of residual delay from the
+       first slot after a core reset, with that slot's combined output checked
+       exactly
    * - S4
      - Positions repeat every 2048, so an RU about 20 us late looks 213 positions
        early and is combined with the wrong subcarriers.
@@ -183,3 +187,28 @@ Second round
        table keeps 1% at the top for it. Falling-edge capture was tried and
        removed, because it leaves the weight inputs a negative setup window.
      - sign-off hold at FF (not run yet: no clock tree)
+
+After the RTL freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A configuration reset alone in mid-traffic clears the enable mask. With
+       no partition enabled, none holds back the read, so the aligner goes on
+       reading and the output carries beats of zeros with ``cmb_tuser`` low,
+       which a receiver cannot tell from combined data.
+     - high
+     - The aligner launches no read while the enable mask is 0, and each read
+       takes the mask that its launch decision saw. The output shift is held
+       while the configuration domain is in reset, so the reads in flight are
+       rounded as set. The interface specification gives what a reset of each
+       domain alone does, and what software must do after a configuration reset.
+     - run ``resets`` (configuration reset alone in mid-traffic)

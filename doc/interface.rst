@@ -41,23 +41,55 @@ Reset             Effect
 ================  ===================================================================
 rst_core_n        All core and partition core logic returns to its reset state, and
                   every register of the core domain (top core registers and all
-                  partition registers) returns to its reset value. ``wt_tready``
-                  is low. AXI4-Lite accesses to core or partition registers end with
-                  SLVERR, and an access to them in flight ends with SLVERR. Every
-                  partition FIFO is flushed on both sides (see below).
-rst_cfg_n         The AXI4-Lite slave and the top configuration registers return to
-                  their reset values. ``cfg_awready``, ``cfg_wready`` and
-                  ``cfg_arready`` are low. A register request in flight towards the
-                  core is abandoned and its answer is discarded.
+                  partition registers) returns to its reset value. The estimates
+                  restart from a phase and slope of 0, and both weight banks are
+                  invalid. ``cmb_tvalid`` falls, and a beat presented and not yet
+                  taken is lost. ``wt_tready`` is low. AXI4-Lite accesses to core
+                  or partition registers end with SLVERR, and an access to them in
+                  flight ends with SLVERR. Every partition FIFO is flushed on both
+                  sides (see below), and fronthaul beats are dropped, uncounted,
+                  until the flush ends and then to the end of the frame under way.
+                  The top configuration registers keep their values, and leaving
+                  the reset starts a resynchronization. The partition registers
+                  must be written again.
+rst_cfg_n         The AXI4-Lite slave and the top configuration registers (0x000 to
+                  0x018) return to their reset values, so the enable mask is 0.
+                  ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and an
+                  access under way gets no response. A register request in flight
+                  towards the core is abandoned and its answer is discarded. The
+                  core logic and the partitions keep running, and the output stops
+                  as described below.
 rst_rxN_n         The receive side of partition N is reset and its FIFO is flushed on
                   both sides. Fronthaul beats of port N are dropped during the reset
-                  and until the end of the frame that is under way when it ends.
+                  and until the end of the frame that is under way when it ends. The
+                  partition's core logic and registers are not reset. Messages lost
+                  this way show as gap positions, or as a time-out of the partition,
+                  and a DMRS symbol that loses a message is counted under
+                  ESTIMATES_SKIPPED.
 ================  ===================================================================
 
 The FIFO flush is a handshake: both sides stop, each clears its pointer while
 the other is stopped, and neither side leaves the flush until the other
 reports a zero pointer. Words in the FIFO are lost, and a frame cut by the
 flush is ended on the core side as an errored frame.
+
+With the enable mask at 0 the top launches no read, so after a configuration
+reset alone the output carries no beat that is not combined data. Reads
+launched before the reset took effect complete, and their beats are sent as
+usual, rounded with the OUT_SHIFT that was set before the reset. After a
+pulse shorter than 32 ns a few of them can be rounded with the reset value
+of 3 instead. The output then stops, usually in mid-symbol, so the last beat
+of the cut symbol has ``cmb_tlast`` low. The partitions go on writing until
+their window is full, and the frames that then find no room are dropped and
+counted under FRAMES_DROPPED.
+
+To resume, you write the top configuration registers again, and then CTRL
+with the enable mask and the resync bit set. The next slot start at an
+enabled partition sets the read position (see Alignment), and the output
+restarts at the first subcarrier of that slot. A receiver that counts beats
+then sees the first ``cmb_tlast`` after more than ``12 * width`` beats. The
+last ``12 * width`` of them are symbol 0 of the new slot, and the beats
+before them belong to the cut symbol and must be discarded.
 
 Test ports
 ----------
@@ -222,23 +254,34 @@ and ``b = c(2m+1)``, and is stripped exactly as::
     hr = (1 - 2a) * yr + (1 - 2b) * yi
     hi = (1 - 2a) * yi - (1 - 2b) * yr
 
-Over all pilots of both antennas of the symbol, the partition sums::
+The phase is taken from the pilots of ``n = min(6, width)`` PRBs in the
+middle of the band, PRBs ``f`` to ``f + n - 1`` with ``f = (width - n) / 2``
+rounded down. Over the pilots of both antennas of the symbol, the partition
+sums::
 
-    Z0 = sum of h(m)                                  (phase, 32 bits each part)
+    Z0 = sum of h(m), PRBs f to f + n - 1             (phase, 32 bits each part)
     Z1 = sum of h(m+2) * conj(h(m)), same antenna     (slope, 48 bits each part)
 
-The pairs four subcarriers apart carry the same code-division cover, so ports
-0 and 1 of a CDM group do not bias ``Z1``. Each sum is turned into an angle
-by the function ``angle`` below, and the estimate is updated as::
+``Z1`` runs over all pilots. The pairs four subcarriers apart carry the same
+code-division cover, so ports 0 and 1 of a CDM group do not bias ``Z1``.
+Each sum is turned into an angle by the function ``angle`` below, and the
+estimate is updated as::
 
     d      = angle(Z1)                  (16-bit, taken as signed)
     p      = angle(Z0)                  (16-bit)
-    kc     = 6 * width - 1 + delta      (centroid of the pilots)
+    kc     = 12 * f + 6 * n - 1 + delta (centroid of the phase pilots)
     s_new  = (s + d) mod 2**18
     phi_new = (phi + 4 * p - d * kc) mod 2**18
 
 Because the pilots are taken after derotation, ``d`` is the slope left over
-after the current estimate and ``p`` the phase left over at the centroid.
+after the current estimate and ``p`` the phase left over at the centroid of
+the phase pilots, which ``d`` carries to subcarrier 0. The phase is not
+taken from the whole band because, with the slope still wrong, the pilots
+turn through more than a cycle across it and their sum cancels. This
+happens from about 10 ns of residual delay at 273 PRBs, as in the first
+estimate after a reset, which is made with a slope of 0. Across six PRBs
+the pilots turn through less than a cycle up to about 460 ns.
+
 The estimate is loaded only when every PRB of both antennas of the symbol
 arrived in frames that ended with a good ``tlast``; otherwise the symbol is
 counted under ESTIMATES_SKIPPED and ``phi`` and ``s`` keep their values.

@@ -247,7 +247,9 @@ total                                                               31
 ==================================================================  ======
 
 This leaves one cycle of margin. Each partition measures the figure and
-keeps the largest in EST_LATENCY.
+keeps the largest in EST_LATENCY. The phase sum takes only the pilots of the
+middle six PRBs, which a PRB count in the estimator marks as they arrive, so
+it adds no stage.
 
 Clocks, resets and modes
 ------------------------

@@ -352,6 +352,16 @@ def signed16(angle):
     return angle - 65536 if angle >= 32768 else angle
 
 
+PHASE_PRBS = 6
+
+
+def phase_prbs_of(width):
+    """(first PRB, PRB count) of the pilots that give the phase: the middle six PRBs."""
+    if width < PHASE_PRBS:
+        return 0, width
+    return (width - PHASE_PRBS) // 2, PHASE_PRBS
+
+
 # Partition
 
 class PartitionModel:
@@ -461,11 +471,14 @@ class PartitionModel:
     def _update(self, pending):
         z0r = z0i = z1r = z1i = 0
         count = 6 * self.width
+        phase_first, phase_prbs = phase_prbs_of(self.width)
+        phase_pilots = range(6 * phase_first, 6 * (phase_first + phase_prbs))
         for pilots in pending["pilots"]:
             for m in range(count):
                 hr, hi = pilots[m]
-                z0r += hr
-                z0i += hi
+                if m in phase_pilots:
+                    z0r += hr
+                    z0i += hi
                 if m + 2 < count:
                     nr, ni = pilots[m + 2]
                     z1r += nr * hr + ni * hi
@@ -475,7 +488,7 @@ class PartitionModel:
 
         d = signed16(cordic_angle(z1r, z1i))
         p = cordic_angle(z0r, z0i)
-        kc = 6 * self.width - 1 + self.delta
+        kc = 12 * phase_first + 6 * phase_prbs - 1 + self.delta
         modulus = 1 << ANGLE_BITS
         self.slope = (self.slope + d) % modulus
         self.phi = (self.phi + 4 * p - d * kc) % modulus
@@ -635,6 +648,10 @@ def combine_output(written, start_position, start_sym, width, enabled_mask, weig
     subcarriers = 12 * width
     timed_out = timed_out or {}
     enabled = [p for p in range(RUS) if (enabled_mask >> p) & 1]
+
+    # No read is launched while no partition is enabled
+    if not enabled:
+        return []
     stores = {p: _written_by_index(written[p], start_position) if written[p] is not None
               else [{}, {}] for p in enabled}
     beats = []
@@ -697,6 +714,15 @@ class UlcModel:
             else [partition_config or {}] * RUS
         self.partitions = [PartitionModel(width, **config) for config in configs]
         self.resync()
+
+    def config_reset(self):
+        """Top configuration registers back to their reset values, as a configuration reset.
+
+        The width in use stays until the next resynchronization. With the enable mask at 0,
+        output() then gives no beats; those of reads launched before the reset are not modelled.
+        """
+        self.enabled_mask = 0
+        self.out_shift = 3
 
     def resync(self):
         self.start_position = None

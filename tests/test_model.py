@@ -334,6 +334,30 @@ def test_delay_15ns_settles_by_second_dmrs():
         assert spread < 4.0
 
 
+def test_delay_15ns_flat_from_first_dmrs():
+    # Whole-band pilots would cancel here, so the phase must come from the middle PRBs
+    gains = [cmath.exp(-0.4j), 0.9 * cmath.exp(2.5j)]
+    partition, stripped = run_ru(273, 15.0, -2.0, gains, slots=1)
+    assert partition.counters["estimates"] == 2
+
+    # Pilots of the second DMRS symbol are turned by the first estimate after reset
+    for antenna, phases in enumerate(pilot_phases(stripped[1])):
+        spread = max(abs(wrap_degrees(p - phases[len(phases) // 2])) for p in phases)
+        print(f"delay 15 ns: antenna {antenna} spread after the first estimate "
+              f"{spread:.2f} degrees")
+        assert spread < 6.0
+    total = sum(complex(hr, hi) for antenna in stripped[1] for hr, hi in antenna)
+    print(f"delay 15 ns: phase of pilot sum after the first estimate "
+          f"{math.degrees(cmath.phase(total)):.2f} degrees")
+    assert abs(math.degrees(cmath.phase(total))) < 2.0
+
+
+@pytest.mark.parametrize("width, first, prbs", [(1, 0, 1), (5, 0, 5), (6, 0, 6), (7, 0, 6),
+                                                (24, 9, 6), (273, 133, 6)])
+def test_phase_prbs(width, first, prbs):
+    assert ulc.phase_prbs_of(width) == (first, prbs)
+
+
 def test_errored_frame_skips_estimate():
     width = 12
     mask = 1 << 2
@@ -417,3 +441,8 @@ def test_combine_small_case():
     tagged = model.output({0: ulc.build_weight_block(2, weights, width)}, count=10)
     assert all(tuser for _, _, tuser in tagged)
     assert model.output({0: ulc.build_weight_block(0, weights, width)}) == beats
+
+    # A configuration reset clears the enable mask, so no beat follows, not even of zeros
+    model.config_reset()
+    assert model.output({0: weights}) == []
+    assert (model.enabled_mask, model.out_shift) == (0, 3)

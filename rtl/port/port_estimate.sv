@@ -61,6 +61,7 @@ module port_estimate
     logic       init;
     logic       start;
     logic       pilot;
+    logic       phase;
     logic       pair;
     logic       final_end;
   } flags_t;
@@ -112,7 +113,21 @@ module port_estimate
   logic              complete;
   logic              skip_incomplete;
   logic              pilot_now;
+  logic              phase_now;
   flags_t            e0_flags;
+
+  // PRBs that give the phase
+  logic              width_wide;
+  logic [7:0]        phase_first;
+  logic [8:0]        phase_end;
+  logic [8:0]        beat_prb;
+  logic [3:0]        beat_sub;
+  logic              beat_phase;
+  logic              first_phase;
+  logic [8:0]        count_prb;
+  logic [3:0]        count_sub;
+  logic              count_phase;
+  logic [8:0]        step_prb;
 
   // pilot history for the pairs
   logic signed [15:0] history_i [2][2];
@@ -265,6 +280,42 @@ module port_estimate
   assign init_first = accept_first && e0_prb0 == 9'd0;
   assign skip_incomplete = start_symbol && symbol_valid && symbol_counting && symbol_open;
   assign pilot_now = e0_valid && !e0_last && accept_now && e0_odd == cfg_delta;
+  assign phase_now = pilot_now && beat_phase;
+
+  // take the phase from the middle six PRBs
+  // Across the whole band the pilots of a first estimate turn by more than a
+  // cycle at 15 ns and their sum cancels, so only six PRBs are summed and
+  // the phase is carried to subcarrier 0 with the symbol's own slope.
+  assign width_wide = width >= WIDTH_BITS'(6);
+
+  always_ff @(posedge clk) begin
+    phase_first <= width_wide ? 8'((width - WIDTH_BITS'(6)) >> 1) : 8'd0;
+    phase_end <= width_wide ? 9'((width - WIDTH_BITS'(6)) >> 1) + 9'd6 : 9'(width);
+    centroid <= (11'(phase_first) + 11'(phase_end)) * 11'd6 - 11'd1 + 11'(cfg_delta);
+  end
+
+  // count the PRB of each beat from the message's first PRB
+  // Counting here keeps the derotator's pipeline down to the parity of the
+  // subcarrier.
+  assign first_phase = e0_prb0 >= 9'(phase_first) && e0_prb0 < phase_end;
+  assign beat_prb = e0_first ? e0_prb0 : count_prb;
+  assign beat_sub = e0_first ? 4'd0 : count_sub;
+  assign beat_phase = e0_first ? first_phase : count_phase;
+  assign step_prb = beat_prb + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (e0_valid) begin
+      if (beat_sub == 4'd11) begin
+        count_prb <= step_prb;
+        count_sub <= 4'd0;
+        count_phase <= step_prb >= 9'(phase_first) && step_prb < phase_end;
+      end else begin
+        count_prb <= beat_prb;
+        count_sub <= beat_sub + 4'd1;
+        count_phase <= beat_phase;
+      end
+    end
+  end
 
   // check coverage at each end marker
   assign range_end = 10'(e0_prb0) + 10'(e0_nprb);
@@ -409,6 +460,7 @@ module port_estimate
   assign e0_flags.init = init_first;
   assign e0_flags.start = start_symbol;
   assign e0_flags.pilot = pilot_now;
+  assign e0_flags.phase = phase_now;
   assign e0_flags.pair = pilot_now && start_seen[1];
   assign e0_flags.final_end = conclude && complete;
 
@@ -586,7 +638,7 @@ module port_estimate
         shadow_slope_real <= '0;
         shadow_slope_imag <= '0;
       end else begin
-        if (e3_flags.pilot) begin
+        if (e3_flags.phase) begin
           shadow_phase_real <= base_phase_real + term_h_real + 32'(e3_negate_h_real);
           shadow_phase_imag <= base_phase_imag + term_h_imag + 32'(e3_negate_h_imag);
         end else begin
@@ -636,7 +688,7 @@ module port_estimate
     end
   end
 
-  assign load_phase_total = rollback || (e3_flags.valid && (e3_flags.start || e3_flags.pilot));
+  assign load_phase_total = rollback || (e3_flags.valid && (e3_flags.start || e3_flags.phase));
   assign load_slope_total = rollback || (e3_flags.valid && (e3_flags.start || e3_flags.pair));
 
   ulc_clock_gate u_phase_total_gate (
@@ -650,7 +702,7 @@ module port_estimate
     if (!rst_core_n || resync) begin
       total_phase_real <= '0;
       total_phase_imag <= '0;
-    end else if (e3_flags.pilot || rollback) begin
+    end else if (e3_flags.phase || rollback) begin
       total_phase_real <= total_phase_real_base + phase_real_addend + 32'(phase_real_carry);
       total_phase_imag <= total_phase_imag_base + phase_imag_addend + 32'(phase_imag_carry);
     end else begin
@@ -705,11 +757,6 @@ module port_estimate
     .done       (slope_done),
     .angle      (slope_angle)
   );
-
-  // pilot centroid
-  always_ff @(posedge clk) begin
-    centroid <= 11'(width) * 11'd6 - 11'd1 + 11'(cfg_delta);
-  end
 
   // stage U1: slope angle times centroid in two halves, the phase in the low one
   always_ff @(posedge clk) begin

@@ -106,6 +106,8 @@ module top_align
   logic [CREDIT_BITS-1:0] credits;
   logic [1:0] spacing_count;
   logic parts_ok;
+  logic [7:0] enable_q;
+  logic any_enabled;
   logic others_ok;
   logic launch;
   logic launch_q;
@@ -147,7 +149,16 @@ module top_align
     end
   end
 
-  assign active = enable_mask & ~timed_out;
+  // Launch nothing while the enable mask is empty. A configuration reset alone clears the
+  // mask in mid-slot, and a read of no partition would send zeros with cmb_tuser low. The
+  // read takes the mask a cycle after the launch decision saw it, so both see the same mask.
+  assign any_enabled = enable_mask != 8'd0;
+
+  always_ff @(posedge clk) begin
+    enable_q <= enable_mask;
+  end
+
+  assign active = enable_q & ~timed_out;
   assign parts_ok = &(holds | ~active);
   assign group_start = sub == 7'd0;
   assign slot_start = (k == 12'd0) && (symbol == 4'd0);
@@ -164,7 +175,7 @@ module top_align
     if (!rst_n || resync) begin
       launch_q <= 1'b0;
     end else begin
-      launch_q <= (state == A_RUN) && parts_ok && others_ok;
+      launch_q <= (state == A_RUN) && any_enabled && parts_ok && others_ok;
     end
   end
 
@@ -241,12 +252,12 @@ module top_align
   end
 
   // describe the read for the adder tree and the output
-  assign read_mask = group_start ? (enable_mask & ~(timed_out & ~holds)) : active;
+  assign read_mask = group_start ? (enable_q & ~(timed_out & ~holds)) : active;
 
   always_ff @(posedge clk) begin
     rd_last <= k_is_last;
     rd_mask <= read_mask;
-    rd_user <= (group_start ? fetch_force : current_stale) || (read_mask != enable_mask);
+    rd_user <= (group_start ? fetch_force : current_stale) || (read_mask != enable_q);
   end
 
   // latch the width and derive the group count and last subcarrier
@@ -264,7 +275,7 @@ module top_align
   end
 
   // pick the lowest enabled partition that saw a slot start
-  assign seen_enabled = (state == A_WAIT) ? (st_seen & enable_mask) : 8'd0;
+  assign seen_enabled = (state == A_WAIT) ? (st_seen & enable_q) : 8'd0;
 
   always_ff @(posedge clk) begin
     for (int i = 7; i >= 0; i--) begin

@@ -147,6 +147,7 @@ module ulc_top (
   logic [7:0] enable_mask;
   logic [8:0] width;
   logic [2:0] out_shift;
+  logic [2:0] out_shift_core;
   logic [15:0] timeout;
   logic [15:0] wt_timeout;
   logic resync;
@@ -378,6 +379,15 @@ module ulc_top (
     .wb_load     (wb_load_top)
   );
 
+  // Hold the output shift while the configuration domain is in reset, so that the reads
+  // still in flight are rounded as set. The reset value follows once the reset ends, and a
+  // reset of the required length outlasts every such read.
+  always_ff @(posedge clk_core) begin
+    if (rst_cfg_sync_n) begin
+      out_shift_core <= out_shift;
+    end
+  end
+
   top_sum u_sum (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
@@ -391,7 +401,7 @@ module ulc_top (
     .rd_user     (launch_user),
     .rd_last     (launch_last),
     .enable_mask (enable_mask),
-    .out_shift   (out_shift),
+    .out_shift   (out_shift_core),
     .sum_valid   (sum_valid),
     .sum_data    (sum_data),
     .sum_last    (sum_last),
