@@ -220,6 +220,7 @@ module ulc_tb;
 
   // Run state
   string test_name = "workload";
+  string cases_dir = "tests/cases";
   string test_dir = "tests/cases/workload";
   string data_name = "";
   string data_dir = "tests/cases/workload";
@@ -280,13 +281,16 @@ module ulc_tb;
       fh_started[port] = 0;
     end
     void'($value$plusargs("period_ns=%f", core_period));
-    if ($value$plusargs("test=%s", test_name))
-      test_dir = {"tests/cases/", test_name};
+
+    // Cases built outside the sign-off set may lie in another folder
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("test=%s", test_name));
+    test_dir = {cases_dir, "/", test_name};
     data_dir = test_dir;
 
     // A run may replay the streams of another with its own script
     if ($value$plusargs("data=%s", data_name))
-      data_dir = {"tests/cases/", data_name};
+      data_dir = {cases_dir, "/", data_name};
     $display("ulc_tb: test %s, clk_core period %0.4f ns, script in %s, streams in %s", test_name, core_period,
              test_dir, data_dir);
     $readmemh({test_dir, "/script.hex"}, script);
@@ -436,6 +440,12 @@ module ulc_tb;
   int choices = 4;
   bit discard = 1'b1;
   bit segment_complete = 1'b0;
+
+  // Beats still allowed after a configuration reset, from reads issued before it
+  bit quiet = 1'b0;
+  int quiet_limit = 0;
+  int quiet_beats = 0;
+
   int ready_mode = READY_HIGH;
   int ready_low_share = 0;
   int measure_state = 0;
@@ -466,6 +476,14 @@ module ulc_tb;
     logic want_last;
     bit matched;
     out_beats++;
+    if (quiet) begin
+      quiet_beats++;
+      if (quiet_beats > quiet_limit) begin
+        fail($sformatf("segment %0d: beat %s after the reset, beyond the %0d reads in flight", segment_number,
+                       beat_text(data, last, user), quiet_limit));
+        return;
+      end
+    end
     if (discard)
       return;
     record = expected[exp_index];
@@ -901,12 +919,18 @@ module ulc_tb;
   endfunction
 
   // Pulse one reset at a random phase to every receive clock, or at the core drive point
-  task automatic pulse_reset(input int domain, input int cycles, input bit aligned = 1'b0);
+  // With in_flight set, the output may carry only that many more beats until it is enabled again.
+  task automatic pulse_reset(input int domain, input int cycles, input bit aligned = 1'b0, input int in_flight = -1);
     @(core_drive);
     if (!aligned)
       #($urandom_range(0, 6399) * 0.001);
     $display("ulc_tb: cycle %0d, %s low for %0d core cycles", core_cycle, domain_name(domain), cycles);
     set_reset(domain, 1'b0);
+    if (in_flight >= 0) begin
+      quiet = 1'b1;
+      quiet_limit = in_flight;
+      quiet_beats = 0;
+    end
     #(cycles * core_period);
     set_reset(domain, 1'b1);
   endtask
@@ -1005,6 +1029,16 @@ module ulc_tb;
             while (expected[exp_index][71:68] != KIND_SEGMENT && expected[exp_index][71:68] != KIND_END)
               exp_index++;
           end else begin
+
+            // Leave what the reset left of the last segment
+            if (quiet) begin
+              $display("ulc_tb: cycle %0d, %0d beats after the reset, %0d allowed", core_cycle, quiet_beats,
+                       quiet_limit);
+              quiet = 1'b0;
+              zero_left = 0;
+              while (expected[exp_index][71:68] != KIND_SEGMENT && expected[exp_index][71:68] != KIND_END)
+                exp_index++;
+            end
             if (expected[exp_index][71:68] == KIND_SEGMENT)
               exp_index++;
             segment_beat = 0;
@@ -1015,7 +1049,8 @@ module ulc_tb;
 
         OP_DRAIN: begin
           longint unsigned limit;
-          discard = 1'b1;
+          if (!quiet)
+            discard = 1'b1;
           limit = core_cycle + longint'(op[63:32]);
           do
             wait_cycles(64);
@@ -1028,7 +1063,7 @@ module ulc_tb;
           ready_low_share = int'(op[63:32]);
         end
 
-        OP_RESET_PULSE: pulse_reset(int'(op[111:104]), int'(op[95:64]), op[96]);
+        OP_RESET_PULSE: pulse_reset(int'(op[111:104]), int'(op[95:64]), op[96], op[97] ? int'(op[63:32]) : -1);
 
         OP_RESET_ASSERT: begin
           @(core_drive);
