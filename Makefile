@@ -66,6 +66,7 @@ FORCE:
 include tools/equivalence.mk
 include scripts/checks.mk
 include tools/fourstate/fourstate.mk
+include tools/bench.mk
 
 # The committed bump feed points must match the routed top's M9 stripes
 .PHONY: check-bumps
