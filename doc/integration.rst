@@ -43,8 +43,8 @@ Clocks and resets
 
 Start every clock before you release a reset, and hold each reset low for
 at least 32 ns with its clock running. At power-up, assert ``rst_core_n``
-and ``rst_cfg_n`` together, because the ``clk_cfg`` divider is reset only
-while both are low. Release ``rst_core_n`` first and ``rst_cfg_n`` at least
+and ``rst_cfg_n`` together, because the toggle flop that enables the
+``clk_cfg`` gate is reset only while both are low. Release ``rst_core_n`` first and ``rst_cfg_n`` at least
 three ``clk_cfg`` cycles (6 ``clk_core`` cycles) later. You can release the
 receive resets in any order once their MAC clocks run.
 

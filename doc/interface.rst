@@ -30,9 +30,10 @@ shorter pulse on ``rst_core_n`` is stretched on the block to 32 ``clk_core``
 cycles. A pulse on ``rst_rxN_n`` shorter than a ``clk_rx`` period may be
 missed, which leaves the receive side as it was. At
 power-up ``rst_cfg_n`` must rise at least three ``clk_cfg`` cycles after
-``rst_core_n``. The ``clk_cfg`` divider is reset only while both
-``rst_core_n`` and ``rst_cfg_n`` are low, and it keeps running through a
-reset of either domain alone.
+``rst_core_n``. The toggle flop that enables the ``clk_cfg`` gate is reset
+only while both ``rst_core_n`` and ``rst_cfg_n`` are low, and ``clk_cfg``
+keeps running through a reset of either domain alone. While both are low,
+``clk_cfg`` stops.
 
 A reset of one domain alone has these effects:
 

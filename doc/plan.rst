@@ -88,8 +88,8 @@ top_out         clk_core           output register and a skid buffer with one pl
 top_cfg         clk_cfg, clk_core  AXI4-Lite slave and top registers on ``clk_cfg``, top core
                                    registers and the toggle-tagged register bus to the
                                    partitions on ``clk_core`` (``top_cfg_core``)
-top_clocks      all                divide-by-two for ``clk_cfg``, test clock mux, reset
-                                   synchronizers
+top_clocks      all                ``clk_cfg`` by a clock gate on alternate ``clk_core``
+                                   pulses, reset synchronizers
 ==============  =================  ==========================================================
 
 The top registers every data input once (the ready inputs go straight to
@@ -258,8 +258,8 @@ Clock             Period       Source                                        Set
 clk_core          941.2 ps     port, chip PLL                                28.3 ps      350 ps at top flops
                                                                                           and macros, 595 ps
                                                                                           in partitions
-clk_cfg           1,882.4 ps   divide-by-two flop in ``top_clocks``, then    56.5 ps      420 ps
-                               the test clock mux
+clk_cfg           1,882.4 ps   clock gate in ``top_clocks``, open on every   56.5 ps      420 ps
+                               second ``clk_core`` pulse
 clk_rx0..7        6,399 ps     ports, asynchronous to all other clocks       192 ps       595 ps
 all, in shift     10 ns        the same ports, ``clk_cfg`` flops on          300 ps
                                ``clk_core``
@@ -284,15 +284,29 @@ Segment                                         Target
 ==============================================  ===============================
 spine, block pin to each partition's pin        200 ps, within 15 ps
 partition tree, ``clk_core`` pin to sinks       150 ps, within 20 ps
-top tree, block pin to top flops                330 ps, within 20 ps
+top tree, block pin to top flops                330 ps mean, latest 338 ps
 weight RAM clock pins                           30 to 50 ps before the flops
                                                 that write them
 ==============================================  ===============================
 
-Every ``clk_core`` flop then lands between about 320 and 370 ps and the
+Every ``clk_core`` flop then lands between about 300 and 370 ps and the
 weight RAM clocks at 280 to 300 ps, so the skew across the levels stays
-near half its limit. The early RAM clocks give the RAM inputs part of
-their 50 ps hold time for free.
+below its limit. The early RAM clocks give the RAM inputs part of
+their 50 ps hold time for free. The top's tree is built with 30 ps of skew
+and then delayed at its root until its mean reaches 330 ps, or until its
+latest flop reaches 338 ps, which leaves 12 ps of the cap for routing.
+With a 20 ps limit the tree builder padded every branch to its latest one,
+and in one placement the top flops came out at 337 to 358 ps before any
+delay was added (runs/017).
+
+The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
+(``u_clocks.u_cfg_gate``), so they take the ``clk_core`` tree's edges one
+gate later. The gate is fed from the clock root by a branch of its own and
+is kept off the ``clk_core`` tree while that tree is built, because the
+tree builder balances every branch behind a gate against the rest and
+would otherwise delay the top flops to the gated registers. The
+``clk_cfg`` registers then land at about 330 to 350 ps, under their
+420 ps cap.
 
 Input capture
 ~~~~~~~~~~~~~
@@ -330,17 +344,30 @@ through ``ulc_clock_gate``, a wrapper around the kit's ICG cell with its
 test enable on ``scan_en``, so every gate is open while the chains shift.
 The clock is managed by mode as in "A DSP Processor Design Based on Power
 Management", where each working mode runs on its own clock. In ``func``
-``clk_cfg`` runs at half ``clk_core``. In ``shift`` (``test_mode`` and
-``scan_en`` at 1) every clock runs at 100 MHz and the clock mux in
-``top_clocks`` gives the ``clk_cfg`` flops ``clk_core``.
+``clk_cfg`` runs at half ``clk_core``: the ``clk_cfg`` gate in
+``top_clocks`` is enabled by a ``clk_core`` flop that toggles every cycle,
+so it passes every second ``clk_core`` pulse. ``clk_cfg`` then rises with
+alternate rising edges of ``clk_core`` and falls at the falling edge
+between them, which no flop uses. The same flop drives ``clk_cfg_phase``,
+which is high in the ``clk_core`` cycle that ends on a ``clk_cfg`` edge.
+In ``shift`` (``test_mode`` and ``scan_en`` at 1) every clock runs at
+100 MHz, and ``test_mode`` on the gate's test enable holds it open, so
+the ``clk_cfg`` flops take every ``clk_core`` pulse. Because the gated
+edge comes from ``clk_core`` through a latch and an AND, a simulator
+takes both clocks' edges in the same time step, and the ``clk_cfg``
+registers sample what the ``clk_core`` registers held before the edge,
+as the chip does.
 
 All resets are synchronous and active low, because ASAP7 scan flops have no
 asynchronous reset. Each reset pin enters a two-stage ``ulc_reset_sync`` in
 its own domain, bypassed when ``test_mode`` is 1. ``rst_core_n`` and
 ``rst_cfg_n`` are synchronized in ``top_clocks``, and each ``rst_rxN_n``
 goes straight to its partition, which synchronizes it on ``clk_rx``. The
-``clk_cfg`` divider has a synchronizer of its own that is held only while
-both ``rst_core_n`` and ``rst_cfg_n`` are low.
+toggle flop of the ``clk_cfg`` gate has a synchronizer of its own that is
+held only while both ``rst_core_n`` and ``rst_cfg_n`` are low. While both
+are low the gate is closed and ``clk_cfg`` stops, so ``rst_cfg_n`` must
+rise at least three ``clk_cfg`` cycles after ``rst_core_n`` at power-up,
+as before.
 
 Timing budgets
 --------------

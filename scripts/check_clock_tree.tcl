@@ -67,6 +67,12 @@ foreach clock [all_clocks] {
     with_output_to_variable text [list report_arrival -digits 3 $pin]
     set head "($name ^) r "
     set at [string first $head $text]
+
+    # A register behind the clk_cfg gate is listed under clk_core too, but
+    # only the clock generated on the gate arrives there
+    if { $at < 0 && $name != "clk_cfg" && [string first "(clk_cfg ^) r " $text] >= 0 } {
+      continue
+    }
     if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
       incr unread
       puts $out "unread $name [get_full_name $pin]"

@@ -11,43 +11,18 @@ foreach port {0 1 2 3 4 5 6 7} {
 }
 
 # Mode
-# Hold the test controls at 0 so that the reset synchronizers, clock
-# gates and the configuration clock mux are timed in their functional arm.
+# Hold the test controls at 0 so that the reset synchronizers and clock
+# gates, the configuration clock's gate among them, are timed in their
+# functional arm.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Configuration clock
-# clk_cfg is clk_core divided by two in top_clocks and leaves through the
-# test clock mux. Find the gate that drives the mux's output. Before the
-# netlist exists the mux stays a module of its own, and its output pin
-# stands in for that gate.
-set cfg_mux u_clocks.u_cfg_clock_mux
-set cfg_clock_pin {}
-foreach pin [get_pins -of_objects [get_cells $cfg_mux/*] -filter "direction == output"] {
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {![string match $cfg_mux/* [get_full_name $load]]} {
-      set cfg_clock_pin $pin
-    }
-  }
-}
-if {$cfg_clock_pin eq ""} {
-  set cfg_clock_pin [get_pins $cfg_mux/clk]
-}
-
-# Create the divided clock on the mux's output gate, one cell after the
-# divider flop, because the tree builder fails on a clock that starts at a
-# flop's own output.
-create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $cfg_clock_pin
-
-# With test_mode at 0 the mux's clk_core input cannot change its output,
-# but a redundant term of the mapped gate keeps that arc open, and the
-# divided clock's latency would then bypass the divider. Disable the mux
-# inputs that carry a clock.
-foreach pin [get_pins -of_objects [get_cells $cfg_mux/*] -filter "direction == input"] {
-  if {[llength [get_property $pin clocks]]} {
-    set_disable_timing $pin
-  }
-}
+# clk_cfg is clk_core with every second pulse gated off by the clock gate
+# in top_clocks. It rises with alternate rising edges of clk_core and falls
+# with the falling edge between them, which no flop uses.
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} \
+  [get_pins u_clocks.u_cfg_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 56.5 [get_clocks clk_cfg]
 
 set_clock_uncertainty -hold 8 [all_clocks]

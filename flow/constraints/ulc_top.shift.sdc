@@ -9,30 +9,18 @@ foreach port {0 1 2 3 4 5 6 7} {
 
 # Mode
 # Hold the test controls at 1, as the tester does while it shifts: the
-# reset synchronizers are bypassed, the clock gates are open, the clock
-# mux passes clk_core and every flop takes its scan input.
+# reset synchronizers are bypassed, the clock gates are open and every
+# flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Configuration clock
-# The clk_cfg flops take clk_core through the test clock mux. Name that
-# branch clk_cfg on the gate that drives the mux's output, as in func,
-# so that the configuration port and the clk_cfg chains count from the
-# mean arrival of their own registers, which lie behind the mux and the
-# divided clock's tree.
-set cfg_mux u_clocks.u_cfg_clock_mux
-set cfg_clock_pin {}
-foreach pin [get_pins -of_objects [get_cells $cfg_mux/*] -filter "direction == output"] {
-  foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-    if {![string match $cfg_mux/* [get_full_name $load]]} {
-      set cfg_clock_pin $pin
-    }
-  }
-}
-if {$cfg_clock_pin eq ""} {
-  set cfg_clock_pin [get_pins $cfg_mux/clk]
-}
-create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 1 $cfg_clock_pin
+# test_mode holds the configuration clock's gate open, so the clk_cfg flops
+# take every clk_core pulse. Name the gate's output clk_cfg, as in func, so
+# that the configuration port and the clk_cfg chains count from the mean
+# arrival of their own registers.
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 1 \
+  [get_pins u_clocks.u_cfg_gate.u_icg/GCLK]
 
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -35,7 +35,7 @@ set port_net [[$block findBTerm clk_core] getNet]
 set tree_loads [$port_net getITerms]
 
 # Give the port one load, a root buffer beside it: the spine, the top tree
-# and the divider branch each cost the port's weak driver time otherwise
+# and the clk_cfg gate's branch each cost the port's weak driver time otherwise
 foreach iterm $tree_loads {
   $iterm disconnect
 }
@@ -88,141 +88,30 @@ foreach direction {-1 1} {
 }
 refresh_timing
 
-# Clock the divider of clk_cfg from the port by a path of its own, so
-# that the divided clock reaches its registers with the core registers.
-# The path starts at the clock root and is built before any latency is
-# tuned. Hung on the port net itself, its long first wire delayed every
-# clock pin behind the port by about 60 ps, spine and top tree alike.
+# Clock the gate of clk_cfg from the clock root by a path of its own, so
+# that the gated clock reaches its registers with the core registers. The
+# path starts at the clock root and is built before any latency is tuned.
+# Hung on the port net itself, its long first wire delayed every clock pin
+# behind the port by about 60 ps, spine and top tree alike.
 set cfg_source [$block findITerm [get_full_name [lindex [get_property [get_clocks clk_cfg] sources] 0]]]
-set divider {}
-set divider_step 90.0
-set frontier [list [$cfg_source getInst]]
-for { set depth 0 } { $depth < 4 && $divider == {} } { incr depth } {
-  set next {}
-  foreach inst $frontier {
-    foreach input [$inst getITerms] {
-      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
-        continue
-      }
-      set driver [[$input getNet] getFirstOutput]
-      if { $driver == "NULL" || $driver == {} } {
-        continue
-      }
-      if { [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]] } {
-        set divider [[$driver getInst] findITerm CLK]
-      } else {
-        lappend next [$driver getInst]
-      }
-    }
-  }
-  set frontier $next
-}
-if { $divider != {} && $divider != "NULL" } {
-  set before [mean [register_arrivals clk_cfg]]
-  lassign [pin_point $divider] divider_x divider_y
-  $divider disconnect
-  set end [spine_path $clock_root [list [list $clock_x [expr { $clock_y - 10 }]] [list $divider_x [expr { $clock_y - 10 }]] \
-    [list $divider_x $divider_y]] $trunk_cell cfg_divider $divider_step]
-  $divider connect $end
+set cfg_gate [$cfg_source getInst]
+set cfg_gate_clock [$cfg_gate findITerm CLK]
+lassign [pin_point $cfg_gate_clock] gate_x gate_y
+set end [spine_path $clock_root [list [list $clock_x [expr { $clock_y - 10 }]] [list $gate_x [expr { $clock_y - 10 }]] \
+  [list $gate_x $gate_y]] $trunk_cell cfg_gate 90.0]
+$cfg_gate_clock connect $end
 
-  # Take the fastest threshold for the divider, its inverter and the mux
-  # gate: they stand in the latency of every clk_cfg register
-  set fast_cells [list [$divider getInst]]
-  set mux_inst [$cfg_source getInst]
-  lappend fast_cells $mux_inst
-  foreach input [$mux_inst getITerms] {
-    if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-      set driver [[$input getNet] getFirstOutput]
-      if { $driver != "NULL" && $driver != {} && [regexp {^INV} [[[$driver getInst] getMaster] getName]] } {
-        lappend fast_cells [$driver getInst]
-      }
-    }
-  }
-  foreach inst [lsort -unique $fast_cells] {
-    set fast [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
-    set master [[ord::get_db] findMaster $fast]
-    if { $master != "NULL" } {
-      $inst swapMaster $master
-    }
-    set_dont_touch [get_cells [$inst getName]]
-    puts "Clock path cell [$inst getName] now [[$inst getMaster] getName]"
-  }
-  refresh_timing
-  puts [format "Divider %s: clk_cfg registers from %.1f to %.1f ps" [$divider getName] $before [mean [register_arrivals clk_cfg]]]
+set_dont_touch [get_cells [$cfg_gate getName]]
+refresh_timing
+puts [format "Gate %s: clk_cfg registers at %.1f ps" [$cfg_gate getName] [mean [register_arrivals clk_cfg]]]
 
-  # Give the mux's test arm the divider's clock through a delay equal to
-  # the divider's clock to output and inverter at the fast corner, where
-  # hold binds, so that the clk_cfg flops are clocked in shift as in func.
-  # Matched at the slow corner, the buffers came 25 ps later at the fast
-  # one and a clk_core to clk_cfg end missed hold in shift there. From a leaf of the top tree they came
-  # 280 ps after the clk_core flops in shift, against 140 in func, and
-  # shift alone then missed hold on the configuration port.
-  set test_arm {}
-  set divider_arm {}
-  foreach input [$mux_inst getITerms] {
-    if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
-      continue
-    }
-    set source [clock_source [$input getNet]]
-    if { $source != {} && [lindex $source 0] == "clk_core" } {
-      lappend test_arm $input
-    } else {
-      # Back through buffers and inverters to the divider
-      set net [$input getNet]
-      for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
-        set driver [$net getFirstOutput]
-        if { $driver == "NULL" || $driver == {} } {
-          break
-        }
-        if { [$driver getInst] == [$divider getInst] } {
-          lappend divider_arm $input
-          break
-        }
-        if { ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-      }
-    }
-  }
-  if { [llength $test_arm] && [llength $divider_arm] } {
-    lassign [pin_point [lindex $test_arm 0]] arm_x arm_y
-    set arm_net [spine_buffer $end BUFx4f_ASAP7_75t_SL [expr { $arm_x - 1 }] $arm_y cfg_test_arm]
-    set arm_buffer [lindex $::spine_cells end]
-    unset_dont_touch [get_cells [$mux_inst getName]]
-    foreach input $test_arm {
-      $input disconnect
-      $input connect $arm_net
-    }
-    set_dont_touch [get_cells [$mux_inst getName]]
-    refresh_timing
-    set fast_scene [lindex $::env(CORNERS) end]
-    set target [clock_arrival [[lindex $divider_arm 0] getName] clk_core $fast_scene]
-    set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene]
-    for { set round 0 } { $round < 8 && $target != {} && $arrival < $target - 4 } { incr round } {
-      set pad [buffer_before_pin [$arm_buffer findITerm A] [lindex $delay_cells 0] cfg_test_pad]
-      set best {}
-      foreach master $delay_cells {
-        $pad swapMaster [[ord::get_db] findMaster $master]
-        refresh_timing
-        set error [expr { abs([clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene] - $target) }]
-        if { $best == {} || $error < [lindex $best 1] } {
-          set best [list $master $error]
-        }
-      }
-      $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-      refresh_timing
-      set arrival [clock_arrival [[lindex $test_arm 0] getName] clk_core $fast_scene]
-    }
-    puts [format "clk_cfg mux at %s: test arm at %.1f ps, divider arm at %.1f ps" $fast_scene $arrival $target]
-  } else {
-    utl::warn FLW 932 "clk_cfg mux: [llength $test_arm] test arm and [llength $divider_arm] divider arm inputs found, arm left as built"
-  }
-}
-
-# Delay the top's own tree to its target with a chain at its root
+# Delay the top's own tree to its target with a chain at its root, but
+# never past the latest register's limit: the tree's own skew puts its
+# latest register up to 30 ps after the mean, and the cap is on the latest
+set top_latest $::env(LAYOUT_TOP_LATEST)
 set arrivals [register_arrivals clk_core]
-puts [format "Top registers before the root delay: mean %.1f ps over %d" [mean $arrivals] [llength $arrivals]]
+puts [format "Top registers before the root delay: mean %.1f, latest %.1f ps over %d" \
+  [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 set root_net $clock_root
 for { set round 0 } { $round < 12 && [mean $arrivals] < $top_target - 5 } { incr round } {
   set shortfall [expr { $top_target - [mean $arrivals] }]
@@ -232,10 +121,27 @@ for { set round 0 } { $round < 12 && [mean $arrivals] < $top_target - 5 } { incr
     $iterm disconnect
     $iterm connect $out
   }
-  set root_net $out
   refresh_timing
   set arrivals [register_arrivals clk_core]
-  puts [format "Top registers after root delay %d (%s): mean %.1f ps" $round $master [mean $arrivals]]
+
+  # Take the step back if it puts the latest register past its limit
+  if { [tcl::mathfunc::max {*}$arrivals] > $top_latest } {
+    set inst [lindex $::spine_cells end]
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    set ::spine_cells [lrange $::spine_cells 0 end-1]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    refresh_timing
+    set arrivals [register_arrivals clk_core]
+    puts [format "Root delay %d (%s) left out: the latest register would pass %.0f ps" $round $master $top_latest]
+    break
+  }
+  set root_net $out
+  puts [format "Top registers after root delay %d (%s): mean %.1f, latest %.1f ps" $round $master \
+    [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # Common delay on the spine until its latest pin nears the target
@@ -426,50 +332,6 @@ foreach entry $::ram_clock_pins {
 foreach inst $::spine_cells {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
-}
-
-# Give the divider's scan successor a buffer of its own. The divider's
-# output is on the source path of clk_cfg, where a hold buffer changes
-# that clock, so repair could not pad this path behind the output itself.
-if { $divider != {} && $divider != "NULL" } {
-  set divider_inst [$divider getInst]
-  foreach output [$divider_inst getITerms] {
-    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
-      continue
-    }
-    # Look behind the buffers that placement's repair put on the output
-    set scan_loads {}
-    set nets [list [$output getNet]]
-    while { [llength $nets] } {
-      set next_net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach load [$next_net getITerms] {
-        if { [$load isOutputSignal] } {
-          continue
-        }
-        if { [[$load getMTerm] getName] == "SI" } {
-          lappend scan_loads $load
-        } elseif { [regexp {^BUF} [[[$load getInst] getMaster] getName]] } {
-          lappend nets [[[$load getInst] findITerm Y] getNet]
-        }
-      }
-    }
-    if { [llength $scan_loads] == 0 } {
-      continue
-    }
-    lassign [pin_point $output] out_x out_y
-    set net [$output getNet]
-    foreach load $scan_loads {
-      $load disconnect
-    }
-    set isolated [spine_buffer $net BUFx2_ASAP7_75t_SL [expr { $out_x + 1 }] $out_y divider_scan]
-    $isolated setSigType SIGNAL
-    set_dont_touch [get_cells [[lindex $::spine_cells end] getName]]
-    foreach load $scan_loads {
-      $load connect $isolated
-    }
-    puts "Divider scan output isolated: [llength $scan_loads] loads"
-  }
 }
 
 # Keep the tree builder's buffers as built through the repairs

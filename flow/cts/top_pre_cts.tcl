@@ -36,3 +36,13 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# Take the clk_cfg gate off the tree too. Left on it, the tree builder
+# balanced every top register against the gate's own subtree, and the top
+# registers came 45 ps later. The post-tree hook feeds the gate from the
+# clock root by a branch of its own.
+set cfg_gate [[$block findITerm [get_full_name [lindex [get_property [get_clocks clk_cfg] sources] 0]]] getInst]
+set master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+$cfg_gate swapMaster $master
+[$cfg_gate findITerm CLK] disconnect
+puts "clk_cfg gate [$cfg_gate getName] off the tree as [$master getName]"

@@ -27,13 +27,13 @@ proc clock_root { net } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(DFF|SDF)} $master] } {
-      # A divider's state is its clock, so QN counts as an inversion
-      set result [list $divided_clock [expr { [[$iterm getMTerm] getName] == "QN" }]]
+    if { [$inst getName] == $::divided_clock_gate } {
+      # The divided clock starts at its own gate
+      set result [list $divided_clock 0]
     } elseif { [regexp {^ICG} $master] } {
       set result [clock_root [[$inst findITerm CLK] getNet]]
     } else {
-      # Through buffers, inverters and the test clock mux, a clock port or a divider wins over a select
+      # Through buffers and inverters, a clock port or the divided clock wins over a select
       set invert [regexp {^(INV|CKINV)} $master]
       foreach input [$inst getITerms] {
         if { ![$input isInputSignal] || [$input getNet] == "NULL" } {

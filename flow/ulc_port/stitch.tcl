@@ -6,6 +6,7 @@ set ::scan_chains {
   clk_rx   rise {3}
 }
 set ::divided_clock none
+set ::divided_clock_gate none
 
 # Place once, so the chains can follow the flops' locations
 global_placement -density [place_density_with_lb_addon] \

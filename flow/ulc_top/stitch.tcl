@@ -6,6 +6,7 @@ set ::scan_chains {
   clk_cfg  rise {35 36}
 }
 set ::divided_clock clk_cfg
+set ::divided_clock_gate u_clocks.u_cfg_gate.u_icg
 
 # Place once, so the chains can follow the flops' locations
 global_placement -density [place_density_with_lb_addon] \

@@ -12,7 +12,7 @@ module top_clocks (
 );
 
   logic divider_rst_n;
-  logic divider_q;
+  logic cfg_enable;
   logic core_sync_n;
   logic core_run_n;
   logic [4:0] core_hold;
@@ -25,28 +25,27 @@ module top_clocks (
     .rst_sync_n  (divider_rst_n)
   );
 
-  // divide clk_core by two
-  // In simulation the clk_cfg flops take the values that clk_core flops get at the same
-  // edge, while the chip takes the old ones. The register answer and the core reset state
-  // change only on edges where clk_cfg falls, so of what the clk_cfg side reads only the
-  // interrupt status can differ, by one clk_cfg cycle on cfg_irq.
+  // divide clk_core by two with a clock gate
+  // The gate passes every second pulse of clk_core, so the clk_cfg registers
+  // hang one gate below the clk_core tree and take their edges in the same
+  // time step as the clk_core registers. In test mode the gate is held open.
   always_ff @(posedge clk_core) begin
     if (!divider_rst_n) begin
-      divider_q <= 1'b0;
-      clk_cfg_phase <= 1'b1;
+      cfg_enable <= 1'b0;
     end else begin
-      divider_q <= ~divider_q;
-      clk_cfg_phase <= divider_q;
+      cfg_enable <= ~cfg_enable;
     end
   end
 
-  // take clk_core in test
-  ulc_clock_mux u_cfg_clock_mux (
-    .clk0   (divider_q),
-    .clk1   (clk_core),
-    .select (test_mode),
-    .clk    (clk_cfg)
+  ulc_clock_gate u_cfg_gate (
+    .clk     (clk_core),
+    .enable  (cfg_enable),
+    .scan_en (test_mode),
+    .gclk    (clk_cfg)
   );
+
+  // mark the core cycle that ends on a clk_cfg edge
+  assign clk_cfg_phase = cfg_enable;
 
   // synchronize the domain resets
   ulc_reset_sync u_core_reset (
