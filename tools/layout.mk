@@ -17,5 +17,5 @@ PORT_TOOL_VARS = LAYOUT_CLOCK_BALANCE_TCL=$(LAYOUT_ROOT)/tools/layout_balance_cl
 # and the detailed route stage its repair on extracted routes.
 TOP_TOOL_VARS = LAYOUT_TOOL_TCL=$(LAYOUT_ROOT)/tools/layout_top_parts.tcl \
   LAYOUT_ROUTED_TCL=$(LAYOUT_ROOT)/tools/layout_top_routed.tcl \
-  CTS_ARGS="-max_skew 20 -max_slew 60 -sink_clustering_size 64 -root_buf BUFx24_ASAP7_75t_SL \
+  CTS_ARGS="-max_skew 30 -max_slew 60 -sink_clustering_size 64 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"

@@ -35,10 +35,8 @@ set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* SDF* ICGx2* ICGx3* I
 set_layout_estimate -figures {leak_price 0.12}
 
 # Read the design
-# The partitions are hardened apart and stay boxes here. The clock mux
-# stays a module so that the constraints find its output gate by name.
+# The partitions are hardened apart and stay boxes here
 read_rtl -top ulc_top -blackbox ulc_port {*}$sources
-set_keep_hierarchy ulc_clock_mux
 
 # Keep registers by name for the equivalence and RTL checks
 set_register_policy keep
