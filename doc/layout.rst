@@ -40,8 +40,8 @@ outline of the floorplan. A tree is followed from its root through buffers,
 inverters, delay cells and clock gates, and ends at the pins that are none
 of these. ``clk_core`` starts at its port on the north edge and includes the
 spine to the eight partitions' ``clk_core`` pins and the branches to the
-weight RAMs. ``clk_cfg`` starts at the output of the configuration clock
-multiplexer (``u_clocks.u_cfg_clock_mux``). Buffers are drawn at least 4
+weight RAMs. ``clk_cfg`` starts at the output of its clock gate
+(``u_clocks.u_cfg_gate``). Buffers are drawn at least 4
 pixels wide and wires 1.6 pixels wide, whatever their real size.
 
 =========  ====  =======  =====  ===========================================

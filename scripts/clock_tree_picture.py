@@ -13,7 +13,7 @@ from layout_view import FILL_CELL, PLATFORM_LEFS, Design, Picture, read_lef_macr
 # Clock roots: a top port, or the output of a cell group that leaves the group
 CLOCKS = [
     ("clk_core", "port", "clk_core", "#1f5fbf", "#0b2f6b"),
-    ("clk_cfg", "group", "u_clocks.u_cfg_clock_mux/", "#e0521b", "#7a2405"),
+    ("clk_cfg", "group", "u_clocks.u_cfg_gate.", "#e0521b", "#7a2405"),
 ]
 
 # Cells that pass a clock on from an input to their one output
