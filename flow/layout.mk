@@ -57,7 +57,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $(L
 
 # First global placement and scan stitch
 $$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/2_floorplan.odb $(LAYOUT_FLOW)/scan/stitch_scan.tcl \
-    $(LAYOUT_FLOW)/$(1)/stitch.tcl
+    $(LAYOUT_FLOW)/$(1)/stitch.tcl $(wildcard $(LAYOUT_FLOW)/$(1)/scan_chains.tcl)
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
 # Global placement, repair and legal placement
@@ -203,7 +203,8 @@ TOP_VIEWS := $(PORT_OUT)/views/ulc_port.lef $(foreach corner,$(TOP_CORNERS),$(PO
 
 TOP_CTS_INPUTS := $(TOP_OUT)/placed.odb $(TOP_RESULTS)/3_place.sdc $(abspath $(TOP_SDC)) $(TOP_VIEWS) \
   $(LAYOUT_FLOW)/ulc_top/cts.mk $(wildcard $(LAYOUT_FLOW)/cts/*.tcl) $(LAYOUT_FLOW)/route/report_stage.tcl \
-  $(LAYOUT_FLOW)/ulc_top/net_layers.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
+  $(LAYOUT_FLOW)/ulc_top/net_layers.tcl $(LAYOUT_FLOW)/ulc_top/scan_chains.tcl $(LAYOUT_FLOW)/scan/reorder_scan.tcl \
+  $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl $(LAYOUT_FLOW)/ulc_top/net_layers.tcl \
   $(LAYOUT_FLOW)/ulc_top/pre_global_route.tcl $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)

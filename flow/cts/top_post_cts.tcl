@@ -334,6 +334,10 @@ foreach inst $::spine_cells {
   set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
 }
 
+# Stitch the top's chains again leaf by leaf, ahead of the hold repair
+source $::env(LAYOUT_FLOW)/ulc_top/scan_chains.tcl
+source $::env(LAYOUT_FLOW)/scan/reorder_scan.tcl
+
 # Keep the tree builder's buffers as built through the repairs
 set tree_cells 0
 foreach inst [$block getInsts] {
