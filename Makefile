@@ -69,6 +69,7 @@ include scripts/checks.mk
 include scripts/pictures.mk
 include tools/fourstate/fourstate.mk
 include tools/bench.mk
+include tools/units.mk
 
 # The committed bump feed points must match the routed top's M9 stripes
 .PHONY: check-bumps
