@@ -487,21 +487,87 @@ rows. The outline is then 4 partitions, 4 channels and the column wide and
 at width = height + (2 x channel - column) / 4, and its area fixes the
 rest. The floorplan generator solves this from the synthesized netlists.
 Repair and the clock tree add about 5% to the partition's cell area (a
-factor of 1.0543 in run 004), so the core is sized for 54% after routing,
+factor of 1.0543 in runs/004), so the core is sized for 54% after routing,
 which is 51.8% of the synthesized area.
 
-========================================  =====================================
+========================================  ==================================================
 Figure                                    Value
-========================================  =====================================
+========================================  ==================================================
 partition macro area                      1,639 um2
 partition utilization                     54%
 top column, weight RAM row                58.8 um wide at least
-channel                                   11.88 um (runs/ 013)
-partition cells, first synthesis          34,854 (runs/ 001)
-partition core, first placement           110.16 x 120.96 um (runs/ 002)
-partition core, sized for routing         117.72 x 126.36 um, die 119.88 x 128.52
-top die                                   586.44 x 292.68 um, 2.00:1, 171,640 um2 (runs/ 013)
-========================================  =====================================
+channel                                   11.88 um (runs/013)
+partition cells, first synthesis          34,854 (runs/001)
+partition core, first placement           110.16 x 120.96 um (runs/002)
+partition core, sized for routing         117.72 x 126.36 um, die 119.88 x 128.52 (runs/008)
+top die                                   586.44 x 292.68 um, 2.00:1, 171,640 um2 (runs/013)
+========================================  ==================================================
+
+The requirements estimate about 207,000 cells for the block: 24,000 in
+each partition and 15,000 at the top. The block is 61% larger after
+synthesis and 80% larger after routing. Counts are of standard cells, with
+the macros aside. The routed counts leave out taps and fillers but include
+the clock trees, repair and hold buffers.
+
+=================================  ========  =========  =======  ==================
+Level                              Estimate  Synthesis  Routed   Runs
+=================================  ========  =========  =======  ==================
+partition                          24,000    40,173     43,568   runs/008, runs/016
+top                                15,000    12,019     24,688   runs/016
+block, 8 partitions and the top    207,000   333,403    373,232
+=================================  ========  =========  =======  ==================
+
+The ``cells`` figures of the locked sign-off limits (48,000 and 30,000)
+are ceilings at twice each level's estimate, not estimates, because
+synthesis settings alone can move a count by half.
+
+You can get the cells of each unit with ``make unit-cells``
+(tools/unit_cells.tcl). It synthesizes each level again with the same
+libraries, constraints and settings but with the borders of its units
+kept, and counts every unit with the modules below it. At dd5abee it gave
+the figures below. The flat synthesis merges logic across the borders, so
+it comes out 417 cells (1.0%) smaller in the partition and 712 cells
+(5.9%) smaller at the top.
+
+=====================  ======  =====  ==========
+Partition unit         Cells   Flops  Area (um2)
+=====================  ======  =====  ==========
+port_estimate          21,086  2,386     2,763.3
+port_derotate           5,831  1,071       816.5
+port_combine            4,789    906       702.1
+port_unpack             2,661    806       408.9
+port_fifo               2,002    411       263.5
+port_align              1,843    502       259.8
+port_regs               1,737    363       230.0
+port_ingress              322    150        52.9
+ulc_port itself           319    152        52.2
+sum of the units       40,590  6,747     5,549.1
+flat synthesis         40,173  6,665     5,510.5
+=====================  ======  =====  ==========
+
+=====================  ======  =====  ==========
+Top unit               Cells   Flops  Area (um2)
+=====================  ======  =====  ==========
+top_sum                 2,575    769       412.3
+top_align               2,454    451       327.8
+top_weights             2,226    951       404.7
+top_cfg_core              931    190       126.1
+top_cfg, without core     702    213       101.4
+top_out                   854    414       165.5
+top_clocks                 55     14         7.3
+ulc_top itself          2,934  1,429       486.4
+sum of the units       12,731  4,431     2,031.4
+flat synthesis         12,019  4,407     1,992.8
+=====================  ======  =====  ==========
+
+The estimator and the derotator alone take 26,917 cells, more than the
+partition's whole estimate, and 12,130 of them are the estimator's two
+CORDIC angle units, which run two iterations a cycle. Flops make up 17% of
+the partition's cells, every one a scan flop after layout, and routing adds
+3,395 cells, 2,307 of them buffers. The top is under its estimate after
+synthesis, although 1,224 of its flops are the pipeline flops to and from
+the partitions (one copy for each), and the repeaters and hold buffers in
+its channels double its count after routing.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
