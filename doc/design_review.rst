@@ -5,7 +5,9 @@ The plan was read against the requirements by reviewers who had no part in
 it, in two rounds. Each row below is a failing case that was worked through
 the plan step by step, with the change that answers it and the test or run
 that covers it. Rows R1 to R12 come from the first round, S1 to S6 from the
-second, and T1 was found in the RTL after it was frozen. The run names are
+second, and T1 was found in the RTL after it was frozen. U1 to U3 come from
+a review of the clock gate that replaced the ``clk_cfg`` divider, by a
+reviewer who had no part in that change. The run names are
 those of the top-level testbench (tests/cases/README.rst).
 
 First round
@@ -212,3 +214,48 @@ After the RTL freeze
        rounded as set. The interface specification gives what a reset of each
        domain alone does, and what software must do after a configuration reset.
      - run ``resets`` (configuration reset alone in mid-traffic)
+
+``clk_cfg`` by a clock gate
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Both resets fall together in mid-traffic. The gate's toggle flop is
+       reset two ``clk_core`` cycles later and closes the gate, so ``clk_cfg``
+       stops after one or two edges, before the configuration synchronizer has
+       passed the reset on. When both resets rise, the configuration logic runs
+       one ``clk_cfg`` cycle on its old state before its reset arrives, and can
+       accept an AXI4-Lite transfer that is then lost. At power-up the same
+       happens with the flops' random state. The divider had the same fault.
+     - high
+     - The toggle runs through every reset, so ``clk_cfg`` keeps running and
+       the configuration domain takes its reset while both resets are low. It
+       is cleared once, in the cycle after a reset of both domains ends, which
+       can stretch one ``clk_cfg`` period and never shortens one.
+     - four-state run; run ``resets`` (both resets together, an access in the
+       first ``clk_cfg`` cycle after them)
+   * - U2
+     - A ``rst_cfg_n`` pulse of one ``clk_core`` cycle can fall between two
+       ``clk_cfg`` edges and be missed, and the specification said nothing of
+       such a pulse.
+     - medium
+     - The interface specification states that a ``rst_cfg_n`` pulse shorter
+       than two ``clk_cfg`` cycles may be missed and leaves the configuration
+       domain as it was. The 32 ns minimum stands.
+     - run ``short_resets``
+   * - U3
+     - The ``clk_cfg`` branch had no latency target. At its 420 ps cap and with
+       top flops at 308 ps, every ``clk_core`` to ``clk_cfg`` end would need
+       about 73 ps more hold delay at SS than at the planned 350 ps.
+     - low
+     - The latency plan gives the ``clk_cfg`` registers a target: within 60 ps
+       after the top flops' mean. The project's clock check reports them.
+     - runs/017; the sign-off run of record

@@ -20,20 +20,23 @@ rst_cfg_n       --           asynchronous, active low, configuration domain
 rst_rx0_n..7    --           asynchronous, active low, receive domain of one partition
 ==============  ===========  ==========================================================
 
-``clk_cfg`` (531.25 MHz) is made on the block by dividing ``clk_core`` by two.
+``clk_cfg`` (531.25 MHz) is made on the block by a clock gate that passes every
+second pulse of ``clk_core``.
 The output ``clk_cfg_phase`` is high in the ``clk_core`` cycle that ends on a
 rising edge of ``clk_cfg``, so that the logic around the block can time the
 AXI4-Lite port against ``clk_core``.
 
 Each reset must be held low for at least 32 ns with its clock running. A
 shorter pulse on ``rst_core_n`` is stretched on the block to 32 ``clk_core``
-cycles. A pulse on ``rst_rxN_n`` shorter than a ``clk_rx`` period may be
-missed, which leaves the receive side as it was. At
+cycles. A pulse on ``rst_cfg_n`` shorter than two ``clk_cfg`` cycles, or on
+``rst_rxN_n`` shorter than a ``clk_rx`` period, may be missed, which leaves
+that domain as it was. ``clk_cfg`` keeps running through every reset, of
+one domain or of both, so the configuration domain takes its reset while
+``rst_cfg_n`` is low. When a reset of both domains ends, the flop that
+enables the ``clk_cfg`` gate is cleared once, which can stretch one
+``clk_cfg`` period to three ``clk_core`` cycles and never shortens one. At
 power-up ``rst_cfg_n`` must rise at least three ``clk_cfg`` cycles after
-``rst_core_n``. The toggle flop that enables the ``clk_cfg`` gate is reset
-only while both ``rst_core_n`` and ``rst_cfg_n`` are low, and ``clk_cfg``
-keeps running through a reset of either domain alone. While both are low,
-``clk_cfg`` stops.
+``rst_core_n``.
 
 A reset of one domain alone has these effects:
 

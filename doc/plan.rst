@@ -287,6 +287,8 @@ Segment                                         Target
 spine, block pin to each partition's pin        200 ps, within 15 ps
 partition tree, ``clk_core`` pin to sinks       150 ps, within 20 ps
 top tree, block pin to top flops                330 ps mean, latest 338 ps
+``clk_cfg`` gate and its registers              registers within 60 ps after the
+                                                top flops' mean, cap 420 ps
 weight RAM clock pins                           30 to 50 ps before the flops
                                                 that write them
 ==============================================  ===============================
@@ -365,11 +367,15 @@ asynchronous reset. Each reset pin enters a two-stage ``ulc_reset_sync`` in
 its own domain, bypassed when ``test_mode`` is 1. ``rst_core_n`` and
 ``rst_cfg_n`` are synchronized in ``top_clocks``, and each ``rst_rxN_n``
 goes straight to its partition, which synchronizes it on ``clk_rx``. The
-toggle flop of the ``clk_cfg`` gate has a synchronizer of its own that is
-held only while both ``rst_core_n`` and ``rst_cfg_n`` are low. While both
-are low the gate is closed and ``clk_cfg`` stops, so ``rst_cfg_n`` must
-rise at least three ``clk_cfg`` cycles after ``rst_core_n`` at power-up,
-as before.
+toggle flop of the ``clk_cfg`` gate runs through every reset, so that
+``clk_cfg`` keeps running and the configuration domain takes its reset
+while both resets are low. A synchronizer of its own, held while both
+``rst_core_n`` and ``rst_cfg_n`` are low, clears the toggle once in the
+cycle after such a reset ends, which gives it a known value in four-state
+simulation. That can skip one ``clk_cfg`` edge and never shortens a
+``clk_cfg`` period. ``rst_cfg_n`` still rises at least three ``clk_cfg``
+cycles after ``rst_core_n`` at power-up, so that the four-state run resets
+the configuration domain on known edges.
 
 Timing budgets
 --------------

@@ -14,6 +14,8 @@ REQUIRED = {"ulc_port": ("clk_core", "clk_rx"), "ulc_top": ("clk_core", "clk_cfg
 PARTITION_CAPS = {"clk_core": 595.0, "clk_rx": 595.0}
 SKEW = 80.0
 SKEW_ACROSS = 100.0
+# The latency plan puts the clk_cfg registers at most this late after the top flops' mean
+CFG_LAG = 60.0
 
 
 class ReadError(Exception):
@@ -86,6 +88,18 @@ def judge_level(level, header, sinks, failures):
             print("  %-10s divider %s at %.1f ps starts a generated clock (not judged)" % ("", pin, arrival))
         macros = [arrival for kind, _, arrival in sinks[clock] if kind == "macro"]
         flops = [arrival for kind, _, arrival in sinks[clock] if kind == "flop"]
+        core_flops = [arrival for kind, _, arrival in sinks.get("clk_core", []) if kind == "flop"]
+        if clock == "clk_cfg" and level == "ulc_top":
+            if not core_flops:
+                failures.append("%s: no clk_core flops to set clk_cfg against" % level)
+            else:
+                lag = high - sum(core_flops) / len(core_flops)
+                verdict = "ok" if lag <= CFG_LAG else "FAIL"
+                if verdict == "FAIL":
+                    failures.append("%s clk_cfg: latest register %.1f ps after the clk_core flops' mean, over %.0f" % (
+                        level, lag, CFG_LAG))
+                print("  %-10s latest register %.1f ps after the clk_core flops' mean (limit %.0f)  %s" % (
+                    "", lag, CFG_LAG, verdict))
         if macros and flops:
             mean_flop = sum(flops) / len(flops)
             print("  %-10s %7d macro clock pins %.1f to %.1f ps ahead of the flops' mean" % (

@@ -12,12 +12,13 @@ module top_clocks (
 );
 
   logic divider_rst_n;
+  logic divider_run;
   logic cfg_enable;
   logic core_sync_n;
   logic core_run_n;
   logic [4:0] core_hold;
 
-  // hold the divider only while both domains are in reset
+  // mark the end of a reset of both domains
   ulc_reset_sync u_divider_reset (
     .clk         (clk_core),
     .rst_async_n (rst_core_n | rst_cfg_n),
@@ -29,8 +30,14 @@ module top_clocks (
   // The gate passes every second pulse of clk_core, so the clk_cfg registers
   // hang one gate below the clk_core tree and take their edges in the same
   // time step as the clk_core registers. In test mode the gate is held open.
+  // The toggle runs through every reset, so that clk_cfg keeps running and the
+  // configuration domain takes its reset while both resets are low. It is
+  // cleared once, in the cycle after both resets have been low, which gives
+  // it a known value in four-state simulation; that can skip one clk_cfg edge
+  // and never shortens a clk_cfg period.
   always_ff @(posedge clk_core) begin
-    if (!divider_rst_n) begin
+    divider_run <= divider_rst_n;
+    if (divider_rst_n && !divider_run) begin
       cfg_enable <= 1'b0;
     end else begin
       cfg_enable <= ~cfg_enable;
