@@ -2,71 +2,222 @@ Rigging-ULC integration
 =======================
 
 Rigging-ULC sits between eight 10GbE MACs, the weight-compute cluster and
-the demapper, and is configured over AXI4-Lite. Every port, register and
+the demapper, and is configured over AXI4-Lite. It is delivered as one hard
+block, ``ulc_top``, which contains eight copies of the hardened RU-port
+partition ``ulc_port`` and three weight RAMs. Every port, register and
 output bit is specified in the interface specification (Rigging-ULC
-interface). This page tells you how to connect the block and bring it up.
+interface), and the structure behind them in the plan (Rigging-ULC plan).
 
-Connections
------------
-
-==========================  ==========================================  ==========
-Ports                       Connect to                                  Clock
-==========================  ==========================================  ==========
-clk_core                    chip PLL, 1.0625 GHz
-clk_rx0 to clk_rx7          receive clock of MAC port N
-fhN_* (N = 0 to 7)          receive AXI4-Stream of MAC port N, no       clk_rxN
-                            ready
-rst_rx0_n to rst_rx7_n      receive reset of MAC port N                 async
-wt_*                        weight-compute cluster, 128-bit stream      clk_core
-cmb_*                       demapper, 64-bit stream                     clk_core
-cfg_*, cfg_irq              AXI4-Lite master and interrupt controller   clk_cfg
-clk_cfg_phase               the AXI4-Lite master's clock enable         clk_core
-rst_core_n, rst_cfg_n       chip reset controller                       async
-test_mode, scan_en          test controller, 0 in functional mode
-scan_in, scan_out [36:0]    scan chains
-==========================  ==========================================  ==========
-
-The block makes ``clk_cfg`` itself by dividing ``clk_core`` by two, and does
-not bring it out. Run the AXI4-Lite master on ``clk_core`` and let it change
-and sample the ``cfg_`` signals only at the ``clk_core`` edges that end a
-cycle with ``clk_cfg_phase`` high. Those are the rising edges of
-``clk_cfg``. Each direction then has 850 ps of the 1,882 ps ``clk_cfg``
-period outside the block.
-
-MAC port N feeds partition N and must carry RU N. The fronthaul pins sit on
-the south edge in port order, the weights on the north edge, the output on
-the east edge, and the register port, test ports and the core and
-configuration resets on the west edge.
-
-Clocks and resets
+Placing the block
 -----------------
 
-Start every clock before you release a reset, and hold each reset low for
-at least 32 ns with its clock running. At power-up, assert ``rst_core_n``
-and ``rst_cfg_n`` together, because the toggle flop that enables the
-``clk_cfg`` gate is reset only while both are low. Release ``rst_core_n`` first and ``rst_cfg_n`` at least
-three ``clk_cfg`` cycles (6 ``clk_core`` cycles) later. You can release the
-receive resets in any order once their MAC clocks run.
+The outline is a rectangle of 586.44 x 292.68 um (171,639 um2, core
+584.28 x 290.52 um) in run 016, under the sign-off goal of 171,640 um2.
+The partitions (119.88 x 128.52 um each) sit in two rows of four, with a
+top column between partition columns 1 and 2. Partition ``u_portN`` is in
+column ``N / 2``, the south row for even ``N`` and the north row for odd
+``N``. The derivation of the sizes is in the plan, section Floorplan.
 
-Leaving core reset starts a resynchronization on its own. A later reset of
-one domain alone has the effects listed in the interface specification, in
-section Clocks and resets.
+==========================  =====  =========  =================================================
+Ports                       Edge   Clock      Connect to
+==========================  =====  =========  =================================================
+clk_core                    north             chip PLL, 1.0625 GHz
+wt_*                        north  clk_core   weight-compute cluster, 128-bit stream
+fhN_* (N = 0 to 7)          south  clk_rxN    receive AXI4-Stream of MAC port N, no ready
+clk_rx0 to clk_rx7          south             receive clock of MAC port N
+rst_rx0_n to rst_rx7_n      south  async      receive reset of MAC port N
+cmb_*                       east   clk_core   demapper, 64-bit stream
+cfg_*, cfg_irq              west   clk_cfg    AXI4-Lite master and interrupt controller
+clk_cfg_phase               west   clk_core   clock enable of the AXI4-Lite master
+rst_core_n, rst_cfg_n       west   async      chip reset controller
+test_mode, scan_en          west              test controller, 0 in functional mode
+scan_in, scan_out [36:0]    west   per chain  tester
+==========================  =====  =========  =================================================
+
+``clk_core`` is placed at the middle of the top column, and the weight pins
+over the column. The fronthaul pins, clock and reset of MAC port N lie
+under partition N, so the strips of ports 2k and 2k+1 lie under partition
+column k and the south edge keeps MAC port order. MAC port N feeds
+partition N and must carry RU N. In run 016's layout the signal pins are on
+M5 on the north and south edges and on M4 on the east and west edges.
+
+Power
+~~~~~
+
+The block routes its signals on M2 to M7, and only M7 crosses a partition.
+The partitions bring their supplies out on M6, and the top joins those
+pins through M7 vias to its own grid of M7 straps on a 10.8 um pitch and
+M8 and M9 straps 2.0 um wide on 10.8 um. M8 and M9 carry power only (plan,
+section Routing and power). In run 016's layout the VDD and VSS pins of
+the block are its M9 straps, so you feed the supply from above onto M9.
+The abstract blocks every layer that the block uses over its whole area,
+so your own wires must go around it.
+
+The static IR analysis assumed 16 um bumps on a 50 um grid for each rail,
+set on the die's lower-left corner as follows:
+
+- VDD bumps at x = 25 + 50i and y = 25 + 50j um, 72 of them
+- VSS bumps at x = 50 + 50i and y = 50 + 50j um, 55 of them
+
+Each bump feeds the M9 straps of its rail under it at points 4 um apart,
+which gave 432 VDD and 320 VSS feed points on run 016's layout. If your
+bumps differ in pitch or position, the drop given below does not apply,
+and the analysis must be run again with your feed points.
+
+In run 016 the block drew 306.1 mW at TT on the testbench's workload run
+(eight RUs at line rate), with each partition counted at the 33.0 mW of
+its own run. The static drop was 1.99% on VSS (13.9 mV) and 1.685% on VDD
+(11.8 mV) against the top's share of 2.5%, and at most 0.29% inside the
+partition against its 0.5%. The activity comes from a simulation without
+cell delays, so glitch power is left out, and the power and drop rest on
+the SRAM estimates given under Estimated figures.
+
+Clocks
+------
+
+``clk_core`` enters on the north edge, runs down the top column to its
+middle and then along the channel between the rows as a balanced trunk to
+every partition's ``clk_core`` pin, with 200 ps of spine planned to each.
+Each ``clk_rxN`` runs from its pin up its own column channel to partition
+N. The trees below are built to fixed latency targets (plan, section Clock
+latency plan), which put every ``clk_core`` register of both levels at
+about 300 to 370 ps after the pin, and the ``clk_cfg`` registers, one
+clock gate later, at about 330 to 350 ps.
+
+Every port budget counts from the mean arrival of the port's clock at the
+block's registers, not from the clock pin (plan, section Input capture,
+and Timing constraints, section Clocks). You must therefore clock the registers that face
+the block at that mean arrival, so your tree must reach the block's clock
+pin earlier than those registers by the block's mean insertion delay of
+that clock. The insertion and skew of every clock at SS and FF, as
+signed off, are given on the page Sign-off tables, section Clock
+insertion and skew. Note that each ``clk_rxN`` has its own
+insertion, because each runs a different distance to its partition, and
+that the ``clk_cfg`` registers arrive later than the ``clk_core`` ones.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+The block makes ``clk_cfg`` (531.25 MHz) itself, with a clock gate on
+``clk_core`` that passes every second pulse, and does not bring it out.
+``clk_cfg`` rises with alternate rising edges of ``clk_core``. The gate's
+enable is a ``clk_core`` flop that toggles every cycle, and it drives
+``clk_cfg_phase``, which is therefore high in the ``clk_core`` cycle that
+ends on a rising edge of ``clk_cfg``.
+
+Run the AXI4-Lite master on ``clk_core`` and use ``clk_cfg_phase`` as the
+clock enable of every register that drives or samples a ``cfg_`` signal.
+The master then changes and samples the port only at ``clk_cfg`` edges,
+and each ``cfg_`` path has a whole ``clk_cfg`` period of 1,882 ps, of
+which 850 ps each way is outside the block. Time these paths over two
+``clk_core`` cycles in your constraints. ``clk_cfg_phase`` itself is an
+output on ``clk_core`` with 380 ps outside.
+
+``clk_cfg`` and ``clk_cfg_phase`` keep running through every reset, of one
+domain or of both. When a reset of both domains ends, the toggle flop is
+cleared once, which can stretch one ``clk_cfg`` period to three ``clk_core``
+cycles and never shortens one. In shift, ``test_mode`` holds the gate open and
+``clk_cfg_phase`` has no use.
+
+Resets
+------
+
+Every reset pin is asynchronous and active low, and is synchronized inside
+in its own domain (``rst_rxN_n`` in partition N on ``clk_rxN``), so it
+needs no timing relation to a clock. Start every clock before you release
+a reset, and hold each reset low for at least 32 ns with its clock
+running. At power-up:
+
+1. Start ``clk_core`` and the MAC clocks.
+2. Assert ``rst_core_n`` and ``rst_cfg_n`` together. ``clk_cfg`` runs
+   through the reset, so both domains take it.
+3. Release ``rst_core_n`` after at least 32 ns.
+4. Release ``rst_cfg_n`` at least three ``clk_cfg`` cycles (6 ``clk_core``
+   cycles) after ``rst_core_n``, so that a four-state simulation of the
+   block resets the configuration domain on known edges.
+5. Release the receive resets in any order once their MAC clocks run.
+
+A shorter pulse on ``rst_core_n`` alone is stretched on the block to 32
+``clk_core`` cycles, but a pulse on ``rst_core_n`` and ``rst_cfg_n``
+together is not. A pulse on ``rst_cfg_n`` shorter than two ``clk_cfg``
+cycles, or on ``rst_rxN_n`` shorter than a ``clk_rx`` period, may be missed,
+which leaves that domain as it was.
+
+A later reset of one domain alone has the effects listed in the interface
+specification, section Clocks and resets. What you do afterwards:
+
+==========  =======================================================================
+Reset       Afterwards
+==========  =======================================================================
+rst_core_n  The top configuration registers keep their values, and leaving the
+            reset starts a resynchronization. The partition registers and both
+            weight banks are lost, so repeat steps 3 to 5 of Bring-up. An
+            AXI4-Lite access to a core or partition register ends with SLVERR
+            while the reset lasts.
+rst_cfg_n   The enable mask returns to 0 and the output stops, usually in
+            mid-symbol. An access under way gets no response, so your master
+            must abandon it. Write the top configuration registers again and
+            then CTRL with the mask and the resync bit. Of the beats up to the
+            first ``cmb_tlast``, keep only the last ``12 * width`` (symbol 0 of
+            the new slot) and discard the rest, which belong to the cut symbol.
+rst_rxN_n   Only the receive side of partition N and its FIFO are reset. Nothing
+            needs writing, and the lost messages show as gap positions or a
+            time-out of the partition.
+==========  =======================================================================
 
 Test
 ----
 
-The block has 37 scan chains, one for each ``scan_in`` and ``scan_out``
-bit: 4k to 4k+2 through the ``clk_core`` flops of partition k, 4k+3
-through its ``clk_rxk`` flops, 32 to 34 through the top's ``clk_core`` flops
-and 35 and 36 through its ``clk_cfg`` flops, which take ``clk_core`` through
-the test clock mux while ``test_mode`` is 1. Shift at 100 MHz with
-``test_mode`` and ``scan_en`` at 1, and drive each ``scan_in`` within 300 ps
-of the clock edge at the block's pins. The scan outputs are valid only in
-shift; in functional mode they carry the last flop of each chain and must
-not be sampled, and the scan inputs are not read, so their timing in that
-mode is free. The scan flops have an inverted output only, so a chain of an
-odd number of flops inverts its data; the layout's scan chain report gives
-each chain's length and polarity.
+Every flop is on one of 37 scan chains, and a chain holds flops of one
+clock only. Each chain has its own ``scan_in`` and ``scan_out`` bit. The
+lengths and polarity below are those of run 016's layouts, from the scan
+chain reports of both levels. The scan flops have an inverted output only,
+so a chain of an odd number of flops inverts its data.
+
+===============  ==========  ===================================  ======  ========
+Chains           Level       Clock                                Flops   Data
+===============  ==========  ===================================  ======  ========
+4k, 4k+1         partition   ``clk_core``                         2,060   kept
+4k+2             partition   ``clk_core``                         2,058   kept
+4k+3             partition   ``clk_rxk``                          487     inverted
+32, 33           top         ``clk_core``                         1,378   kept
+34               top         ``clk_core``                         1,377   inverted
+35, 36           top         ``clk_cfg``, ``clk_core`` in shift   137     inverted
+===============  ==========  ===================================  ======  ========
+
+The chains are ordered by placement, so their lengths and polarity can
+change with every layout, and the layout's scan chain report gives them.
+
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run every clock
+(``clk_core`` and ``clk_rx0`` to ``clk_rx7``) at 100 MHz. ``scan_en`` opens
+the clock gates of the register banks, and ``test_mode`` opens the
+``clk_cfg`` gate and bypasses the reset synchronizers, so a reset pin then
+reaches its flops directly and must be held steady while you shift. ``scan_in`` and ``scan_out`` each have 300 ps outside, counted
+from the mean arrival of the chain's clock at its registers. In functional
+mode the scan outputs carry the last flop of each chain and must not be
+sampled, and the scan inputs are not read.
+
+Port budgets
+------------
+
+Each outside delay counts from the mean arrival of the port's clock at the
+block's registers (see Clocks), and the minimum outside delay of every port
+is 0.
+
+=================================  =========  ==============  =======================================
+Ports                              Clock      Outside delay   Notes
+=================================  =========  ==============  =======================================
+fh0_* to fh7_*                     clk_rxN    2.6 ns of 6.4   captured in the partition
+wt_tdata, wt_tvalid, wt_tlast      clk_core   470 ps          ``wt_tready`` gets 470 ps as an output
+cmb_*                              clk_core   380 ps          ``cmb_tready`` gets 380 ps as an input
+cfg_*                              clk_cfg    850 ps          each way, of 1,882 ps
+clk_cfg_phase                      clk_core   380 ps
+scan_in, scan_out                  per chain  300 ps
+=================================  =========  ==============  =======================================
+
+The block's constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and
+load every output with 4 fF. The functional budgets stand in shift as
+well, where every clock has a 10 ns period.
 
 Radio units
 -----------
@@ -77,8 +228,7 @@ checks reject other formats and the alignment buffers rely on the order:
 - one section a message and 9-bit block floating point (udIqWidth 9,
   udCompMeth 1)
 - the two antennas in alternate messages
-- at most 8 PRBs a message (a longer message is rejected as a header
-  error)
+- at most 8 PRBs a message
 - the PRBs of each antenna in increasing order
 
 The RUs may then be up to 416 positions apart, which is about 4.5 us when
@@ -185,3 +335,43 @@ on them and are estimates:
 
 The cycle counts (one output beat per 4 cycles, read latency, estimate
 latency) come from the RTL and do not depend on these models.
+
+What was not checked
+--------------------
+
+The figures on this page come from run 016, at commit dd5abee, in which
+``clk_cfg`` was still made by a divider flop and a clock mux. The clock
+gate that replaced them has been judged at the clock tree stage only
+(run 017). Its routed insertion delay and its timing in shift will come
+from the next sign-off run, which this page does not yet cover. In run 016
+the ``clk_cfg`` registers were over their 420 ps insertion cap (Sign-off
+tables). The project's front page (Rigging-ULC), section Known weaknesses,
+lists every open item. These concern integration:
+
+- DRC ran on the windows that the sign-off command draws, 354 of the top's
+  1,770 and 36 of the partition's 156 in run 016, and the rest were not
+  checked. Markers in rules that stock blocks break as well were not
+  judged (289,342 markers in 14 rules at the top, 17,483 in 11 rules in
+  the partition, run 016).
+- The SRAM macros have no layout, so DRC and LVS took them as their LEF
+  pins.
+- LVS is only sign-off's connectivity check, because ASAP7 has no LVS deck.
+  The GDS's metal and vias were traced to the cells' pins and every pin and
+  port was found on the net that the database gives it, with no short and
+  no open, but no device was extracted. At the top the partitions were
+  traced to their pins only, and each was checked inside in its own run.
+  Run your own LVS on the power-aware netlist.
+- No gate-level simulation with timing was run. The testbench ran on the
+  synthesized and routed netlists without cell delays, from three random
+  starts and from all ones.
+- The testbench places each receive clock edge on the core clock's falling
+  edge, so the simulations never see a receive edge near a core edge. The
+  crossings between ``clk_rxN`` and ``clk_core`` were checked for their
+  structure only.
+- The top's insertion and skew rest on one layout. The tree builder's
+  result moved by up to 30 ps between placements that differed only in
+  small floorplan changes (run 013), so take the insertion for your tree
+  from the Sign-off tables of the layout that you receive.
+- Only the functional and shift modes are constrained. A capture cycle
+  (``test_mode`` at 1, ``scan_en`` at 0) is not timed, and the project
+  generates no test patterns.
