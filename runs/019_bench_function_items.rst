@@ -95,3 +95,97 @@ shorter), coverage, mutants and gate-level runs. The partition's sign-off
 runs the same ``resets`` cases and fails there too until the RTL is fixed.
 The limit of six beats follows from the read latency and the read rate, and
 the interface specification does not state it for a configuration reset.
+
+Both resets together
+--------------------
+
+These changes are to the testbench and its cases only, on the RTL and model
+of 50fc3d8.
+
+The design review (row U1) names ``resets`` as the run that covers a reset
+of both domains, and until now that run reset one domain at a time. It now
+ends with two more segments, each cut in mid-traffic by ``rst_core_n`` and
+``rst_cfg_n`` falling together at a core drive point. The new script
+operation 0x28 holds both low for at least 34 core cycles and releases them
+together on a chosen value of ``clk_cfg_phase``, 1 for the first segment and
+0 for the second. The first ten segments and their expected output are
+unchanged. While both resets are low, ``clk_cfg_phase`` must alternate every
+core cycle, and from the tenth cycle on the ready and valid outputs
+(``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+``cfg_rvalid``, ``wt_tready``, ``cmb_tvalid``) must be low. After the
+release, no ``clk_cfg`` period may be shorter than two core cycles, and only
+one may last three.
+
+An access is presented at the release itself and held, so it is taken in
+the first ``clk_cfg`` cycle after the configuration domain leaves reset. The
+first release carries a read of WIDTH, which must give its reset value of
+273, and the second a write of 77 to WIDTH, which is read back. A handshake
+at the first ``clk_cfg`` edge after the release fails the run, because the
+logic behind it is still in reset there. Reads of the top configuration
+registers, OUT_BEATS and four partition registers follow, and each must
+return its reset value. The partitions are then written again, and the next
+slot is checked exactly against a fresh model with estimates of 0, as after
+a core reset. The model needs no new call for this.
+
+``short_resets`` replays the same streams with the same 34 and 35-cycle
+pulses of both resets, because the interface specification (Clocks and
+resets) gives no shorter pulse of both. It now ends with eight ``rst_cfg_n``
+pulses of 4 to 6 core cycles (two ``clk_cfg`` cycles or more) at random
+phase. Before each pulse WIDTH is written and read back, and after it WIDTH
+must read 273.
+
+On the current RTL both runs pass::
+
+    ulc_tb: cycle 23394, both resets released after 37 core cycles, clk_cfg_phase 1
+    ulc_tb: read of 0008 presented at the release, taken at clk_cfg edge 4, answered OKAY
+    ulc_tb: cycle 25785, both resets released after 34 core cycles, clk_cfg_phase 0
+    ulc_tb: write of 0008 presented at the release, taken at clk_cfg edge 4, answered OKAY
+    ulc_tb: test resets passed after 31780 core cycles
+
+A copy of the RTL in which the toggle is held at 0 while both resets are low
+(``if (!divider_rst_n) cfg_enable <= 1'b0; else cfg_enable <= ~cfg_enable;``,
+with no ``divider_run`` stage) fails ``resets``. The copy was made in the
+build folder and not kept::
+
+    ulc_tb: ERROR at cycle 23361: clk_cfg_phase stuck at 0 during a reset of both domains
+    ulc_tb: ERROR at cycle 25754: clk_cfg_phase stuck at 0 during a reset of both domains
+    BENCH FAIL clk_cfg_phase stuck at 0 during a reset of both domains
+
+Note that on that copy both accesses still passed. The configuration reset
+synchronizer takes one or two ``clk_cfg`` edges before the gate closes, and
+the logic then takes its reset one edge after the release. The ready of the
+slave is raised a cycle after it has seen the valid, so a request presented
+at the release is not taken before that reset. On this RTL the fault shows at
+the pins only as the stopped ``clk_cfg``. The other new checks were seen to
+fail on these bad inputs, each in a copy that was not kept:
+
+==========================================  ===================================================================
+Bad input                                   Result
+==========================================  ===================================================================
+toggle set, not cleared, after the release  ``clk_cfg period of 1 core cycle after the release of both resets``
+read across the release expects 8           ``read of 0008 gave 00000111, expected 00000008 under mask ffffffff``
+``rst_cfg_n`` pulses of one core cycle      4 of 8 pulses missed, ``read of 0008 gave 00000065, expected 00000111``
+==========================================  ===================================================================
+
+The sign-off bench (``--only bench``, 2 jobs) passed all 21 items:
+
+=====================  ===============  ==========================
+Run                    Before           After
+=====================  ===============  ==========================
+resets                 pass, 27,025     pass, 31,780
+short_resets           pass, 28,031     pass, 33,712
+other eight            pass             pass, their cases unchanged
+simulation time        28 to 30 s       35.2 s
+=====================  ===============  ==========================
+
+The cycle counts before were taken from single runs of the old cases in the
+simulator, and the sign-off bench was not run on them here.
+
+The 35.2 s was measured with the machine loaded by other jobs (load average
+7.6), with ``slot273`` alone at 18.0 s. From the cycle counts, the two runs
+grow by about 1.1 s of simulation, so about 30 s is expected on a quiet
+machine. That was not measured. Not checked: the pin check during the hold
+and the refusal of a handshake at the first ``clk_cfg`` edge were never seen
+to fail, because no bad input at hand trips them. Four-state and gate-level
+runs of the new segments, the partition's sign-off and coverage were not
+run.

@@ -959,6 +959,177 @@ module ulc_tb;
     response_monitor = 1'b1;
   endtask
 
+  // Both resets together
+  localparam logic [7:0] OP_RESET_BOTH = 8'h28;
+  localparam int FLAG_RELEASE_PHASE = 5;
+  localparam int BOTH_SETTLE = 10;
+  localparam int BOTH_WATCH = 24;
+
+  // Check the clk_cfg periods after a release of both resets
+  // The gate's toggle is cleared once after the release, which may stretch one period to three core cycles.
+  task automatic watch_cfg_periods();
+    int gap;
+    int stretched;
+    bit seen;
+    gap = 0;
+    stretched = 0;
+    seen = 1'b0;
+    for (int cycle = 0; cycle < BOTH_WATCH; cycle++) begin
+      if (cycle > 0)
+        @(core_drive);
+      gap++;
+      if (clk_cfg_phase === 1'b1) begin
+        if (seen && gap < 2)
+          fail($sformatf("clk_cfg period of %0d core cycle after the release of both resets", gap));
+        if (seen && gap == 3)
+          stretched++;
+        gap = 0;
+        seen = 1'b1;
+      end
+      if (gap > 3) begin
+        fail($sformatf("no clk_cfg edge for %0d core cycles after the release of both resets", gap));
+        return;
+      end
+    end
+    if (stretched > 1)
+      fail($sformatf("%0d clk_cfg periods of three core cycles after the release of both resets", stretched));
+  endtask
+
+  // Hold rst_core_n and rst_cfg_n low together and release them on the chosen clk_cfg_phase
+  // The access is presented at the release, so it waits through the configuration reset synchronizer and is
+  // taken in the first clk_cfg cycle after the domain leaves reset. A handshake at the first clk_cfg edge after
+  // the release would be taken by logic that is still in reset.
+  task automatic reset_both(input logic [119:0] op);
+    int cycles;
+    int cycle;
+    logic phase;
+    logic last_phase;
+    bit write;
+    logic [15:0] address;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    bit completed;
+    bit address_done;
+    bit data_done;
+    bit stopped;
+    bit pins_reported;
+    int edges;
+    int taken_edge;
+    cycles = int'(op[111:104]);
+    phase = op[96 + FLAG_RELEASE_PHASE];
+    write = op[96 + FLAG_WRITE];
+    address = op[79:64];
+
+    // Assert both at the drive point
+    @(core_drive);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    $display("ulc_tb: cycle %0d, rst_core_n and rst_cfg_n low together", core_cycle);
+
+    // Hold them with clk_cfg running and every ready and valid output low
+    cycle = 0;
+    stopped = 1'b0;
+    pins_reported = 1'b0;
+    last_phase = clk_cfg_phase;
+    while (cycle < cycles || (clk_cfg_phase !== phase && cycle < cycles + 2)) begin
+      @(core_drive);
+      cycle++;
+      if (clk_cfg_phase === last_phase && !stopped) begin
+        fail($sformatf("clk_cfg_phase stuck at %b during a reset of both domains", clk_cfg_phase));
+        stopped = 1'b1;
+      end
+      last_phase = clk_cfg_phase;
+      if (cycle >= BOTH_SETTLE && !pins_reported
+          && {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, wt_tready, cmb_tvalid} !== '0) begin
+        fail($sformatf("pins {awready wready arready bvalid rvalid wt_tready tvalid} are %07b in a reset of both domains",
+                       {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, wt_tready, cmb_tvalid}));
+        pins_reported = 1'b1;
+      end
+    end
+
+    // Release together and present the access at once
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    $display("ulc_tb: cycle %0d, both resets released after %0d core cycles, clk_cfg_phase %b", core_cycle, cycle,
+             clk_cfg_phase);
+    if (write) begin
+      cfg_awaddr = address;
+      cfg_awvalid = 1'b1;
+      cfg_wdata = op[63:32];
+      cfg_wvalid = 1'b1;
+      access_write_open = 1'b1;
+    end else begin
+      cfg_araddr = address;
+      cfg_arvalid = 1'b1;
+      access_read_open = 1'b1;
+    end
+    completed = 1'b0;
+    response = 2'b11;
+    read_data = '0;
+    address_done = 1'b0;
+    data_done = !write;
+    edges = 0;
+    taken_edge = 0;
+
+    fork
+      watch_cfg_periods();
+      begin
+
+        // Wait for the handshakes, counting clk_cfg edges from the release
+        while (!(address_done && data_done) && edges < AXI_GUARD) begin
+          cfg_edge();
+          edges++;
+          if (write ? (cfg_awvalid && s_awready) : (cfg_arvalid && s_arready)) begin
+            address_done = 1'b1;
+            taken_edge = edges;
+          end
+          if (write && cfg_wvalid && s_wready)
+            data_done = 1'b1;
+          if (address_done) begin
+            cfg_awvalid = 1'b0;
+            cfg_arvalid = 1'b0;
+          end
+          if (data_done)
+            cfg_wvalid = 1'b0;
+        end
+
+        // Wait for the answer
+        while (address_done && data_done && !completed && edges < 2 * AXI_GUARD) begin
+          cfg_edge();
+          edges++;
+          if (write && s_bvalid) begin
+            response = s_bresp;
+            completed = 1'b1;
+          end
+          if (!write && s_rvalid) begin
+            response = s_rresp;
+            read_data = s_rdata;
+            completed = 1'b1;
+          end
+        end
+      end
+    join
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    access_write_open = 1'b0;
+    access_read_open = 1'b0;
+
+    // Judge the access
+    if (!(address_done && data_done))
+      fail($sformatf("%s of %04h presented at the release of both resets never taken", write ? "write" : "read",
+                     address));
+    else if (taken_edge == 1)
+      fail($sformatf("%s of %04h taken at the first clk_cfg edge after the release, still in reset",
+                     write ? "write" : "read", address));
+    else if (!completed)
+      fail($sformatf("%s of %04h taken at clk_cfg edge %0d after the release of both resets, never answered",
+                     write ? "write" : "read", address, taken_edge));
+    $display("ulc_tb: %s of %04h presented at the release, taken at clk_cfg edge %0d, answered %s",
+             write ? "write" : "read", address, taken_edge, completed ? response_name(response) : "never");
+    judge_access(op, response, read_data, completed);
+  endtask
+
   // Script interpreter
   initial begin
     logic [119:0] op;
@@ -1115,6 +1286,8 @@ module ulc_tb;
             judge_access(op, response, read_data, completed);
           end
         end
+
+        OP_RESET_BOTH: reset_both(op);
 
         OP_MEASURE: begin
           ready_mode = READY_LOW;

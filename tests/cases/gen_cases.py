@@ -94,6 +94,14 @@ RESET_IN_FLIGHT = 1 << 1
 # Beats of reads in flight that may still follow a configuration reset
 CFG_RESET_BEATS = 6
 
+# Both resets together, held for p core cycles and released on a chosen clk_cfg_phase
+OP_RESET_BOTH = 0x28
+RELEASE_PHASE_HIGH = 1 << 5
+BOTH_RELEASES = (1, 0)
+
+# Core cycles of the rst_cfg_n pulses that must never be missed, two clk_cfg cycles and more
+CFG_PULSES = (4, 4, 5, 4, 6, 4, 4, 5)
+
 
 def rx_domain(port):
     return 2 + port
@@ -835,15 +843,18 @@ def case_slot_boundary(width, seed, name):
     return case
 
 
-def case_resets(name, widths, title, streams_of=None):
+def case_resets(name, widths, title, streams_of=None, cfg_pulses=()):
     rng = random.Random(404)
     case = Case(name, title, streams_of)
     case.op(OP_WATCHDOG, 200000)
     width = 8
     radios = radios_for(rng)
     estimates = None
-    domains = [CORE, CFG] + [rx_domain(port) for port in range(PORTS)] + [None]
+    domains = [CORE, CFG] + [rx_domain(port) for port in range(PORTS)] \
+        + [("both", phase) for phase in BOTH_RELEASES] + [None]
+    assert len(widths) == len(domains) - 1
     for number, domain in enumerate(domains):
+        together = isinstance(domain, tuple)
         slot_number = 60 + number
 
         # Keep OUT_SHIFT at its reset value around the configuration reset, so that the beats in flight are
@@ -853,7 +864,7 @@ def case_resets(name, widths, title, streams_of=None):
                           dmrs_mask=1 << 0)
 
         # Only a core reset clears the partition registers, and only the last segment reads the counters
-        partitions = number == 0 or domains[number - 1] == CORE
+        partitions = number == 0 or domains[number - 1] == CORE or isinstance(domains[number - 1], tuple)
         segment.configure(ready=(READY_RANDOM, 40), partitions=partitions, clear=domain is None)
         rate = rx_cycles_per_position(segment)
         offsets = [int(rng.uniform(0, 50) * rate) for _ in range(PORTS)]
@@ -876,14 +887,51 @@ def case_resets(name, widths, title, streams_of=None):
         # may come until the output is enabled again
         if domain == CFG:
             case.op(OP_RESET_PULSE, widths[number], CFG_RESET_BEATS, p=domain, r=RESET_IN_FLIGHT)
+        elif together:
+            case.op(OP_CHECK_MODE, 1)
+            reset_both(case, widths[number], domain[1], segment)
         else:
             case.op(OP_CHECK_MODE, 1)
             case.op(OP_RESET_PULSE, widths[number], p=domain)
         case.op(OP_WAIT_FH, ALL_PORTS)
         case.op(OP_WAIT_WT)
         case.op(OP_DRAIN, 400, 30000)
-        estimates = segment.estimates() if domain != CORE else [(0, 0)] * PORTS
+        estimates = segment.estimates() if domain != CORE and not together else [(0, 0)] * PORTS
+    check_cfg_pulses(case, cfg_pulses)
     return case
+
+
+def reset_both(case, cycles, phase, segment):
+    """Both resets in mid-traffic, an access at the release, then the registers at their reset values."""
+    flags = OKAY | (RELEASE_PHASE_HIGH if phase else 0)
+    port = 2 + 3 * phase
+
+    # Read WIDTH across one release, write it across the other
+    if phase:
+        case.op(OP_RESET_BOTH, TOP["WIDTH"], 273, 0xFFFFFFFF, p=cycles, r=flags)
+    else:
+        case.op(OP_RESET_BOTH, TOP["WIDTH"], 77, 0, p=cycles, r=flags | FLAG_WRITE)
+        case.read(TOP["WIDTH"], 77)
+
+    # Check what the segment had set against the reset values
+    top_reset = dict(ID=0x554C4301, CTRL=0, OUT_SHIFT=3, TIMEOUT=4096, WT_TIMEOUT=4096, IRQ_ENABLE=0,
+                     OUT_BEATS=0)
+    assert segment.timeout != top_reset["TIMEOUT"]
+    for name, value in top_reset.items():
+        case.read(TOP[name], value)
+    assert segment.radios[port].nid != 0 and segment.dmrs_mask != 0x0004
+    for name, value in dict(DMRS_MASK=0x0004, DMRS_CFG=0, NID=0, IRQ_ENABLE=0).items():
+        case.read(part_address(port, name), value)
+
+
+def check_cfg_pulses(case, pulses):
+    """A rst_cfg_n pulse of two clk_cfg cycles or more at any phase returns WIDTH to its reset value."""
+    for number, cycles in enumerate(pulses):
+        case.write(TOP["WIDTH"], 100 + number)
+        case.read(TOP["WIDTH"], 100 + number)
+        case.op(OP_RESET_PULSE, cycles, p=CFG)
+        case.wait_cycles(8)
+        case.read(TOP["WIDTH"], 273)
 
 
 def case_registers():
@@ -1156,13 +1204,15 @@ CASES = {
     "skew": case_skew,
     "slot189": lambda: case_slot_boundary(189, 808, "slot189"),
     "slot273": lambda: case_slot_boundary(273, 909, "slot273"),
-    "resets": lambda: case_resets("resets", [34, 40, 36, 38, 35, 40, 34, 37, 39, 35],
-                                  "each reset alone in mid-traffic for 34 to 40 cycles, then resynchronization"),
+    "resets": lambda: case_resets("resets", [34, 40, 36, 38, 35, 40, 34, 37, 39, 35, 36, 34],
+                                  "each reset alone in mid-traffic for 34 to 40 cycles, both together, "
+                                  "then resynchronization"),
 
-    # Same streams as resets, run with +data=resets
-    "short_resets": lambda: case_resets("short_resets", [1, 2, 1, 3, 17, 33, 1, 8, 26, 5],
-                                        "each reset alone in mid-traffic for 1 to 33 cycles, then resynchronization",
-                                        streams_of="resets"),
+    # Same streams as resets, run with +data=resets; both resets together keep to the 32 ns minimum
+    "short_resets": lambda: case_resets("short_resets", [1, 2, 1, 3, 17, 33, 1, 8, 26, 5, 34, 35],
+                                        "each reset alone in mid-traffic for 1 to 33 cycles, both together, "
+                                        "then resynchronization, short rst_cfg_n pulses",
+                                        streams_of="resets", cfg_pulses=CFG_PULSES),
     "registers": case_registers,
     "frame_length": case_frame_length,
     "late_ru": case_late_ru,
