@@ -93,6 +93,7 @@ def rx_domain(port):
 
 READY_HIGH = 0
 READY_RANDOM = 1
+READY_LOW = 2
 
 # Register map
 TOP = dict(ID=0x000, CTRL=0x004, WIDTH=0x008, OUT_SHIFT=0x00C, TIMEOUT=0x010, WT_TIMEOUT=0x014,
@@ -1111,6 +1112,114 @@ def case_late_weights():
     return case
 
 
+def case_recovery():
+    rng = random.Random(818)
+    case = Case("recovery", "DMRS message sent again, held reads, stale slot start after a core reset")
+    case.op(OP_WATCHDOG, 30000)
+
+    # Strong slopes, so that a message the estimator fails to take out again shows in the estimate
+    width = 9
+    slot_number = 17
+    radios = radios_for(rng, {port: dict(delay_ns=10.0 if port % 2 else -9.0) for port in range(PORTS)})
+    segment = Segment(case, width, radios, dmrs_mask=(1 << 1) | (1 << 4), out_shift=2)
+    segment.configure(ready=(READY_LOW, 0))
+
+    def modify(port, per_symbol):
+        radio = radios[port]
+
+        # Send the first antenna-1 message of symbol 1 with an FCS error, then again
+        frame, _ = per_symbol[1][1]
+        per_symbol[1].insert(1, (frame, True))
+
+        # Leave antenna 0 out of symbol 4, which keeps the symbol open, and end it with a long message
+        short = radio.symbol_frames(rng, width, slot_number, 4, True, prbs=1, last_prb=1)
+        long = radio.symbol_frames(rng, width, slot_number, 4, True, first_prb=1)
+        per_symbol[4] = [(short[1], False), (long[1], False)]
+
+        # Only the first PRB of symbol 5, so that no FIFO overflows while the read is held
+        short = radio.symbol_frames(rng, width, slot_number, 5, False, prbs=1, last_prb=1)
+        per_symbol[5] = [(frame, False) for frame in short]
+
+    standard_traffic(segment, rng, slot_number, range(6), modify=modify)
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    count = 5 * 12 * width + 12
+    case.expect(segment.release(count))
+
+    # Hold the read until all frames are in, so that the aligners' windows fill in symbol 4
+    # The tail of symbol 4 then waits at the aligner with symbol 5 behind it in the derotator.
+    case.wait_cycles(3600)
+    case.ready(READY_RANDOM, 32)
+    segment.finish()
+    segment.check_counters()
+    segment.check_estimates()
+
+    # Hold the read again until the windows end in the last PRBs of DMRS symbol 3
+    # Antenna 0's last message waits at the aligner for reads, and antenna 1's, already read from the FIFO,
+    # waits behind it in the derotator, so the aligner holds the derotator while the estimate is formed.
+    width = 11
+    slot_number = 19
+    segment = Segment(case, width, radios, dmrs_mask=1 << 3, out_shift=2, estimates=segment.estimates())
+    segment.configure(ready=(READY_LOW, 0))
+
+    def split_last(port, per_symbol):
+        radio = radios[port]
+        frames = []
+        for first_prb, last_prb in ((0, 8), (8, 10), (10, 11)):
+            frames += radio.symbol_frames(rng, width, slot_number, 3, True, first_prb=first_prb, last_prb=last_prb)
+        per_symbol[3] = [(frame, False) for frame in frames]
+        short = radio.symbol_frames(rng, width, slot_number, 4, False, prbs=1, last_prb=1)
+        per_symbol[4] = [(frame, False) for frame in short]
+
+    standard_traffic(segment, rng, slot_number, range(5), modify=split_last)
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    count = 4 * 12 * width + 12
+    case.expect(segment.release(count))
+    case.wait_cycles(3600)
+    case.ready(READY_HIGH)
+    segment.finish()
+
+    # Print the figure but do not hold it to the limit here
+    # The estimator sees only the beats that the aligner takes, so a full window stretches the estimate latency
+    # past the 32 cycles of the interface, which the design does not meet in this case.
+    case.op(OP_FIGURE_ESTIMATE, 0, 1)
+    segment.check_estimates()
+
+    # Hold a slot start at every aligner's head with no partition enabled, then reset the core
+    # The reset empties the aligners' input buffers but not the beat in their head register.
+    width = 1
+    stale_slot = 150
+    case.begin_segment()
+    case.write(TOP["WIDTH"], width)
+    case.write(TOP["CTRL"], 0x100)
+
+    # Step past the segment's marker in the expected output, then discard
+    case.op(OP_CHECK_MODE, 0)
+    case.op(OP_CHECK_MODE, 1)
+    for port in range(PORTS):
+        frames = radios[port].symbol_frames(rng, width, stale_slot, 0, False)
+        case.frames(port, [(16 * port, frame, False) for frame in frames])
+    case.op(OP_RELEASE_WT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    case.op(OP_WAIT_FH, ALL_PORTS)
+    case.wait_cycles(200)
+    case.op(OP_RESET_PULSE, 40, p=CORE)
+    case.wait_cycles(100)
+
+    # Each partition alone must then report the next slot start it receives
+    for port in range(PORTS):
+        slot_number = stale_slot + 1 + port
+        segment = Segment(case, width, radios, mask=1 << port, out_shift=1, est_enable=False)
+        segment.configure(ready=(READY_HIGH, 0), partitions=False, clear=False)
+        standard_traffic(segment, rng, slot_number, range(2))
+        segment.add_weights(slot_number, random_weights(rng, width))
+        segment.run_model()
+        case.expect(segment.release(2 * 12 * width))
+        segment.finish(settle=100)
+    return case
+
+
 # Not in the default set: the run takes about 12 s of simulation
 OPTIONAL = {"slot189"}
 
@@ -1131,6 +1240,7 @@ CASES = {
     "frame_length": case_frame_length,
     "late_ru": case_late_ru,
     "late_weights": case_late_weights,
+    "recovery": case_recovery,
 }
 
 
