@@ -193,133 +193,165 @@ run.
 Measured estimate latency and the surviving mutants
 ---------------------------------------------------
 
-The bench's ``estimate_latency_cycles`` was the partitions' own EST_LATENCY
-register, which counts from the symbol's last end marker on stream B and
-adds a fixed 18 cycles for the unpacker and the derotator. The bench now
-times the path itself. Probes bound into each partition's FIFO, parser,
-sample emitter, derotator and estimator follow every frame from the FIFO
-read of its last word to its end marker on stream B. The latency of an
-estimate runs from the cycle in which the FIFO macro presents the word that
-holds the symbol's last pilot (one cycle after the read enable) to the
-cycle in which the estimator's load pulse reaches the derotator, whose
-phase and slope registers hold the new estimate from the next cycle on.
-This is how the stage table of the plan (Rigging-ULC plan, section Estimate
-latency) counts. When a sample is waiting, the first derotated sample with
-the new estimate leaves the derotator 7 cycles after the load, and the log
-gives that too.
+The partitions' EST_LATENCY register counts from the symbol's last end
+marker on stream B and adds a fixed 18 cycles for the unpacker and the
+derotator, so it cannot show a stall between the FIFO and the estimator.
+The latency is therefore also timed by probes (``tb/ulc_probes.sv``), which
+are bound into each partition's FIFO, parser, sample emitter, estimator,
+derotator and aligner. They follow every frame from the FIFO read of its
+last word to its end marker on stream B. An estimate's latency runs from
+the cycle in which the FIFO macro presents the word that holds the symbol's
+last pilot (one cycle after the read enable) to the cycle in which the
+estimator's load pulse reaches the derotator. This is how the stage table of
+the plan (Rigging-ULC plan, section Estimate latency) counts.
 
-The probes fail the run when a frame end, an end marker or a load finds no
-event before it, when no load follows a symbol end within 1,000 cycles, and
-when a run that asks for the figure measured no estimate. With the load
-forced off in a copy of the RTL, the workload run reported "no estimate
-loaded within 1000 cycles of the symbol end at cycle 3910". The checks on
-the frame order between the units were not seen to fail. The testbench
-includes the probes' file, so the benches of both levels have the probes
-without a change to their file lists. They bind to the partition's RTL modules, which the top's
-gate-level simulation still uses for the partitions. A partition netlist
-and the flattened netlist of the mutant check have nothing to bind to. The
-bench then says so and takes the figure from EST_LATENCY as before, which
-a copy of the partition's gate-level build showed on the workload run
-(pass, "no probes in this build, the figure is the design's EST_LATENCY of
-31").
+Probe run
+~~~~~~~~~
 
-========================================================================  ========  ===========
-Runs                                                                      Measured  EST_LATENCY
-========================================================================  ========  ===========
-workload                                                                  31        31
-estimate, skew, resets, short_resets, registers, late_ru, frame_length    31        31
-slot273, late_weights, recovery (segment 0)                               29        31
-recovery (segment 1, held read)                                           53        31
-========================================================================  ========  ===========
+A first version included the probes in the sign-off testbench. The sign-off
+design check refused it, because its bench rule forbids a bench that reaches
+inside the design:
 
-The last row is the new ``recovery`` run, whose second segment holds
-``cmb_tready`` low until every aligner's window ends in the last PRBs of
-DMRS symbol 3. Antenna 0's last message then waits at the aligner for
-reads, and antenna 1's, already read from the FIFO, waits behind it in the
-derotator. ``port_derotate`` stops its pipeline while stage 6 holds a beat
-that ``port_align`` refuses, so the symbol's last end marker reaches the
-estimator 41 cycles after the read in place of 17 to 19. EST_LATENCY adds its
-fixed 18 cycles to the count from that end marker and still reads 31:
+.. code-block:: text
+
+   fail bench/inside: 6 places where the bench reaches inside the design:
+        tb/ulc_probes.sv:396 bind port_fifo, ...
+
+The sign-off testbench is now free of the probes again and takes its
+``estimate_latency_cycles`` figure from EST_LATENCY, as before. The probes
+run in a simulation of their own, outside sign-off and CI, with ``make
+bench-probes``. It compiles the RTL, the macros' models, the testbench and the
+probes, and plays ``workload`` and ``recovery`` with the probes bound. At
+the end of each run the probes print the largest latency of every partition
+and of the run (``PROBE estimate_latency_cycles N``), then ``PROBE PASS`` or
+``PROBE FAIL``. A run fails when the testbench or the probes fail, or when
+``PROBE PASS`` is missing, and the target fails when any run fails.
+
+The probes fail a run when a frame end, an end marker or a load finds no
+event before it, when no load follows a symbol end within 1,000 cycles, when
+the run measured no estimate, and when a partition has not all six probes.
+The ``workload`` run is also held to 32 cycles (``+probe_limit=32``).
+
+==============================================  ==============================================================
+Input                                           Probe run
+==============================================  ==============================================================
+current RTL                                     both runs pass, ``PROBE estimate_latency_cycles`` 31 and 53
+mutant 21 (below)                               ``workload`` fails, 221 probe errors, target exits 2
+``recovery`` with ``+probe_limit=32``           ``estimate latency of 53 cycles, limit 32``
+cases folder given as a relative path           no script read, ``no estimate latency measured``
+==============================================  ==============================================================
+
+The checks on the frame order between the units were not seen to fail.
+
+Stalled estimate latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ========  ===========
+Run                                 Measured  EST_LATENCY
+==================================  ========  ===========
+workload                            31        31
+registers                           31        31
+recovery, segment 0                 29        31
+recovery, segment 1 (held read)     53        31
+==================================  ========  ===========
+
+The second segment of ``recovery`` holds ``cmb_tready`` low until every
+aligner's window ends in the last PRBs of DMRS symbol 3. Antenna 0's last
+message then waits at the aligner for reads, and antenna 1's, already read
+from the FIFO, waits behind it in the derotator. ``port_derotate`` stops its
+pipeline while stage 6 holds a beat that ``port_align`` refuses, so the
+symbol's last end marker reaches the estimator 41 cycles after the read in
+place of 17 to 19:
 
 .. code-block:: text
 
    ulc_probes: partition 0 estimate latency 53 cycles, pilot read at 13396, symbol end 41 later
-   ulc_tb: partition 0 EST_LATENCY 31
-   FIGURE estimate_latency_cycles 53
+   ulc_probes: partition 0 largest estimate latency 53 cycles over 2 estimates
+   PROBE estimate_latency_cycles 53
 
 The estimator sees only the beats that the aligner takes, so the 32 cycles
 of the interface (Rigging-ULC interface, section Performance) cannot hold
-while the output is held back and a window is full. This is not fixed. The
-``recovery`` run prints the figure without holding it to the limit, and
-sign-off reports it as ``bench_max_estimate_latency_cycles`` 53, while the
-goal ``bench_estimate_latency_cycles`` is taken from the workload run (31).
-Passing 32 as the limit of that run's figure operation in ``gen_cases.py``
-makes the run fail (seen: "estimate latency of 53 cycles, limit 32").
+while the output is held back and a window is full. This is a listed miss
+and is not fixed. The probe run does not hold ``recovery`` to the limit, and
+sign-off sees 31 from the register in every run.
 
-The six mutants that survived the mutant check of run 006 were each applied
-by hand to a copy of the RTL (in every partition, and for mutants 0 and 90
-also in the named partition alone) and run through all eleven runs.
+Mutants
+~~~~~~~
 
-=======  ==============================================  ============================================================
-Mutant   Test                                            First failure on the mutant
-=======  ==============================================  ============================================================
-0        ``recovery`` segment 0: every RU sends the      segment 0 beat 216: got fe50045c0238ff53, expected
-         first antenna-1 message of DMRS symbol 1 with   fe470471023cff48 (u_port4 alone: got fe4404610239ff4a)
-         an FCS error and then again, at 9 to 10 ns of
-         delay, so that the message's slope sum must
-         be taken out again
-1        ``recovery`` segments 2 to 10 and a probe:      probe: partition 0: st_slot changed from 0 to 150 at cycle
-         ``st_slot`` changes only with ``st_seen`` or    17579 without st_seen
-         at a start or resync command
-21       probe: an antenna buffer refuses a position     probe: partition 1: antenna 0 buffer refused a position at
-         only in a cycle with a read                     cycle 1713 with no read (workload; every run fails)
-90       ``recovery`` segments 2 to 10: a slot start     watchdog expired after 30811 core cycles, waiting for the
-         held at every aligner's head with no            expected output of segment 3 (u_port1 alone: segment 4)
-         partition enabled, a core reset, then each
-         partition alone must report the next slot
-92       ``recovery`` segment 0 and a probe: symbol 4    probe: partition 0: estimator pilot history changed at cycle
-         carries no antenna-0 message and the read is    4604 without a beat of stream B
-         held, so the next symbol waits at the
-         derotator's head behind an open DMRS symbol
-97       none                                            not caught
-=======  ==============================================  ============================================================
+The six mutants that survived the mutant check of run 006 were applied by
+hand to copies of the RTL, in every partition, which were not kept. Mutants 0,
+1, 21 and 92 were run again on the current RTL through the probe run. The
+results for mutant 90 and 97 are from the RTL before the estimator took its
+phase from the middle six PRBs, and were not run again.
 
-Every run passes on the original RTL. Mutants 0 and 90 are caught by the
-outputs. Mutants 1, 21 and 92 are caught only by probe assertions, so the
-sign-off's mutant check, which simulates a flattened netlist, will still
-count them as survivors. None of them was seen to change an output:
+=======  ====================================  =====================================================
+Mutant   Caught by                             First failure on the mutant
+=======  ====================================  =====================================================
+0        sign-off bench, ``recovery`` output   segment 0 beat 216: got fe5204610239ff4f, expected
+                                               fe470471023cff48
+90       sign-off bench, ``recovery`` output   watchdog expired after 30811 core cycles, waiting for
+                                               the expected output of segment 3
+1        probe run only, ``recovery``          partition 0: st_slot changed from 0 to 150 at cycle
+                                               17582 without st_seen
+21       probe run only, ``workload``          partition 1: antenna 0 buffer refused a position at
+                                               cycle 1713 with no read
+92       probe run only, ``recovery``          partition 0: estimator pilot history changed at
+                                               cycle 4604 without a beat of stream B
+97       none                                  not caught
+=======  ====================================  =====================================================
 
-* Mutant 1 loads a stale slot number and position while no slot start is
-  at the head. ``top_align`` takes ``st_slot`` only with ``st_seen``, and
-  ``st_wpos`` with ``st_seen`` or into a distance that counts only with
-  ``st_valid``. That distance is a cycle old, so the first cycle of
-  ``st_valid`` sees the position held while waiting, which the mutant can
-  leave stale. A run that is not kept put a stale slot start 1 to 45 slots
-  before the next slot start in seven enabled partitions, with their RUs 60
-  or 150 ``clk_rx`` cycles behind the eighth, and no output changed.
-* Mutant 21 makes an antenna buffer refuse an odd position for a cycle
-  after a read that found a pair waiting to be written. The data is the
-  same, and the output did not change in any run.
-* Mutant 92 lets the pilot-pair flags follow bubbles on stream B. They only
-  differ from the flags of the next beat in a bubble that carries the
-  header of a held first sample, and that beat sets the flags again.
+The mutants were applied as follows. Mutant 0 keeps ``shadow_slope_real``
+when ``e3_flags.valid`` is high, which is bit 10 of the flags before the
+``phase`` flag was added. Read as ``e3_flags.last``, which is bit 10 now, the
+mutant passes both runs. Mutant 1 loads ``st_slot`` without ``head_valid``,
+mutant 21 holds ``read_now`` at 1 in ``item_ready`` of the aligner buffer, and
+mutant 92 holds the enable of the estimator's ``u_work_gate`` at 1.
+
+The sign-off mutant check simulates the sign-off testbench without the
+probes, so it will still count mutants 1, 21 and 92 as survivors. None of
+them was seen to change an output:
+
+* Mutant 1 loads a stale slot number while no slot start is at the head.
+  ``top_align`` takes ``st_slot`` only with ``st_seen``, so the stale value
+  is never used.
+* Mutant 21 makes an antenna buffer refuse an odd position for a cycle after
+  a read that found a pair waiting to be written. The data is the same.
+* Mutant 92 lets the pilot history follow bubbles on stream B. It only
+  differs in a bubble that carries the header of a held first sample, and
+  the next beat loads the history again.
 
 No formal proof of equivalence was made for any of them.
 
 Mutant 97 lowers the core side's flush level one cycle earlier, so the
 receive side can leave a flush one ``clk_rx`` cycle sooner. No rule of the
-interface fixes how long a flush takes, so no test tells the two apart. A
-run that is not kept sent 1-PRB frames back to back on every port through
-320 receive resets, and original and mutant dropped and kept the same
-frames. It also showed that frames that start 3 to 8 ``clk_rx`` cycles
-after ``rst_rxN_n`` rises are lost in the flush without being counted,
-while the interface (Rigging-ULC interface, section Clocks and resets) drops beats only during the reset and
-to the end of the frame under way. That is left open.
+interface fixes how long a flush takes, so no test can tell the two apart.
+A run that was not kept sent 1-PRB frames back to back on every port
+through 320 receive resets, and original and mutant dropped and kept the
+same frames. It also showed that frames that start 3 to 8 ``clk_rx`` cycles
+after ``rst_rxN_n`` rises are lost in the flush without being counted, while
+the interface (Rigging-ULC interface, section Clocks and resets) drops beats
+only during the reset and to the end of the frame under way. That is left
+open.
 
-The bench with eleven runs passed in sign-off (``signoff run
-signoff/ulc_top.toml --only bench -j 3``, 22 of 22 items) in 27.8 s of
-simulation against 40 s, with the ``recovery`` run 1.9 s of it. An earlier
-sign-off run of the same bench under more load took 33.3 s. The probes add
-about 1% of instructions (late_weights, counted under a profiler). The
-mutant, gate-level and coverage checks of sign-off were not run, and the
-partition's sign-off was not run either.
+Sign-off bench
+~~~~~~~~~~~~~~
+
+The ``recovery`` case had been generated before the model's phase change
+was merged, and its expected output no longer matched the RTL (``segment 0
+beat 218: got ffe9fe2d026cff0c, expected ffe9fe2c026eff0e``). It was
+generated again from the current model, with the same seed.
+
+=====================  =====================================  ========================
+Check (``-j 2``)       Before                                 After
+=====================  =====================================  ========================
+design                 fail, 6 places inside the design       pass, 14 of 14
+bench                  fail, 21 of 22 (``recovery`` stale)    pass, 22 of 22, 11 runs
+simulation time        not recorded                           34.7 s
+=====================  =====================================  ========================
+
+The 34.7 s was measured with the machine loaded by other jobs (load average
+5 to 8 on 15 cores), against the limit of 40 s. The probe run takes about 3 s
+a run. The partition's sign-off checks ``design`` and ``bench`` passed as
+well (14 of 14 items, 26.1 s of simulation). The mutant, gate-level and
+coverage checks of sign-off and four-state runs were not run. The probes were
+run in the simulator only, not in Verilator.

@@ -42,8 +42,8 @@ package ulc_probes_pkg;
     return 0;
   endfunction
 
-  // Give the largest latency measured, or the design's own figure in a netlist, where nothing is bound
-  function automatic int figure(input int register_largest);
+  // Give the largest latency measured over the run, per partition in the log
+  function automatic int largest_latency();
     int partitions;
     int largest;
     int count;
@@ -55,10 +55,6 @@ package ulc_probes_pkg;
         partitions++;
       if (bound[partition] != 0 && bound[partition] != PROBES)
         fail($sformatf("partition %0d has %0d of its %0d probes", partition, bound[partition], PROBES));
-    end
-    if (partitions == 0) begin
-      $display("ulc_probes: no probes in this build, the figure is the design's EST_LATENCY of %0d", register_largest);
-      return register_largest;
     end
     if (partitions != PARTITIONS)
       fail($sformatf("probes bound in %0d of %0d partitions", partitions, PARTITIONS));
@@ -203,8 +199,8 @@ module ulc_estimate_probe (
   input logic        est_load,
   input logic        e0_valid,
   input logic [1:0]  work_seen,
-  input logic [15:0] work_i [2],
-  input logic [15:0] work_q [2]
+  input logic signed [15:0] work_i [2],
+  input logic signed [15:0] work_q [2]
 );
   import ulc_probes_pkg::*;
 
@@ -393,9 +389,35 @@ module ulc_align_probe (
   end
 endmodule
 
+// Verdict of the probes at the end of the run
+module ulc_probes_report;
+  import ulc_probes_pkg::*;
+
+  int limit;
+  int largest;
+
+  initial begin
+    if (!$value$plusargs("probe_limit=%d", limit))
+      limit = 0;
+  end
+
+  // Run at the bench's $finish, so the whole run is measured
+  final begin
+    largest = largest_latency();
+    $display("PROBE estimate_latency_cycles %0d", largest);
+    if (limit != 0 && largest > limit)
+      fail($sformatf("estimate latency of %0d cycles, limit %0d", largest, limit));
+    if (errors == 0)
+      $display("PROBE PASS");
+    else
+      $display("PROBE FAIL %0d errors, first: %s", errors, first_error);
+  end
+endmodule
+
 bind port_fifo ulc_fifo_probe u_probe (.*);
 bind port_unpack ulc_unpack_probe u_probe (.*);
 bind port_unpack_emit ulc_emit_probe u_probe (.*);
 bind port_estimate ulc_estimate_probe u_probe (.*);
 bind port_derotate ulc_derotate_probe u_probe (.*);
 bind port_align ulc_align_probe u_probe (.*);
+bind ulc_tb ulc_probes_report u_probes_report ();

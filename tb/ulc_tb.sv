@@ -1,8 +1,5 @@
 // Rigging-ULC top-level testbench
 
-// Hierarchy probes, bound into the partitions
-`include "ulc_probes.sv"
-
 module ulc_tb;
   timeunit 1ns;
   timeprecision 1fs;
@@ -264,13 +261,6 @@ module ulc_tb;
   function automatic void finish_run();
     if (finished)
       return;
-
-    // Take in what the hierarchy probes found
-    if (ulc_probes_pkg::errors != 0) begin
-      if (errors == 0)
-        first_error = {"probe: ", ulc_probes_pkg::first_error};
-      errors += ulc_probes_pkg::errors;
-    end
     finished = 1'b1;
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
@@ -1334,9 +1324,6 @@ module ulc_tb;
           end
           if (largest == 0)
             fail("no partition recorded an estimate latency");
-
-          // Take the figure from the probes, which time the path that the register counts as fixed
-          largest = ulc_probes_pkg::figure(largest);
           if (op[95:64] != 32'd0 && largest > op[95:64])
             fail($sformatf("estimate latency of %0d cycles, limit %0d", largest, op[95:64]));
           if (op[32])
