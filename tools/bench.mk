@@ -17,3 +17,23 @@ bench-slot189:
 	@POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) \
 	  $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/slot189 $(BENCH_OUT)/cases slot189 $(BENCH_PERIOD_NS) \
 	  $(BENCH_SOURCES)
+
+# Hierarchy probes, bound into the partitions, outside the sign-off bench
+PROBE_SOURCES = $(BENCH_SOURCES) $(BENCH_ROOT)/tb/ulc_probes.sv
+PROBE_LIMIT ?= 32
+
+.PHONY: bench-probes
+
+# Hold only the workload's measured latency to the limit, because recovery exceeds it while the aligner
+# holds the derotator
+bench-probes:
+	@failed=""; \
+	for run in workload:+probe_limit=$(PROBE_LIMIT) recovery:; do \
+	  test=$${run%%:*}; \
+	  POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) BENCH_PROBES=1 \
+	    BENCH_PLUSARGS="$${run#*:}" \
+	    $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes/$$test $(BENCH_ROOT)/tests/cases $$test \
+	    $(BENCH_PERIOD_NS) $(PROBE_SOURCES) || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: probe runs failed:$$failed"; exit 1; fi; \
+	echo "PASS: probe runs"

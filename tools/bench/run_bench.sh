@@ -1,6 +1,7 @@
 #!/bin/sh
 # One testbench run in poppy
 # Usage: run_bench.sh OUT_DIR CASES_DIR TEST PERIOD_NS SOURCE...
+# BENCH_PLUSARGS adds plusargs, and BENCH_PROBES=1 also asks for the probes' PROBE PASS
 
 set -u
 out=$1
@@ -30,7 +31,7 @@ cd "$out" || exit 1
 start=$(date +%s)
 timeout "${BENCH_TIMEOUT:-900}" "${POPPY:-poppy}" sim --timescale 1ns/1ps -f files.f --top ulc_tb --seed 1 \
   --threads "${BENCH_THREADS:-2}" --build-threads "${BENCH_THREADS:-2}" \
-  "+cases=$cases" "+test=$test" "+period_ns=$period" > sim.log 2>&1
+  "+cases=$cases" "+test=$test" "+period_ns=$period" ${BENCH_PLUSARGS:-} > sim.log 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -v ': warning: ' sim.log
@@ -44,5 +45,11 @@ fi
 if grep -q '^BENCH FAIL' sim.log || ! grep -q '^BENCH PASS' sim.log; then
   echo "FAIL: $test did not pass"
   exit 1
+fi
+if [ "${BENCH_PROBES:-0}" = 1 ]; then
+  if grep -q '^PROBE FAIL' sim.log || ! grep -q '^PROBE PASS' sim.log; then
+    echo "FAIL: $test, the probes did not pass"
+    exit 1
+  fi
 fi
 echo "PASS: $test in $seconds s"
