@@ -123,7 +123,7 @@ PORT_CTS_INPUTS := $(PORT_OUT)/placed.odb $(PORT_RESULTS)/3_place.sdc $(abspath 
 PORT_GRT_INPUTS := $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc $(LAYOUT_FLOW)/ulc_port/route.mk \
   $(LAYOUT_FLOW)/route/post_global_route.tcl $(LAYOUT_FLOW)/route/report_stage.tcl
 PORT_ROUTE_INPUTS := $(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
-PORT_FINAL_INPUTS := $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
+PORT_FINAL_INPUTS := $(PORT_RESULTS)/5_3_eco.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk
 PORT_VIEW_INPUTS := $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc $(abspath $(PORT_SDC)) \
   $(LAYOUT_FLOW)/ulc_port/write_abstract.tcl
 
@@ -163,9 +163,24 @@ $(PORT_RESULTS)/5_2_route.odb: $(PORT_OUT)/stamps/route.stamp
 	  { echo "Read the congestion and paths in $(PORT_OUT)/global_route_timing.rpt first"; exit 1; }
 	$(PORT_STAGE) do-5_2_route
 
-# Fillers, the final database and its DEF
+# Routed ECO: repair on extracted wires, legalize and reroute what changed,
+# then fill. Its database replaces the stock filler step's.
+ECO_INPUTS := $(wildcard $(LAYOUT_FLOW)/eco/*.tcl)
+PORT_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10
+PORT_ECO_INPUTS := $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk $(ECO_INPUTS)
+
+$(PORT_OUT)/stamps/eco.stamp: $(PORT_ECO_INPUTS) FORCE
+	$(call layout_stamp,$(PORT_ECO_INPUTS),$(PORT_STAGE) $(PORT_ECO_MARGINS))
+
+$(PORT_RESULTS)/5_3_eco.odb: $(PORT_OUT)/stamps/eco.stamp
+	rm -f $@
+	$(PORT_STAGE) $(PORT_ECO_MARGINS) run RUN_SCRIPT=$(LAYOUT_FLOW)/eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -f $@
+
+# The final database, its DEF and netlist
 $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc &: $(PORT_OUT)/stamps/final.stamp
-	$(PORT_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(PORT_RESULTS)/5_3_eco.odb $(PORT_RESULTS)/5_route.odb
+	$(PORT_STAGE) do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Merged GDS, then the routed figures and the files for sign-off
 $(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.odb
@@ -186,9 +201,10 @@ $(PORT_OUT)/views/ulc_port.lef: $(PORT_OUT)/stamps/views.stamp
 	    RUN_LOG_NAME_STEM=views_$$corner LAYOUT_ABSTRACT=$(@D) LAYOUT_ABSTRACT_DB=6_final.odb || exit 1; \
 	done
 
-.PHONY: cts-port grt-port route-port views-port
+.PHONY: cts-port grt-port eco-port route-port views-port
 cts-port: $(PORT_RESULTS)/4_cts.odb
 grt-port: $(PORT_RESULTS)/5_1_grt.odb
+eco-port: $(PORT_RESULTS)/5_3_eco.odb
 route-port: $(PORT_OUT)/final.def
 views-port: $(PORT_OUT)/views/ulc_port.lef
 
@@ -210,7 +226,7 @@ TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(LAYOUT_FLO
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(LAYOUT_FLOW)/route/post_detail_route.tcl $(LAYOUT_FLOW)/ulc_top/pre_detail_route.tcl \
   $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
-TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
+TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(PORT_OUT)/final.gds
 
 $(TOP_OUT)/stamps/cts.stamp: $(TOP_CTS_INPUTS) FORCE
@@ -240,8 +256,22 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_OUT)/stamps/route.stamp
 	  { echo "Read the congestion and paths in $(TOP_OUT)/global_route_timing.rpt first"; exit 1; }
 	$(TOP_STAGE) do-5_2_route
 
+# Routed ECO, with the larger hold margin that shift mode needs
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15
+TOP_ECO_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
+  $(TOP_VIEWS) $(ECO_INPUTS) $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
+
+$(TOP_OUT)/stamps/eco.stamp: $(TOP_ECO_INPUTS) FORCE
+	$(call layout_stamp,$(TOP_ECO_INPUTS),$(TOP_STAGE) $(TOP_ECO_MARGINS))
+
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_OUT)/stamps/eco.stamp
+	rm -f $@
+	$(TOP_STAGE) $(TOP_ECO_MARGINS) run RUN_SCRIPT=$(LAYOUT_FLOW)/eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	test -f $@
+
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc &: $(TOP_OUT)/stamps/final.stamp
-	$(TOP_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_STAGE) do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # GDS with the partition's own layout merged in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -253,7 +283,8 @@ $(TOP_OUT)/final.def: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_OUT)/final.v
 	cp $(TOP_RESULTS)/6_final.def $@
 
-.PHONY: cts-top grt-top route-top
+.PHONY: cts-top grt-top eco-top route-top
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
+eco-top: $(TOP_RESULTS)/5_3_eco.odb
 route-top: $(TOP_OUT)/final.def

@@ -1,0 +1,102 @@
+# Routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LAYOUT_FLOW)/eco/eco_procs.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+if { [info exists ::env(LAYOUT_TOOL_TCL)] } {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+set block [ord::get_db_block]
+set level $::env(DESIGN_NAME)
+set spef $::env(RESULTS_DIR)/5_3_eco.spef
+puts "ECO of $level: slew margin $::env(ECO_SLEW_MARGIN) %, capacitance margin $::env(ECO_CAP_MARGIN) %,\
+  setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
+
+# Time the routed database on extracted wires
+remove_fillers
+eco_extract $spef
+set before [eco_figures]
+puts "Before: $before"
+report_checks -path_delay min_max -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_3_eco_before.rpt
+
+# Repair limits, then setup and hold where a corner is under its margin,
+# in an incremental routing session. Timing repair is skipped on slack
+# that meets the margins, because the repair would still pad ends that
+# meet hold narrowly and a clean database would not pass through as is.
+set cells_before [eco_cells $block]
+set pins_before [eco_pins $block]
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if { [eco_below [eco_figures] setup $::env(ECO_SETUP_MARGIN)] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+} else {
+  puts "Setup meets its margin at every corner"
+}
+if { [eco_below [eco_figures] hold $::env(ECO_HOLD_MARGIN)] } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+} else {
+  puts "Hold meets its margin at every corner"
+}
+
+# Legalize only new and resized cells
+set changed [eco_changed_cells $cells_before [eco_cells $block]]
+set locked {}
+if { [llength [dict get $changed touched]] > 0 } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed touched [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Drop the wires of nets whose pins changed or moved, then route them again
+set changed [eco_changed_cells $cells_before [eco_cells $block]]
+set nets [eco_touched_nets $block $pins_before [dict keys [dict get $changed touched]]]
+foreach net $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if { [llength $nets] > 0 } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+
+  # Repair antennas that the new wires broke, as detailed routing does
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+} else {
+  puts "Nothing to repair: the routed database goes on unchanged"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+if { ![design_is_routed] } {
+  error "The ECO left unrouted nets"
+}
+
+# Fill the rows and connect the supplies of new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Time again and write the change report
+eco_extract $spef
+set after [eco_figures]
+puts "After: $after"
+report_checks -path_delay min_max -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_3_eco_after.rpt
+eco_write_report $::env(LAYOUT_OUT)/eco_report.txt $level $changed $nets $before $after
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
