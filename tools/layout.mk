@@ -13,9 +13,7 @@ PORT_TOOL_VARS = LAYOUT_CLOCK_BALANCE_TCL=$(LAYOUT_ROOT)/tools/layout_balance_cl
 
 # Clock tree of the top: the same bounds; the spine and block clocks are
 # wired by the stage's own hook, so the tree is not evened out again.
-# The hooks of the top's later stages source the router's own settings,
-# and the detailed route stage its repair on extracted routes.
+# The hooks of the top's later stages source the router's own settings.
 TOP_TOOL_VARS = LAYOUT_TOOL_TCL=$(LAYOUT_ROOT)/tools/layout_top_parts.tcl \
-  LAYOUT_ROUTED_TCL=$(LAYOUT_ROOT)/tools/layout_top_routed.tcl \
   CTS_ARGS="-max_skew 20 -max_slew 60 -sink_clustering_size 64 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"
