@@ -80,14 +80,22 @@ check-bumps:
 	@echo "PASS: bump feed points match the layout"
 
 # Whole sign-off
-# Every level is rebuilt to GDS, the partition first, then the sign-off
-# command runs on each level and the project's own checks follow. A step
-# that fails stops the target; its failure is the next work.
+# Every level is rebuilt to GDS, the partition first, with the ECO stage on
+# each routed database, then the sign-off command runs on each level, with
+# its figures recorded in runs/signoff.csv, and the project's own checks,
+# the testbench runs outside the sign-off set, the hand-off views and the
+# generated tables and pictures follow. A step that fails stops the target;
+# its failure is the next work.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 12
+
 .PHONY: signoff
 signoff:
 	$(MAKE) route-port views-port
-	$(SIGNOFF) run signoff/ulc_port.toml --out $(BUILD)/signoff/ulc_port
+	$(SIGNOFF) run signoff/ulc_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ulc_port
 	$(MAKE) route-top
 	$(MAKE) check-bumps
-	$(SIGNOFF) run signoff/ulc_top.toml --out $(BUILD)/signoff/ulc_top
+	$(SIGNOFF) run signoff/ulc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ulc_top
 	$(MAKE) checks check-fourstate check-flat-timing
+	$(MAKE) bench-slot189 bench-probes
+	$(MAKE) handoff tables pictures
