@@ -296,12 +296,13 @@ weight RAM clock pins                           30 to 50 ps before the flops
 Every ``clk_core`` flop then lands between about 300 and 370 ps and the
 weight RAM clocks at 280 to 300 ps, so the skew across the levels stays
 below its limit. The early RAM clocks give the RAM inputs part of
-their 50 ps hold time for free. The top's tree is built with 30 ps of skew
-and then delayed at its root until its mean reaches 330 ps, or until its
-latest flop reaches 338 ps, which leaves 12 ps of the cap for routing.
-With a 20 ps limit the tree builder padded every branch to its latest one,
-and in one placement the top flops came out at 337 to 358 ps before any
-delay was added (runs/017).
+their 50 ps hold time for free. The top's tree is built with 20 ps of skew and
+80 ps of slew at its leaves, which saved a level of buffers on the
+branches behind the weight FIFO's gates, where the latest flops sit. The tree is then delayed at its root
+until its mean reaches 330 ps, but never so far that its latest flop passes
+338 ps. With 30 ps of skew the tree came out faster by the tree stage's
+estimate but, on the routed layout, 125 ps apart between the gated and the
+free branches (runs/017).
 
 The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
 (``u_clocks.u_cfg_gate``), so they take the ``clk_core`` tree's edges one
