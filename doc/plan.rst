@@ -297,8 +297,9 @@ Every ``clk_core`` flop then lands between about 300 and 370 ps and the
 weight RAM clocks at 280 to 300 ps, so the skew across the levels stays
 below its limit. The early RAM clocks give the RAM inputs part of
 their 50 ps hold time for free. The top's tree is built with 20 ps of skew and
-80 ps of slew at its leaves, which saved a level of buffers on the
-branches behind the weight FIFO's gates, where the latest flops sit. The tree is then delayed at its root
+80 ps of slew at its leaves. The latest flops sit behind the weight
+FIFO's clock gates, and the wider slew brought them from 378 to 352 ps on
+a routed trial layout (runs/017). The tree is then delayed at its root
 until its mean reaches 330 ps, but never so far that its latest flop passes
 338 ps. With 30 ps of skew the tree came out faster by the tree stage's
 estimate but, on the routed layout, 125 ps apart between the gated and the
