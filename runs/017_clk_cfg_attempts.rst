@@ -84,6 +84,37 @@ difference between simulation and silicon that the old divider had. The
 testbench passed all ten runs on the gated clock before the layout was
 tried.
 
-Not checked at this stage: the routed figures of the taken structure, and
-shift mode, where the gate is held open by ``test_mode`` and the flow's
-timer sees no edge through it. The sign-off run of record gives both.
+On the routed layout
+--------------------
+
+The tree stage's estimate did not hold once the layouts were routed. The
+top of the gated design was taken to GDS four times from the same
+placement, and the routed top was read with sign-off's extracted
+parasitics (``signoff run --only slack`` for the SPEF, then the project's
+clock check, WC):
+
+=====================================  ===============  ========  ===============
+Top tree settings                      top clk_core     skew      clk_cfg
+=====================================  ===============  ========  ===============
+30 ps skew, 60 ps slew                 208.2 - 333.4    125.2     291.2 - 353.4
+20 ps skew, 60 ps slew                 319.5 - 378.4    58.9      349.7 - 366.1
+20 ps skew, 80 ps slew (taken)         300.7 - 351.7    50.9      352.1 - 365.5
+20 ps skew, 80 ps slew, SLVT gates     301.8 - 353.8    52.0      351.7 - 364.3
+=====================================  ===============  ========  ===============
+
+With 30 ps the builder's own estimate was 274 to 304 ps, but the routed
+tree put the registers behind the weight FIFO's and the output buffer's
+clock gates 80 to 100 ps after the rest, over the 80 ps skew limit and
+183 ps across the levels. With 20 ps the tree is balanced on the routed
+layout as at the tree stage, and it is as late as its latest branch, the
+weight FIFO's gated registers. An 80 ps slew aim at the leaves brought that
+branch 26 ps earlier. Two more tries did not help: holding the top's clock
+and register-bus flops in the top column by a region overflowed global
+routing on 181 edges, and taking the top's clock gates to SLVT moved only
+three gates and left the latest register 2 ps later. The taken settings
+leave the latest top register 1.7 ps over its 350 ps cap on this trial
+layout, and ``clk_cfg`` 56 ps inside its own.
+
+Not checked here: shift mode, where the gate is held open by
+``test_mode`` and the flow's timer sees no edge through it. The sign-off
+run of record gives it.
