@@ -88,8 +88,8 @@ On the routed layout
 --------------------
 
 The tree stage's estimate did not hold once the layouts were routed. The
-top of the gated design was taken to GDS four times from the same
-placement, and the routed top was read with sign-off's extracted
+top of the gated design was taken to GDS four times, the last three
+from one placement, and the routed top was read with sign-off's extracted
 parasitics (``signoff run --only slack`` for the SPEF, then the project's
 clock check, WC):
 
