@@ -285,6 +285,61 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 24,688
      - SIGNOFF PASS
+   * - 017
+     - 32ebce5, hooks not committed
+     - ulc_top
+     - tree, clk_cfg registers beside the divider
+     - +30.8
+     - 0
+     - +10.2 (FF)
+     -
+     -
+     - 21,516
+     - clk_cfg 491.2 to 499.6 ps at the tree stage
+   * - 017
+     - 32ebce5, hooks not committed
+     - ulc_top
+     - tree, divider at the west edge with an M7 branch
+     - -8.9
+     - -26.3
+     - +10.1 (FF)
+     -
+     -
+     - 21,999
+     - clk_cfg 752.3 to 772.3 ps at the tree stage
+   * - 017
+     - 9eec076
+     - ulc_top
+     - tree, clk_cfg by a clock gate
+     - +48.7
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     - 21,066
+     - clk_cfg 345.0 to 374.6 ps at the tree stage
+   * - 018
+     - d1fabd0 and ECO stage, not committed
+     - ulc_port
+     - routed, ECO stage
+     - +7.2
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     -
+     - 769 hold buffers added, 105 cells resized
+   * - 018
+     - d1fabd0 and ECO stage, not committed
+     - ulc_top
+     - routed, ECO stage
+     - +81.8
+     - 0
+     - +18.9 (FF)
+     - 0
+     - 0
+     -
+     - 893 hold buffers added, 41 cells resized
 
 Outlines at RTL freeze
 ----------------------
