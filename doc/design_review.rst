@@ -62,8 +62,8 @@ First round
      - high
      - Running position from the absolute symbol number, compared modulo a power
        of two; width changes only at a resynchronization. S1 refines the moduli.
-     - run ``slot273`` (273 PRBs across a slot boundary); the generator also
-       builds ``slot189``, which is left out of the default set for time
+     - run ``slot273`` (273 PRBs across a slot boundary) in the sign-off set,
+       and ``slot189`` by ``make bench-slot189``, which ``make signoff`` runs
    * - R6
      - A core reset alone clears the read pointer while the write pointer stays,
        so stale words are read, and the pointer jump can be caught half changed.
@@ -158,9 +158,8 @@ Second round
        the symbol's own slope. The first estimate after a reset, made with a
        zero slope, is then right in phase as well.
      - model tests at 15 ns from the first and from the second DMRS symbol, run
-       ``estimate``, and a run with an RU at 15 ns of residual delay from the
-       first slot after a core reset, with that slot's combined output checked
-       exactly
+       ``estimate``, and RU 5 of run ``slot273`` at 15 ns of residual delay from
+       power-up, whose first estimate derotates the next slot, checked exactly
    * - S4
      - Positions repeat every 2048, so an RU about 20 us late looks 213 positions
        early and is combined with the wrong subcarriers.
