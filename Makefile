@@ -84,8 +84,10 @@ check-bumps:
 # each routed database, then the sign-off command runs on each level, with
 # its figures recorded in runs/signoff.csv, and the project's own checks,
 # the testbench runs outside the sign-off set, the hand-off views and the
-# generated tables and pictures follow. A step that fails stops the target;
-# its failure is the next work.
+# generated tables and pictures follow. A layout or sign-off step that fails
+# stops the target. The project's own checks and runs all run, even after one
+# fails, so that a listed miss still leaves the hand-off views, and the
+# target then fails with the names of those that failed.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 12
 
@@ -96,6 +98,9 @@ signoff:
 	$(MAKE) route-top
 	$(MAKE) check-bumps
 	$(SIGNOFF) run signoff/ulc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ulc_top
-	$(MAKE) checks check-fourstate check-flat-timing
-	$(MAKE) bench-slot189 bench-probes
-	$(MAKE) handoff tables pictures
+	@failed=""; \
+	for target in checks check-fourstate check-flat-timing bench-slot189 bench-probes; do \
+	  $(MAKE) -k $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) handoff tables pictures || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
