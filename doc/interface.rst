@@ -80,7 +80,12 @@ flush is ended on the core side as an errored frame.
 With the enable mask at 0 the top launches no read, so after a configuration
 reset alone the output carries no beat that is not combined data. Reads
 launched before the reset took effect complete, and their beats are sent as
-usual, rounded with the OUT_SHIFT that was set before the reset. After a
+usual, rounded with the OUT_SHIFT that was set before the reset. The reset
+clears the enable mask through the configuration domain's synchronizer, at
+most three ``clk_cfg`` edges after ``rst_cfg_n`` falls, so up to two reads
+can still be launched after the fall. With the six reads that the output's
+credits allow in flight, at most eight beats follow the fall of
+``rst_cfg_n``. After a
 pulse shorter than 32 ns a few of them can be rounded with the reset value
 of 3 instead. The output then stops, usually in mid-symbol, so the last beat
 of the cut symbol has ``cmb_tlast`` low. The partitions go on writing until

@@ -91,8 +91,10 @@ SHORT_RESET_PROBE = 18
 RESET_ALIGNED = 1 << 0
 RESET_IN_FLIGHT = 1 << 1
 
-# Beats of reads in flight that may still follow a configuration reset
-CFG_RESET_BEATS = 6
+# Beats that may still follow a configuration reset: six reads in flight,
+# which the output's credits allow, and two more that can be launched in the
+# three clk_cfg edges that the reset takes to clear the enable mask
+CFG_RESET_BEATS = 8
 
 # Both resets together, held for p core cycles and released on a chosen clk_cfg_phase
 OP_RESET_BOTH = 0x28
