@@ -48,7 +48,7 @@ Configuration reset
 
 The ``resets`` run used to drain the output
 without checking after the configuration reset. The testbench now judges
-every beat after ``rst_cfg_n`` falls. At most six beats may follow, each
+every beat after ``rst_cfg_n`` falls. At most six (now eight) beats may follow, each
 equal to the next beat of the model, and any further beat fails the run
 until CTRL enables the partitions again. The next slot is then checked
 exactly, as before. That segment now keeps OUT_SHIFT at its reset value
@@ -93,8 +93,17 @@ Not checked: the whole sign-off bench with a fixed RTL, so the 40 s budget
 is estimated (about 29 s, because ``resets`` and ``short_resets`` get
 shorter), coverage, mutants and gate-level runs. The partition's sign-off
 runs the same ``resets`` cases and fails there too until the RTL is fixed.
-The limit of six beats follows from the read latency and the read rate, and
-the interface specification does not state it for a configuration reset.
+The limit of six beats followed from the read latency and the read rate.
+The partition's sign-off at 2e2c975 then failed its gate-level runs
+``resets`` and ``short_resets`` from one random start state, with seven
+beats after the reset (``beat 00c9fde4fca1ff86 ... after the reset, beyond
+the 6 reads in flight``): a start state shifted the reset by a cycle
+against the read launches. The reset reaches the enable mask through the
+configuration domain's synchronizer, up to three ``clk_cfg`` edges after
+``rst_cfg_n`` falls, in which two more reads can start. The interface
+specification now states the limit as eight beats, and the cases carry it
+(835a4fc). The partition's final netlist then passed both runs from all
+three random starts.
 
 Both resets together
 --------------------
