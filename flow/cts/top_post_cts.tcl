@@ -107,26 +107,40 @@ puts [format "Gate %s: clk_cfg registers at %.1f ps" [$cfg_gate getName] [mean [
 
 # Delay the top's own tree to its target with a chain at its root, but
 # never past the latest register's limit: the tree's own skew puts its
-# latest register up to 30 ps after the mean, and the cap is on the latest
+# latest register up to 30 ps after the mean, and the cap is on the latest.
+# The root cell drives the whole tree, so a stronger cell adds less delay:
+# each step tries every root cell and keeps the one that lands nearest the
+# target within the limit.
 set top_latest $::env(LAYOUT_TOP_LATEST)
+set root_cells {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set arrivals [register_arrivals clk_core]
 puts [format "Top registers before the root delay: mean %.1f, latest %.1f ps over %d" \
   [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 set root_net $clock_root
 for { set round 0 } { $round < 12 && [mean $arrivals] < $top_target - 5 } { incr round } {
-  set shortfall [expr { $top_target - [mean $arrivals] }]
-  set master [expr { $shortfall > 25 ? "BUFx6f_ASAP7_75t_SL" : "BUFx3_ASAP7_75t_SL" }]
-  set out [spine_buffer $root_net $master [expr { $clock_x - 3 - 1.5 * $round }] [expr { $clock_y - 8 }] top_root]
+  set out [spine_buffer $root_net [lindex $root_cells 0] [expr { $clock_x - 3 - 1.5 * $round }] [expr { $clock_y - 8 }] top_root]
+  set inst [lindex $::spine_cells end]
   foreach iterm $tree_loads {
     $iterm disconnect
     $iterm connect $out
   }
-  refresh_timing
-  set arrivals [register_arrivals clk_core]
 
-  # Take the step back if it puts the latest register past its limit
-  if { [tcl::mathfunc::max {*}$arrivals] > $top_latest } {
-    set inst [lindex $::spine_cells end]
+  # Try each root cell
+  set best {}
+  foreach master $root_cells {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    refresh_timing
+    set trial [register_arrivals clk_core]
+    set trial_mean [mean $trial]
+    set trial_latest [tcl::mathfunc::max {*}$trial]
+    puts [format "  root delay %d with %s: mean %.1f, latest %.1f ps" $round $master $trial_mean $trial_latest]
+    if { $trial_latest <= $top_latest && ($best == {} || abs($trial_mean - $top_target) < [lindex $best 1]) } {
+      set best [list $master [expr { abs($trial_mean - $top_target) }]]
+    }
+  }
+
+  # Take the step back if no cell keeps the latest register within its limit
+  if { $best == {} } {
     foreach iterm $tree_loads {
       $iterm disconnect
       $iterm connect $root_net
@@ -136,11 +150,14 @@ for { set round 0 } { $round < 12 && [mean $arrivals] < $top_target - 5 } { incr
     odb::dbNet_destroy $out
     refresh_timing
     set arrivals [register_arrivals clk_core]
-    puts [format "Root delay %d (%s) left out: the latest register would pass %.0f ps" $round $master $top_latest]
+    puts [format "Root delay %d left out: every cell puts the latest register past %.0f ps" $round $top_latest]
     break
   }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  refresh_timing
+  set arrivals [register_arrivals clk_core]
   set root_net $out
-  puts [format "Top registers after root delay %d (%s): mean %.1f, latest %.1f ps" $round $master \
+  puts [format "Top registers after root delay %d (%s): mean %.1f, latest %.1f ps" $round [lindex $best 0] \
     [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
