@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set level $::env(DESIGN_NAME)
 set spef $::env(RESULTS_DIR)/5_3_eco.spef
 puts "ECO of $level: slew margin $::env(ECO_SLEW_MARGIN) %, capacitance margin $::env(ECO_CAP_MARGIN) %,\
-  setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps"
+  setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps,\
+  setup margin of the hold repair $::env(ECO_HOLD_SETUP_MARGIN) ps"
 
 # Time the routed database on extracted wires
 remove_fillers
@@ -33,8 +34,11 @@ if { [eco_below [eco_figures] setup $::env(ECO_SETUP_MARGIN)] } {
 } else {
   puts "Setup meets its margin at every corner"
 }
+
+# Hold buffers may not take setup below its own margin, because this
+# extraction reads some port paths up to 3.4 ps faster than sign-off's
 if { [eco_below [eco_figures] hold $::env(ECO_HOLD_MARGIN)] } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 } else {
   puts "Hold meets its margin at every corner"
 }
