@@ -340,6 +340,50 @@ this file give the cause and fix of each run that decided something.
      - 0
      -
      - 893 hold buffers added, 41 cells resized
+   * - 020
+     - 835a4fc
+     - ulc_port
+     - sign-off, whole run
+     - +1.0
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 45,073
+     - SIGNOFF PASS; run cut off in the project's checks
+   * - 020
+     - 835a4fc
+     - ulc_top
+     - sign-off, whole run
+     - +84.5
+     - 0
+     - +16.8 (FF)
+     - 0
+     - 0
+     - 22,293
+     - SIGNOFF PASS; skew across the levels 101.1 ps
+   * - 021
+     - f7e0f98, root delay and ECO margins not committed
+     - ulc_port
+     - routed, ECO hold margin 8 ps, setup margin 4 ps
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     -
+     - utilization 53.90%; sign-off slack only
+   * - 021
+     - f7e0f98, root delay not committed
+     - ulc_top
+     - routed, one BUFx12f of root delay
+     - +109.1
+     - 0
+     - +16.8 (FF)
+     -
+     -
+     -
+     - skew across the levels 83.4 ps; sign-off slack only
 
 Outlines at RTL freeze
 ----------------------
