@@ -43,6 +43,12 @@ if { [eco_below [eco_figures] hold $::env(ECO_HOLD_MARGIN)] } {
   puts "Hold meets its margin at every corner"
 }
 
+# Repair slew again where the hold repair asks for it: it slows drivers
+# down to add delay, and at the top some of them drive the long lanes
+if { $::env(ECO_REPAIR_AFTER_HOLD) } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+
 # Legalize only new and resized cells
 set changed [eco_changed_cells $cells_before [eco_cells $block]]
 set locked {}
