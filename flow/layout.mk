@@ -166,7 +166,7 @@ $(PORT_RESULTS)/5_2_route.odb: $(PORT_OUT)/stamps/route.stamp
 # Routed ECO: repair on extracted wires, legalize and reroute what changed,
 # then fill. Its database replaces the stock filler step's.
 ECO_INPUTS := $(wildcard $(LAYOUT_FLOW)/eco/*.tcl)
-PORT_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_MARGIN=4 ECO_REPAIR_AFTER_HOLD=0
+PORT_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_MARGIN=4 ECO_HOLD_REACH=0
 PORT_ECO_INPUTS := $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_port/route.mk $(ECO_INPUTS)
 
 $(PORT_OUT)/stamps/eco.stamp: $(PORT_ECO_INPUTS) FORCE
@@ -258,7 +258,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_OUT)/stamps/route.stamp
 	$(TOP_STAGE) do-5_2_route
 
 # Routed ECO, with the larger hold margin that shift mode needs
-TOP_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=0 ECO_REPAIR_AFTER_HOLD=1
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=0 ECO_HOLD_REACH=40
 TOP_ECO_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(TOP_VIEWS) $(ECO_INPUTS) $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 

@@ -12,7 +12,8 @@ set level $::env(DESIGN_NAME)
 set spef $::env(RESULTS_DIR)/5_3_eco.spef
 puts "ECO of $level: slew margin $::env(ECO_SLEW_MARGIN) %, capacitance margin $::env(ECO_CAP_MARGIN) %,\
   setup margin $::env(ECO_SETUP_MARGIN) ps, hold margin $::env(ECO_HOLD_MARGIN) ps,\
-  setup margin of the hold repair $::env(ECO_HOLD_SETUP_MARGIN) ps"
+  setup margin of the hold repair $::env(ECO_HOLD_SETUP_MARGIN) ps,\
+  reach of a hold cell $::env(ECO_HOLD_REACH) um"
 
 # Time the routed database on extracted wires
 remove_fillers
@@ -36,16 +37,32 @@ if { [eco_below [eco_figures] setup $::env(ECO_SETUP_MARGIN)] } {
 }
 
 # Hold buffers may not take setup below its own margin, because this
-# extraction reads some port paths up to 3.4 ps faster than sign-off's
+# extraction reads some port paths up to 3.4 ps faster than sign-off's.
 if { [eco_below [eco_figures] hold $::env(ECO_HOLD_MARGIN)] } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 } else {
   puts "Hold meets its margin at every corner"
 }
 
-# Repair slew again where the hold repair asks for it: it slows drivers
-# down to add delay, and at the top some of them drive the long lanes
-if { $::env(ECO_REPAIR_AFTER_HOLD) } {
+# At the top, no hold cell may drive a long wire: the hold repair turns
+# buffers on the long lanes into hold cells, which broke the slew limit
+# once routed. Such cells become plain buffers and keep their size, and
+# the repair pads their ends with hold buffers of its own.
+if { $::env(ECO_HOLD_REACH) > 0 } {
+  set kept {}
+  for { set round 0 } { $round < 4 } { incr round } {
+    set swapped [eco_unhold_long_drivers $block $::env(ECO_HOLD_REACH)]
+    puts "Hold cells on long wires made buffers, round $round: [llength $swapped]"
+    if { [llength $swapped] == 0 } {
+      break
+    }
+    lappend kept {*}$swapped
+    set_dont_touch [get_cells $kept]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+  }
+  if { [llength $kept] > 0 } {
+    unset_dont_touch [get_cells $kept]
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 

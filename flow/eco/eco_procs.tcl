@@ -47,6 +47,28 @@ proc eco_cells { block } {
   return $cells
 }
 
+# Make every hold cell that drives a wire longer than the reach a plain
+# buffer, and return their names
+proc eco_unhold_long_drivers { block reach } {
+  set dbu [$block getDbUnitsPerMicron]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^HB} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set box [$net getTermBBox]
+    if { double([$box getDX] + [$box getDY]) / $dbu > $reach } {
+      $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+      lappend swapped [$inst getName]
+    }
+  }
+  return $swapped
+}
+
 # Pins of every signal net
 proc eco_pins { block } {
   set pins {}

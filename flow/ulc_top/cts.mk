@@ -5,16 +5,18 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LAYOUT_PORT)/views/ulc_port_BC.lib
 
 # Latency plan (ps): spine to each partition pin, top registers, weight RAMs ahead of them
+# The latest top register may pass the 350 ps cap by 4 ps at the tree
+# stage, whose estimate read it 7.6 ps later than sign-off did (runs/021)
 export LAYOUT_SPINE_TARGET = 200
 export LAYOUT_SPINE_TOLERANCE = 7
 export LAYOUT_TOP_TARGET = 330
-export LAYOUT_TOP_LATEST = 350
+export LAYOUT_TOP_LATEST = 354
 export LAYOUT_RAM_LEAD_MIN = 30
 export LAYOUT_RAM_LEAD_MAX = 50
 export LAYOUT_CLOCK_SKEW = 20
 
 export CTS_CLUSTER_SIZE = 32
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(LAYOUT_FLOW)/cts/top_pre_cts.tcl
 export POST_CTS_TCL = $(LAYOUT_FLOW)/cts/top_post_cts.tcl
 
