@@ -14,6 +14,9 @@ PORT_TOOL_VARS = LAYOUT_CLOCK_BALANCE_TCL=$(LAYOUT_ROOT)/tools/layout_balance_cl
 # Clock tree of the top: the same bounds; the spine and block clocks are
 # wired by the stage's own hook, so the tree is not evened out again.
 # The hooks of the top's later stages source the router's own settings.
+# BUFx8 is left out of the top's tree: on one placement it took three
+# levels of the path to the latest flops, at up to 95 ps of slew, and the
+# tree came 43 ps later than on the placement before (runs/022).
 TOP_TOOL_VARS = LAYOUT_TOOL_TCL=$(LAYOUT_ROOT)/tools/layout_top_parts.tcl \
   CTS_ARGS="-max_skew 20 -max_slew 80 -sink_clustering_size 64 -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"
