@@ -384,6 +384,28 @@ this file give the cause and fix of each run that decided something.
      -
      -
      - skew across the levels 83.4 ps; sign-off slack only
+   * - 022
+     - 50aadba
+     - ulc_port
+     - sign-off, whole run
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     -
+     - SIGNOFF PASS
+   * - 022
+     - 50aadba
+     - ulc_top
+     - sign-off, whole run
+     - +109.6
+     - 0
+     - +16.9 (FF)
+     - 0
+     - 0
+     -
+     - SIGNOFF FAIL: four slew misses; tree 43 ps late
 
 Outlines at RTL freeze
 ----------------------
