@@ -286,24 +286,39 @@ Segment                                         Target
 ==============================================  ===============================
 spine, block pin to each partition's pin        200 ps, within 15 ps
 partition tree, ``clk_core`` pin to sinks       150 ps, within 20 ps
-top tree, block pin to top flops                330 ps mean, latest 338 ps
+top tree, block pin to top flops                330 ps mean, latest 350 ps
 ``clk_cfg`` gate and its registers              registers within 60 ps after the
                                                 top flops' mean, cap 420 ps
 weight RAM clock pins                           30 to 50 ps before the flops
                                                 that write them
 ==============================================  ===============================
 
-Every ``clk_core`` flop then lands between about 300 and 370 ps and the
-weight RAM clocks at 280 to 300 ps, so the skew across the levels stays
+Every ``clk_core`` flop then lands between about 300 and 390 ps and the
+weight RAM clocks at 280 to 310 ps, so the skew across the levels stays
 below its limit. The early RAM clocks give the RAM inputs part of
 their 50 ps hold time for free. The top's tree is built with 20 ps of skew and
 80 ps of slew at its leaves. The latest flops sit behind the weight
 FIFO's clock gates, and the wider slew brought them from 378 to 352 ps on
-a routed trial layout (runs/017). The tree is then delayed at its root
-until its mean reaches 330 ps, but never so far that its latest flop passes
-338 ps. With 30 ps of skew the tree came out faster by the tree stage's
-estimate but, on the routed layout, 125 ps apart between the gated and the
-free branches (runs/017).
+a routed trial layout (runs/017). With 30 ps of skew the tree came out
+faster by the tree stage's estimate but, on the routed layout, 125 ps apart
+between the gated and the free branches (runs/017).
+
+The tree builder is given BUFx12f, BUFx16f and BUFx24 only. With BUFx8
+as well, one placement got three levels of BUFx8 on the path to the latest
+flops, at up to 95 ps of slew, and a tree 43 ps later than the placement
+before it (runs/022).
+
+The tree is then delayed at its root until its mean reaches 330 ps, but
+never so far that its latest flop passes 354 ps by the tree stage's
+estimate, which read the latest flop 7.6 ps later than sign-off's
+parasitics did in run 021. The root cell drives the whole tree, so each
+step tries the buffers from BUFx3 to BUFx16f and keeps the one that lands
+nearest the target. One step adds 14 to 23 ps. The root delay matters
+across the levels, because the earliest top flops and the latest partition
+flops set the skew there: without it the top's flops began at 291.8 ps
+against the partitions' 392.9 ps, 101.1 ps apart (run 020). In run 023
+a root delay of one BUFx8 put the top's flops at 299.1 to 345.0 ps, 92.8 ps
+from the partitions' latest.
 
 The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
 (``u_clocks.u_cfg_gate``), so they take the ``clk_core`` tree's edges one
@@ -512,17 +527,17 @@ top die                                   586.44 x 292.68 um, 2.00:1, 171,640 um
 ========================================  ==================================================
 
 The requirements estimate about 207,000 cells for the block: 24,000 in
-each partition and 15,000 at the top. The block is 61% larger after
-synthesis and 80% larger after routing. Counts are of standard cells, with
-the macros aside. The routed counts leave out taps and fillers but include
-the clock trees, repair and hold buffers.
+each partition and 15,000 at the top. The block is 62% larger after
+synthesis and 84% larger after routing (run 023). Counts are of standard
+cells, with the macros aside. The routed counts leave out taps and fillers
+but include the clock trees, repair and hold buffers.
 
 =================================  ========  =========  =======  ==================
 Level                              Estimate  Synthesis  Routed   Runs
 =================================  ========  =========  =======  ==================
-partition                          24,000    40,173     43,568   runs/008, runs/016
-top                                15,000    12,019     24,688   runs/016
-block, 8 partitions and the top    207,000   333,403    373,232
+partition                          24,000    40,471     44,753   run 023
+top                                15,000    12,105     22,313   run 023
+block, 8 partitions and the top    207,000   335,873    380,337  run 023
 =================================  ========  =========  =======  ==================
 
 The ``cells`` figures of the locked sign-off limits (48,000 and 30,000)
@@ -532,50 +547,50 @@ synthesis settings alone can move a count by half.
 You can get the cells of each unit with ``make unit-cells``
 (tools/unit_cells.tcl). It synthesizes each level again with the same
 libraries, constraints and settings but with the borders of its units
-kept, and counts every unit with the modules below it. At dd5abee it gave
+kept, and counts every unit with the modules below it. At 2e2c975 it gave
 the figures below. The flat synthesis merges logic across the borders, so
-it comes out 417 cells (1.0%) smaller in the partition and 712 cells
-(5.9%) smaller at the top.
+it comes out 438 cells (1.1%) smaller in the partition and 636 cells
+(5.3%) smaller at the top.
 
 =====================  ======  =====  ==========
 Partition unit         Cells   Flops  Area (um2)
 =====================  ======  =====  ==========
-port_estimate          21,086  2,386     2,763.3
-port_derotate           5,831  1,071       816.5
-port_combine            4,789    906       702.1
-port_unpack             2,661    806       408.9
-port_fifo               2,002    411       263.5
-port_align              1,843    502       259.8
-port_regs               1,737    363       230.0
-port_ingress              322    150        52.9
+port_estimate          21,389  2,419     2,794.7
+port_derotate           5,871  1,071       816.0
+port_combine            4,797    906       703.4
+port_unpack             2,641    806       407.7
+port_fifo               2,007    411       264.3
+port_align              1,846    502       260.5
+port_regs               1,716    363       229.6
+port_ingress              323    150        52.8
 ulc_port itself           319    152        52.2
-sum of the units       40,590  6,747     5,549.1
-flat synthesis         40,173  6,665     5,510.5
+sum of the units       40,909  6,780     5,581.2
+flat synthesis         40,471  6,698     5,542.2
 =====================  ======  =====  ==========
 
 =====================  ======  =====  ==========
 Top unit               Cells   Flops  Area (um2)
 =====================  ======  =====  ==========
-top_sum                 2,575    769       412.3
-top_align               2,454    451       327.8
-top_weights             2,226    951       404.7
-top_cfg_core              931    190       126.1
-top_cfg, without core     702    213       101.4
-top_out                   854    414       165.5
-top_clocks                 55     14         7.3
-ulc_top itself          2,934  1,429       486.4
-sum of the units       12,731  4,431     2,031.4
-flat synthesis         12,019  4,407     1,992.8
+top_sum                 2,563    769       409.9
+top_align               2,471    459       329.7
+top_weights             2,219    951       404.0
+top_cfg_core              941    190       126.3
+top_cfg, without core     695    213       100.6
+top_out                   853    414       163.8
+top_clocks                 54     14         7.4
+ulc_top itself          2,945  1,432       487.9
+sum of the units       12,741  4,442     2,029.6
+flat synthesis         12,105  4,418     2,003.7
 =====================  ======  =====  ==========
 
-The estimator and the derotator alone take 26,917 cells, more than the
-partition's whole estimate, and 12,130 of them are the estimator's two
+The estimator and the derotator alone take 27,260 cells, more than the
+partition's whole estimate, and 12,119 of them are the estimator's two
 CORDIC angle units, which run two iterations a cycle. Flops make up 17% of
-the partition's cells, every one a scan flop after layout, and routing adds
-3,395 cells, 2,307 of them buffers. The top is under its estimate after
-synthesis, although 1,224 of its flops are the pipeline flops to and from
-the partitions (one copy for each), and the repeaters and hold buffers in
-its channels double its count after routing.
+the partition's cells, every one a scan flop after layout, and routing
+adds 4,282 cells, 2,087 of them hold buffers (run 023). The top is under
+its estimate after synthesis, although 1,224 of its flops are the pipeline
+flops to and from the partitions (one copy for each), and the repeaters
+and hold buffers in its channels double its count after routing.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
