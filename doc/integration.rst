@@ -12,7 +12,7 @@ Placing the block
 -----------------
 
 The outline is a rectangle of 586.44 x 292.68 um (171,639 um2, core
-584.28 x 290.52 um) in run 016, under the sign-off goal of 171,640 um2.
+584.28 x 290.52 um) in run 023, under the sign-off goal of 171,640 um2.
 The partitions (119.88 x 128.52 um each) sit in two rows of four, with a
 top column between partition columns 1 and 2. Partition ``u_portN`` is in
 column ``N / 2``, the south row for even ``N`` and the north row for odd
@@ -38,7 +38,7 @@ scan_in, scan_out [36:0]    west   per chain  tester
 over the column. The fronthaul pins, clock and reset of MAC port N lie
 under partition N, so the strips of ports 2k and 2k+1 lie under partition
 column k and the south edge keeps MAC port order. MAC port N feeds
-partition N and must carry RU N. In run 016's layout the signal pins are on
+partition N and must carry RU N. In run 023's layout the signal pins are on
 M5 on the north and south edges and on M4 on the east and west edges.
 
 Power
@@ -48,7 +48,7 @@ The block routes its signals on M2 to M7, and only M7 crosses a partition.
 The partitions bring their supplies out on M6, and the top joins those
 pins through M7 vias to its own grid of M7 straps on a 10.8 um pitch and
 M8 and M9 straps 2.0 um wide on 10.8 um. M8 and M9 carry power only (plan,
-section Routing and power). In run 016's layout the VDD and VSS pins of
+section Routing and power). In run 023's layout the VDD and VSS pins of
 the block are its M9 straps, so you feed the supply from above onto M9.
 The abstract blocks every layer that the block uses over its whole area,
 so your own wires must go around it.
@@ -60,13 +60,13 @@ set on the die's lower-left corner as follows:
 - VSS bumps at x = 50 + 50i and y = 50 + 50j um, 55 of them
 
 Each bump feeds the M9 straps of its rail under it at points 4 um apart,
-which gave 432 VDD and 320 VSS feed points on run 016's layout. If your
+which gave 432 VDD and 320 VSS feed points on run 023's layout. If your
 bumps differ in pitch or position, the drop given below does not apply,
 and the analysis must be run again with your feed points.
 
-In run 016 the block drew 306.1 mW at TT on the testbench's workload run
-(eight RUs at line rate), with each partition counted at the 33.0 mW of
-its own run. The static drop was 1.99% on VSS (13.9 mV) and 1.685% on VDD
+In run 023 the block drew 307.4 mW at TT on the testbench's workload run
+(eight RUs at line rate), with each partition counted at the 33.1 mW of
+its own run. The static drop was 2.00% on VSS (14.0 mV) and 1.69% on VDD
 (11.8 mV) against the top's share of 2.5%, and at most 0.29% inside the
 partition against its 0.5%. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the power and drop rest on
@@ -80,9 +80,9 @@ middle and then along the channel between the rows as a balanced trunk to
 every partition's ``clk_core`` pin, with 200 ps of spine planned to each.
 Each ``clk_rxN`` runs from its pin up its own column channel to partition
 N. The trees below are built to fixed latency targets (plan, section Clock
-latency plan), which put every ``clk_core`` register of both levels at
-about 300 to 370 ps after the pin, and the ``clk_cfg`` registers, one
-clock gate later, at about 330 to 350 ps.
+latency plan). In run 023 they put every ``clk_core`` register of both
+levels at 299 to 392 ps after the pin at SS, and the ``clk_cfg``
+registers, one clock gate later, at 352 to 381 ps.
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, not from the clock pin (plan, section Input capture,
@@ -170,29 +170,31 @@ Test
 
 Every flop is on one of 37 scan chains, and a chain holds flops of one
 clock only. Each chain has its own ``scan_in`` and ``scan_out`` bit. The
-lengths and polarity below are those of run 016's layouts, from the scan
+lengths and polarity below are those of run 023's layouts, from the scan
 chain reports of both levels. The scan flops have an inverted output only,
 so a chain of an odd number of flops inverts its data.
 
 ===============  ==========  ===================================  ======  ========
 Chains           Level       Clock                                Flops   Data
 ===============  ==========  ===================================  ======  ========
-4k, 4k+1         partition   ``clk_core``                         2,060   kept
-4k+2             partition   ``clk_core``                         2,058   kept
+4k, 4k+1         partition   ``clk_core``                         2,071   inverted
+4k+2             partition   ``clk_core``                         2,069   inverted
 4k+3             partition   ``clk_rxk``                          487     inverted
-32, 33           top         ``clk_core``                         1,378   kept
-34               top         ``clk_core``                         1,377   inverted
+32, 33           top         ``clk_core``                         1,382   kept
+34               top         ``clk_core``                         1,380   kept
 35, 36           top         ``clk_cfg``, ``clk_core`` in shift   137     inverted
 ===============  ==========  ===================================  ======  ========
 
-The chains are ordered by placement, so their lengths and polarity can
-change with every layout, and the layout's scan chain report gives them.
+The chains are ordered by placement, and the top's chains are ordered
+again by clock leaf once the tree is built, so their lengths and polarity
+can change with every layout. The layout's scan chain report gives them.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run every clock
 (``clk_core`` and ``clk_rx0`` to ``clk_rx7``) at 100 MHz. ``scan_en`` opens
 the clock gates of the register banks, and ``test_mode`` opens the
 ``clk_cfg`` gate and bypasses the reset synchronizers, so a reset pin then
-reaches its flops directly and must be held steady while you shift. ``scan_in`` and ``scan_out`` each have 300 ps outside, counted
+reaches its flops directly and must be held steady while you shift.
+``scan_in`` and ``scan_out`` each have 300 ps outside, counted
 from the mean arrival of the chain's clock at its registers. In functional
 mode the scan outputs carry the last flop of each chain and must not be
 sampled, and the scan inputs are not read.
@@ -339,20 +341,19 @@ latency) come from the RTL and do not depend on these models.
 What was not checked
 --------------------
 
-The figures on this page come from run 016, at commit dd5abee, in which
-``clk_cfg`` was still made by a divider flop and a clock mux. The clock
-gate that replaced them has been judged at the clock tree stage only
-(run 017). Its routed insertion delay and its timing in shift will come
-from the next sign-off run, which this page does not yet cover. In run 016
-the ``clk_cfg`` registers were over their 420 ps insertion cap (Sign-off
-tables). The project's front page (Rigging-ULC), section Known weaknesses,
-lists every open item. These concern integration:
+The figures on this page come from run 023, the sign-off of record at
+commit 7339fa9 (release 1.0), in which both levels gave SIGNOFF PASS. The
+project's front page (Rigging-ULC), section Known weaknesses, lists every
+open item. These concern integration:
 
 - DRC ran on the windows that the sign-off command draws, 354 of the top's
-  1,770 and 36 of the partition's 156 in run 016, and the rest were not
-  checked. Markers in rules that stock blocks break as well were not
-  judged (289,342 markers in 14 rules at the top, 17,483 in 11 rules in
-  the partition, run 016).
+  1,770 and 36 of the partition's 156, and the rest were not checked.
+  Markers in rules that stock blocks break as well were not judged
+  (286,506 markers in 14 rules at the top, 17,941 in 12 rules in the
+  partition).
+- The ``clk_cfg`` registers come up to 67.2 ps after the mean of the
+  top's ``clk_core`` flops at SS, against the plan's 60 ps. Sign-off's
+  setup and hold between the two clocks pass.
 - The SRAM macros have no layout, so DRC and LVS took them as their LEF
   pins.
 - LVS is only sign-off's connectivity check, because ASAP7 has no LVS deck.
@@ -369,8 +370,8 @@ lists every open item. These concern integration:
   crossings between ``clk_rxN`` and ``clk_core`` were checked for their
   structure only.
 - The top's insertion and skew rest on one layout. The tree builder's
-  result moved by up to 30 ps between placements that differed only in
-  small floorplan changes (run 013), so take the insertion for your tree
+  result moved by 43 ps between placements that differed only in the
+  partition's timing views (run 022), so take the insertion for your tree
   from the Sign-off tables of the layout that you receive.
 - Only the functional and shift modes are constrained. A capture cycle
   (``test_mode`` at 1, ``scan_en`` at 0) is not timed, and the project
