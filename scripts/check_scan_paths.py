@@ -11,6 +11,7 @@ import sys
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 SCAN_ENABLE = "scan_en"
+TEST_MODE = "test_mode"
 
 # Output pins of the ASAP7 cells and of the SRAM models, from their LEF views
 CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "H", "L", "GCLK"}
@@ -674,14 +675,14 @@ def check_scan_inputs(netlist, top, report):
     return not faults
 
 
-def check_scan_enables(netlist, top, report):
+def check_scan_enables(netlist, top, report, test_mode_gates=()):
     walk = BackwardWalk(netlist, ())
     counts = count_instances(netlist, top)
     faults = []
     pins = collections.Counter()
-    enable = (SCAN_ENABLE, None)
+    found_gates = set()
 
-    def resolve(path, bit, inversions):
+    def resolve(path, bit, inversions, enable):
         # Follow a port of a partition up to the top and return the total inversions
         if not path:
             if bit != enable:
@@ -689,14 +690,14 @@ def check_scan_enables(netlist, top, report):
             return inversions, None
         parent, instance = path[-1]
         if bit != enable:
-            return None, "%s/port %s is not %s" % (instance.name, bit_name(bit), SCAN_ENABLE)
+            return None, "%s/port %s is not %s" % (instance.name, bit_name(bit), enable[0])
         net = instance.pins.get(bit)
         if net is None:
             return None, "%s/port %s is unconnected" % (instance.name, bit_name(bit))
         outer = walk.run(parent, net)
         if outer[0] != "port":
             return None, outer[1]
-        return resolve(path[:-1], outer[1], inversions + outer[2])
+        return resolve(path[:-1], outer[1], inversions + outer[2], enable)
 
     def visit(path, module):
         prefix = "".join("%s/" % instance.name for _, instance in path)
@@ -707,22 +708,31 @@ def check_scan_enables(netlist, top, report):
             if net is None:
                 faults.append("%s%s (%s) has no SE connection" % (prefix, instance.name, instance.master))
                 continue
+            # A gate named as a test-mode gate must follow test_mode instead
+            name = prefix + instance.name
+            enable = (SCAN_ENABLE, None)
+            if kind == "ICG" and name in test_mode_gates:
+                enable = (TEST_MODE, None)
+                found_gates.add(name)
             result = walk.run(module, net)
             if result[0] != "port":
-                faults.append("%s%s.SE: %s" % (prefix, instance.name, result[1]))
+                faults.append("%s.SE: %s" % (name, result[1]))
                 continue
-            inversions, fault = resolve(path, result[1], result[2])
+            inversions, fault = resolve(path, result[1], result[2], enable)
             if fault:
-                faults.append("%s%s.SE: %s" % (prefix, instance.name, fault))
+                faults.append("%s.SE: %s" % (name, fault))
             elif inversions % 2:
-                faults.append("%s%s.SE: %d inversions from %s" % (prefix, instance.name, inversions, SCAN_ENABLE))
+                faults.append("%s.SE: %d inversions from %s" % (name, inversions, enable[0]))
         for instance in module.instances:
             if instance.master in netlist.modules:
                 visit(path + [(module, instance)], netlist.modules[instance.master])
 
     visit([], top)
-    report("item 2: %d SE pins (%d SDF, %d ICG) in %d module instances follow %s, %d faults"
-           % (pins["SDF"] + pins["ICG"], pins["SDF"], pins["ICG"], sum(counts.values()), SCAN_ENABLE, len(faults)), faults)
+    for name in sorted(set(test_mode_gates) - found_gates):
+        faults.append("%s: no such clock gate, so it cannot follow %s" % (name, TEST_MODE))
+    report("item 2: %d SE pins (%d SDF, %d ICG) in %d module instances follow %s, %d of them %s, %d faults"
+           % (pins["SDF"] + pins["ICG"], pins["SDF"], pins["ICG"], sum(counts.values()), SCAN_ENABLE,
+              len(found_gates), TEST_MODE, len(faults)), faults)
     return not faults and pins["SDF"] > 0
 
 
@@ -750,6 +760,8 @@ def main():
     parser.add_argument("--top-module", default="ulc_top")
     parser.add_argument("--port-module", default="ulc_port")
     parser.add_argument("--max-lines", type=int, default=20, help="faults listed per item")
+    parser.add_argument("--test-mode-gate", action="append", default=[],
+                        help="clock gate, by its full instance name, whose SE must follow test_mode")
     arguments = parser.parse_args()
 
     def report(line, faults):
@@ -807,7 +819,7 @@ def main():
                     raise CheckError("%s: %s has pins %s that the Liberty does not list" % (instance.line, instance.name, " ".join(extra)))
 
         passed = check_scan_inputs(netlist, top, report)
-        passed = check_scan_enables(netlist, top, report) and passed
+        passed = check_scan_enables(netlist, top, report, arguments.test_mode_gate) and passed
         passed = check_scan_outputs(netlist, top, report) and passed
     except (CheckError, OSError, UnicodeDecodeError) as error:
         print("error: %s" % error)

@@ -147,9 +147,14 @@ check-scan-top: $(CHECKS_OUT)/scan/ulc_top.v $(CHECKS_OUT)/scan/ulc_port.v $(CHE
 # Proof of the functional-mode scan exceptions on the routed netlists
 CHECK_SEQ_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_*.lib*))
 
+# The clk_cfg gate makes a clock, so test_mode holds it open through shift
+# and capture alike; every other gate and scan flop follows scan_en
+CHECK_TEST_MODE_GATES ?= \\u_clocks.u_cfg_gate.u_icg
+
 check-scan-paths:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/check_scan_paths.py --top-netlist $(CHECK_TOP_NETLIST) \
-	  --port-netlist $(CHECK_PORT_NETLIST) $(addprefix --liberty ,$(CHECK_SEQ_LIBS))
+	  --port-netlist $(CHECK_PORT_NETLIST) $(addprefix --liberty ,$(CHECK_SEQ_LIBS)) \
+	  $(addprefix --test-mode-gate ,$(CHECK_TEST_MODE_GATES))
 
 # Hold, hold buffer and clock tables of the sign-off runs
 # Give the commit that the runs were made from. The generator fails when the
