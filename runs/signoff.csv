@@ -3,33 +3,33 @@ ulc_port,bench_cycles,17433
 ulc_port,bench_cycles_per_subcarrier,4
 ulc_port,bench_estimate_latency_cycles,31
 ulc_port,bench_read_latency_cycles,18
-ulc_port,cell_area_um2,6288.46
+ulc_port,cell_area_um2,6378.5
 ulc_port,core_area_um2,14875.1
 ulc_port,die_area_um2,15407
-ulc_port,excepted_endpoints,2964
+ulc_port,excepted_endpoints,2966
 ulc_port,exceptions,22
-ulc_port,hold_slack_ns,0.00557
+ulc_port,hold_slack_ns,0.005012
 ulc_port,max_delays_ns,3.9412
 ulc_port,period_ns,0.9412
-ulc_port,power_mw,32.9611
-ulc_port,setup_slack_ns,0.009005
-ulc_port,synth_cells,40173
-ulc_port,timed_endpoints,27354
-ulc_port,wire_length_um,173506
+ulc_port,power_mw,33.0959
+ulc_port,setup_slack_ns,0.004302
+ulc_port,synth_cells,40471
+ulc_port,timed_endpoints,27485
+ulc_port,wire_length_um,170960
 ulc_top,bench_cycles,17433
 ulc_top,bench_cycles_per_subcarrier,4
 ulc_top,bench_estimate_latency_cycles,31
 ulc_top,bench_read_latency_cycles,18
-ulc_top,cell_area_um2,3313.1
+ulc_top,cell_area_um2,3187.83
 ulc_top,core_area_um2,169745
 ulc_top,die_area_um2,171639
-ulc_top,excepted_endpoints,1464
-ulc_top,exceptions,15
-ulc_top,hold_slack_ns,0.017674
+ulc_top,excepted_endpoints,1470
+ulc_top,exceptions,14
+ulc_top,hold_slack_ns,0.017486
 ulc_top,max_delays_ns,8.9412
 ulc_top,period_ns,0.9412
-ulc_top,power_mw,306.105
-ulc_top,setup_slack_ns,0.0887
-ulc_top,synth_cells,12019
-ulc_top,timed_endpoints,21264
-ulc_top,wire_length_um,677987
+ulc_top,power_mw,307.372
+ulc_top,setup_slack_ns,0.088878
+ulc_top,synth_cells,12105
+ulc_top,timed_endpoints,21310
+ulc_top,wire_length_um,653527
