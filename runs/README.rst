@@ -406,6 +406,28 @@ this file give the cause and fix of each run that decided something.
      - 0
      -
      - SIGNOFF FAIL: four slew misses; tree 43 ps late
+   * - 023
+     - 7339fa9
+     - ulc_port
+     - sign-off of record, whole run
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 44,753
+     - SIGNOFF PASS
+   * - 023
+     - 7339fa9
+     - ulc_top
+     - sign-off of record, whole run
+     - +88.9
+     - 0
+     - +17.5 (FF)
+     - 0
+     - 0
+     - 22,313
+     - SIGNOFF PASS; clk_cfg 67.2 ps after the clk_core mean (plan 60)
 
 Outlines at RTL freeze
 ----------------------
