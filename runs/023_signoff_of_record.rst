@@ -87,12 +87,12 @@ clock tree                  see below; ``clk_cfg`` 67.2 ps after the            
 scan shift                  4 chains of the partition and 37 of the top shift   pass
 scan paths                  the ``clk_cfg`` gate's SE reaches ``test_mode``     fail
 four-state reset            every control output 0 or 1 for 400 cycles          pass
-flat timing                 SS: every clock pair met, ``clk_core`` setup       pass at SS
+flat timing                 SS: every clock pair met, ``clk_core`` setup        pass, SS
                             +29.1 ps and hold +27.5 ps; FF: not finished
 189-PRB slot boundary       ``slot189`` passed after 137,655 core cycles        pass
 hierarchy probes            estimate latency 31 in ``workload``, 53 in          pass,
                             ``recovery``; three assertions hold                 53 open
-hand-off views              26 views of both levels in                        pass
+hand-off views              26 views of both levels in                          pass
                             build/handoff/manifest.txt
 tables, pictures            written                                             pass
 ==========================  ==================================================  ========
