@@ -88,7 +88,10 @@ scan shift                  4 chains of the partition and 37 of the top shift   
 scan paths                  the ``clk_cfg`` gate's SE reaches ``test_mode``     fail
 four-state reset            every control output 0 or 1 for 400 cycles          pass
 flat timing                 SS: every clock pair met, ``clk_core`` setup        pass, SS
-                            +29.1 ps and hold +27.5 ps; FF: not finished
+                            +29.1 ps and hold +27.5 ps; FF: hold +10.4 ps
+                            (``clk_core``), +18.5 (``clk_cfg``), +14.7
+                            (``clk_rx``), pairs between ``clk_core`` and
+                            ``clk_cfg`` not finished
 189-PRB slot boundary       ``slot189`` passed after 137,655 core cycles        pass
 hierarchy probes            estimate latency 31 in ``workload``, 53 in          pass,
                             ``recovery``; three assertions hold                 53 open
