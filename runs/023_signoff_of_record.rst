@@ -127,7 +127,8 @@ gate is named instead. The whole ``make signoff`` was not run again after
 that change.
 
 The hierarchy probes, the 189-PRB run, the hand-off, the tables, the
-pictures and flat timing at FF were also started by hand in the run's
-checkout while its flat timing ran, on the same build, because the
-session's time was running out. The figures above are from those runs
-where the run's own steps had not yet reached them.
+pictures and flat timing at FF were also run apart, in the run's checkout
+and on the same build, while the run's own flat timing went on, because
+the run would not have reached them in the time available. The figures
+above are from those runs where the run's own steps had not yet reached
+them.
