@@ -14,7 +14,7 @@ for the ``clk_cfg`` gate. Both are described below.
 The run started at 16:00. The partition was built and signed off by
 16:27, the top was routed by 16:35 and signed off at 17:31, 58 minutes of
 which the DRC deck took most, and the project's checks then ran in turn.
-Flat timing took 23 minutes at SS. CI (``.ci/run``) ran from a
+Flat timing took 23 minutes at SS and 24 at FF. CI (``.ci/run``) ran from a
 fresh clone of 65abe00 with an empty HOME beside the top's sign-off and
 passed 9 steps of 9 in 25 minutes. 65abe00 differs from 7339fa9 only in
 runs/.
@@ -87,11 +87,10 @@ clock tree                  see below; ``clk_cfg`` 67.2 ps after the            
 scan shift                  4 chains of the partition and 37 of the top shift   pass
 scan paths                  the ``clk_cfg`` gate's SE reaches ``test_mode``     fail
 four-state reset            every control output 0 or 1 for 400 cycles          pass
-flat timing                 SS: every clock pair met, ``clk_core`` setup        pass, SS
+flat timing                 SS: every clock pair met, ``clk_core`` setup        pass
                             +29.1 ps and hold +27.5 ps; FF: hold +10.4 ps
-                            (``clk_core``), +18.5 (``clk_cfg``), +14.7
-                            (``clk_rx``), pairs between ``clk_core`` and
-                            ``clk_cfg`` not finished
+                            (``clk_core``), +18.5 (``clk_cfg`` and between
+                            it and ``clk_core``), +14.7 (``clk_rx``)
 189-PRB slot boundary       ``slot189`` passed after 137,655 core cycles        pass
 hierarchy probes            estimate latency 31 in ``workload``, 53 in          pass,
                             ``recovery``; three assertions hold                 53 open
