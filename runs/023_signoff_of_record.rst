@@ -130,4 +130,5 @@ pictures and flat timing at FF were also run apart, in the run's checkout
 and on the same build, while the run's own flat timing went on, because
 the run would not have reached them in the time available. The figures
 above are from those runs where the run's own steps had not yet reached
-them.
+them. Once they had all passed, the run itself was stopped in its flat
+timing at FF, so its closing list of failed steps was not printed.
