@@ -27,15 +27,21 @@ proc spine_buffer { from master x y prefix } {
   return $net
 }
 
-# Buffers along a path of corner points, at most step um apart
-proc spine_path { from points master prefix step } {
+# Buffers along a path of corner points, at most step um apart. With
+# open_end the last wire drives the load itself, without a buffer at its end.
+proc spine_path { from points master prefix step { open_end 0 } } {
   set net $from
   lassign [lindex $points 0] x y
-  foreach point [lrange $points 1 end] {
+  set corners [lrange $points 1 end]
+  foreach point $corners {
     lassign $point next_x next_y
     set length [expr { abs($next_x - $x) + abs($next_y - $y) }]
     set count [expr { max(1, int(ceil($length / $step))) }]
-    for { set index 1 } { $index <= $count } { incr index } {
+    set buffers $count
+    if { $open_end && $point eq [lindex $corners end] } {
+      set buffers [expr { $count - 1 }]
+    }
+    for { set index 1 } { $index <= $buffers } { incr index } {
       set at_x [expr { $x + ($next_x - $x) * $index / double($count) }]
       set at_y [expr { $y + ($next_y - $y) * $index / double($count) }]
       set net [spine_buffer $net $master $at_x $at_y $prefix]

@@ -91,6 +91,8 @@ refresh_timing
 # Clock the gate of clk_cfg from the clock root by a path of its own, so
 # that the gated clock reaches its registers with the core registers. The
 # path starts at the clock root and is built before any latency is tuned.
+# Its last wire drives the gate directly: a buffer at the gate itself only
+# added a stage of about 18 ps to every clk_cfg register.
 # Hung on the port net itself, its long first wire delayed every clock pin
 # behind the port by about 60 ps, spine and top tree alike.
 set cfg_source [$block findITerm [get_full_name [lindex [get_property [get_clocks clk_cfg] sources] 0]]]
@@ -98,7 +100,7 @@ set cfg_gate [$cfg_source getInst]
 set cfg_gate_clock [$cfg_gate findITerm CLK]
 lassign [pin_point $cfg_gate_clock] gate_x gate_y
 set end [spine_path $clock_root [list [list $clock_x [expr { $clock_y - 10 }]] [list $gate_x [expr { $clock_y - 10 }]] \
-  [list $gate_x $gate_y]] $trunk_cell cfg_gate 90.0]
+  [list $gate_x $gate_y]] $trunk_cell cfg_gate 90.0 1]
 $cfg_gate_clock connect $end
 
 set_dont_touch [get_cells [$cfg_gate getName]]
