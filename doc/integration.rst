@@ -12,7 +12,7 @@ Placing the block
 -----------------
 
 The outline is a rectangle of 586.44 x 292.68 um (171,639 um2, core
-584.28 x 290.52 um) in run 023, under the sign-off goal of 171,640 um2.
+584.28 x 290.52 um) in run 026, under the sign-off goal of 171,640 um2.
 The partitions (119.88 x 128.52 um each) sit in two rows of four, with a
 top column between partition columns 1 and 2. Partition ``u_portN`` is in
 column ``N / 2``, the south row for even ``N`` and the north row for odd
@@ -38,7 +38,7 @@ scan_in, scan_out [36:0]    west   per chain  tester
 over the column. The fronthaul pins, clock and reset of MAC port N lie
 under partition N, so the strips of ports 2k and 2k+1 lie under partition
 column k and the south edge keeps MAC port order. MAC port N feeds
-partition N and must carry RU N. In run 023's layout the signal pins are on
+partition N and must carry RU N. In run 026's layout the signal pins are on
 M5 on the north and south edges and on M4 on the east and west edges.
 
 Power
@@ -48,7 +48,7 @@ The block routes its signals on M2 to M7, and only M7 crosses a partition.
 The partitions bring their supplies out on M6, and the top joins those
 pins through M7 vias to its own grid of M7 straps on a 10.8 um pitch and
 M8 and M9 straps 2.0 um wide on 10.8 um. M8 and M9 carry power only (plan,
-section Routing and power). In run 023's layout the VDD and VSS pins of
+section Routing and power). In run 026's layout the VDD and VSS pins of
 the block are its M9 straps, so you feed the supply from above onto M9.
 The abstract blocks every layer that the block uses over its whole area,
 so your own wires must go around it.
@@ -60,11 +60,11 @@ set on the die's lower-left corner as follows:
 - VSS bumps at x = 50 + 50i and y = 50 + 50j um, 55 of them
 
 Each bump feeds the M9 straps of its rail under it at points 4 um apart,
-which gave 432 VDD and 320 VSS feed points on run 023's layout. If your
+which gave 432 VDD and 320 VSS feed points on run 026's layout. If your
 bumps differ in pitch or position, the drop given below does not apply,
 and the analysis must be run again with your feed points.
 
-In run 023 the block drew 307.4 mW at TT on the testbench's workload run
+In run 026 the block drew 307.3 mW at TT on the testbench's workload run
 (eight RUs at line rate), with each partition counted at the 33.1 mW of
 its own run. The static drop was 2.00% on VSS (14.0 mV) and 1.69% on VDD
 (11.8 mV) against the top's share of 2.5%, and at most 0.29% inside the
@@ -80,9 +80,9 @@ middle and then along the channel between the rows as a balanced trunk to
 every partition's ``clk_core`` pin, with 200 ps of spine planned to each.
 Each ``clk_rxN`` runs from its pin up its own column channel to partition
 N. The trees below are built to fixed latency targets (plan, section Clock
-latency plan). In run 023 they put every ``clk_core`` register of both
-levels at 299 to 392 ps after the pin at SS, and the ``clk_cfg``
-registers, one clock gate later, at 352 to 381 ps.
+latency plan). In run 026 they put every ``clk_core`` register of both
+levels at 299 to 389 ps after the pin at SS, and the ``clk_cfg``
+registers, one clock gate later, at 335 to 361 ps.
 
 Every port budget counts from the mean arrival of the port's clock at the
 block's registers, not from the clock pin (plan, section Input capture,
@@ -170,7 +170,7 @@ Test
 
 Every flop is on one of 37 scan chains, and a chain holds flops of one
 clock only. Each chain has its own ``scan_in`` and ``scan_out`` bit. The
-lengths and polarity below are those of run 023's layouts, from the scan
+lengths and polarity below are those of run 026's layouts, from the scan
 chain reports of both levels. The scan flops have an inverted output only,
 so a chain of an odd number of flops inverts its data.
 
@@ -341,19 +341,16 @@ latency) come from the RTL and do not depend on these models.
 What was not checked
 --------------------
 
-The figures on this page come from run 023, the sign-off of record at
-commit 7339fa9 (release 1.0), in which both levels gave SIGNOFF PASS. The
+The figures on this page come from run 026, the sign-off of record at
+commit 398c550 (release 1.1), in which both levels gave SIGNOFF PASS. The
 project's front page (Rigging-ULC), section Known weaknesses, lists every
 open item. These concern integration:
 
 - DRC ran on the windows that the sign-off command draws, 354 of the top's
   1,770 and 36 of the partition's 156, and the rest were not checked.
   Markers in rules that stock blocks break as well were not judged
-  (286,506 markers in 14 rules at the top, 17,941 in 12 rules in the
+  (286,536 markers in 14 rules at the top, 17,941 in 12 rules in the
   partition).
-- The ``clk_cfg`` registers come up to 67.2 ps after the mean of the
-  top's ``clk_core`` flops at SS, against the plan's 60 ps. Sign-off's
-  setup and hold between the two clocks pass.
 - The SRAM macros have no layout, so DRC and LVS took them as their LEF
   pins.
 - LVS is only sign-off's connectivity check, because ASAP7 has no LVS deck.

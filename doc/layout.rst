@@ -1,7 +1,7 @@
 Layout pictures
 ===============
 
-These pictures show the routed layouts of run 023. Every power strap and
+These pictures show the routed layouts of run 026. Every power strap and
 rail is left out, because the M8 and M9 mesh of the top and the M5 and M6
 straps of the partition would cover the cells and macros under them. Signal
 wires are drawn in light grey, the placed logic cells in blue and each macro
@@ -47,7 +47,7 @@ pixels wide and wires 1.6 pixels wide, whatever their real size.
 =========  ====  =======  =====  ===========================================
 Clock      Nets  Buffers  Sinks  Block pins among the sinks
 =========  ====  =======  =====  ===========================================
-clk_core   341   340      4,429  8 partition ``clk_core`` pins, 3 RAM clocks
+clk_core   340   339      4,429  8 partition ``clk_core`` pins, 3 RAM clocks
 clk_cfg    44    43       274    none
 =========  ====  =======  =====  ===========================================
 
@@ -61,7 +61,7 @@ Drawing the pictures
 You can redraw every picture into ``doc/`` from the routed layouts with
 ``make pictures``. It reads ``build/`` unless you give another folder as
 ``BUILD=...``, and it never starts a layout stage. The scripts use
-KLayout's Python module and took about 50 s on one core for run 023.
+KLayout's Python module and took about 56 s on one core for run 026.
 A script stops with an error if an input is missing, if a level does not
 hold the expected macros and partitions, or if a clock tree has a net
 without routing.

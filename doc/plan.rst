@@ -316,8 +316,8 @@ step tries the buffers from BUFx3 to BUFx16f and keeps the one that lands
 nearest the target. One step adds 14 to 23 ps. The root delay matters
 across the levels, because the earliest top flops and the latest partition
 flops set the skew there: without it the top's flops began at 291.8 ps
-against the partitions' 392.9 ps, 101.1 ps apart (run 020). In run 023
-a root delay of one BUFx8 put the top's flops at 299.1 to 345.0 ps, 92.8 ps
+against the partitions' 392.9 ps, 101.1 ps apart (run 020). In run 026
+a root delay of one BUFx8 put the top's flops at 298.8 to 343.6 ps, 90.0 ps
 from the partitions' latest.
 
 The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
@@ -325,9 +325,13 @@ The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
 gate later. The gate is fed from the clock root by a branch of its own and
 is kept off the ``clk_core`` tree while that tree is built, because the
 tree builder balances every branch behind a gate against the rest and
-would otherwise delay the top flops to the gated registers. The
-``clk_cfg`` registers then land at about 330 to 350 ps, under their
-420 ps cap.
+would otherwise delay the top flops to the gated registers. The branch
+places a BUFx16f every 90 um and ends in a wire that drives the gate
+directly. A buffer on the gate itself would add a stage of about 18 ps
+with nothing to drive, and with it the latest ``clk_cfg`` register came
+67.2 ps after the top flops' mean at SS (run 023). Without it the
+``clk_cfg`` registers land at 334.8 to 361.1 ps, 47.1 ps after that mean
+(run 026).
 
 Input capture
 ~~~~~~~~~~~~~
@@ -528,16 +532,16 @@ top die                                   586.44 x 292.68 um, 2.00:1, 171,640 um
 
 The requirements estimate about 207,000 cells for the block: 24,000 in
 each partition and 15,000 at the top. The block is 62% larger after
-synthesis and 84% larger after routing (run 023). Counts are of standard
+synthesis and 84% larger after routing (run 026). Counts are of standard
 cells, with the macros aside. The routed counts leave out taps and fillers
 but include the clock trees, repair and hold buffers.
 
 =================================  ========  =========  =======  ==================
 Level                              Estimate  Synthesis  Routed   Runs
 =================================  ========  =========  =======  ==================
-partition                          24,000    40,471     44,753   run 023
-top                                15,000    12,105     22,313   run 023
-block, 8 partitions and the top    207,000   335,873    380,337  run 023
+partition                          24,000    40,471     44,753   run 026
+top                                15,000    12,105     22,434   run 026
+block, 8 partitions and the top    207,000   335,873    380,458  run 026
 =================================  ========  =========  =======  ==================
 
 The ``cells`` figures of the locked sign-off limits (48,000 and 30,000)
@@ -587,7 +591,7 @@ The estimator and the derotator alone take 27,260 cells, more than the
 partition's whole estimate, and 12,119 of them are the estimator's two
 CORDIC angle units, which run two iterations a cycle. Flops make up 17% of
 the partition's cells, every one a scan flop after layout, and routing
-adds 4,282 cells, 2,087 of them hold buffers (run 023). The top is under
+adds 4,282 cells, 2,087 of them hold buffers (run 026). The top is under
 its estimate after synthesis, although 1,224 of its flops are the pipeline
 flops to and from the partitions (one copy for each), and the repeaters
 and hold buffers in its channels double its count after routing.

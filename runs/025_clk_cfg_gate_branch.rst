@@ -51,8 +51,8 @@ across the levels (ps)              76.4                 76.4                 86
 top hold buffers                                                              5.70% (2,678 cells)
 ==================================  ===================  ===================  ===================
 
-The ``clk_core`` tree is the same cell for cell before and after, since
-the ``clk_cfg`` branch is built apart from it. At the tree stage the top
+The ``clk_core`` arrivals are the same before and after, since the
+``clk_cfg`` branch is built apart from that tree. At the tree stage the top
 flops' latest arrival (382.9 ps) exceeds the 350 ps cap on placement
 parasitics only, as it did in every run before; routed, it is 339.5 ps.
 The flow's ECO stage on the routed trial left setup at +65.9 ps (SS) and

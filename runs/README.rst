@@ -428,6 +428,63 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 22,313
      - SIGNOFF PASS; clk_cfg 67.2 ps after the clk_core mean (plan 60)
+   * - 024
+     - 306f07e
+     - ulc_port
+     - sign-off, whole run
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 44,753
+     - SIGNOFF PASS; same as run 023
+   * - 024
+     - 306f07e
+     - ulc_top
+     - sign-off, whole run
+     - +88.9
+     - 0
+     - +17.5 (FF)
+     - 0
+     - 0
+     - 22,313
+     - SIGNOFF PASS; same as run 023; every project check but the clk_cfg
+       lag passed
+   * - 025
+     - 3e0eaef
+     - ulc_top
+     - routed trial, four threads, clk_cfg branch without a buffer at the gate
+     - +65.9 (flow)
+     - 0
+     - +17.6 (FF, flow)
+     -
+     -
+     - 22,434
+     - clk_cfg lag 63.7 -> 47.0 ps at the tree stage, 37.5 routed
+   * - 026
+     - 398c550
+     - ulc_port
+     - sign-off of record, whole run; release run
+     - +4.3
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 44,753
+     - SIGNOFF PASS; release run SIGNOFF PASS
+   * - 026
+     - 398c550
+     - ulc_top
+     - sign-off of record, whole run; release run
+     - +72.1
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0
+     - 22,434
+     - SIGNOFF PASS; release run SIGNOFF PASS; clk_cfg 47.1 ps after the clk_core
+       mean (plan 60)
 
 Outlines at RTL freeze
 ----------------------

@@ -20,16 +20,16 @@ ulc_top,bench_cycles,17433
 ulc_top,bench_cycles_per_subcarrier,4
 ulc_top,bench_estimate_latency_cycles,31
 ulc_top,bench_read_latency_cycles,18
-ulc_top,cell_area_um2,3187.83
+ulc_top,cell_area_um2,3168.99
 ulc_top,core_area_um2,169745
 ulc_top,die_area_um2,171639
 ulc_top,excepted_endpoints,1470
 ulc_top,exceptions,14
-ulc_top,hold_slack_ns,0.017486
+ulc_top,hold_slack_ns,0.017098
 ulc_top,max_delays_ns,8.9412
 ulc_top,period_ns,0.9412
-ulc_top,power_mw,307.372
-ulc_top,setup_slack_ns,0.088878
+ulc_top,power_mw,307.279
+ulc_top,setup_slack_ns,0.072135
 ulc_top,synth_cells,12105
 ulc_top,timed_endpoints,21310
-ulc_top,wire_length_um,653527
+ulc_top,wire_length_um,653762
