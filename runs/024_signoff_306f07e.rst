@@ -46,7 +46,7 @@ scan paths                  37 scan inputs reach their chains; 58,391 SE        
 four-state reset            every control output 0 or 1 for 400 cycles          pass
 flat timing                 SS: ``clk_core`` setup +29.1, hold +27.5 ps;        pass
                             FF: hold +10.4 (``clk_core``), +18.5
-                            (``clk_cfg`` and its crossings), +14.7 (``clk_rx``)
+                            (``clk_cfg``, crossings), +14.7 (``clk_rx``)
 189-PRB slot boundary       passed after 137,655 core cycles                    pass
 hierarchy probes            estimate latency 31 in ``workload``, 53 in          pass,
                             ``recovery``                                        53 open
