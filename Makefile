@@ -71,6 +71,7 @@ include tools/fourstate/fourstate.mk
 include tools/bench.mk
 include tools/units.mk
 include eco/eco1.mk
+include $(wildcard flow/eco1/*.mk)
 
 # The committed bump feed points must match the routed top's M9 stripes
 .PHONY: check-bumps

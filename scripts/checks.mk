@@ -121,7 +121,9 @@ check-flat-timing:
 	done
 
 # Scan shift through every chain of the stitched netlists
-$(CHECKS_OUT)/scan/%.v: $(BUILD)/%/final.def
+$(CHECKS_OUT)/scan/ulc_port.v: $(CHECK_PORT_DEF)
+$(CHECKS_OUT)/scan/ulc_top.v: $(CHECK_TOP_DEF)
+$(CHECKS_OUT)/scan/%.v:
 	@mkdir -p $(@D)
 	SCAN_LEFS="$(CHECK_LEFS) $(if $(filter ulc_top,$*),$(abspath $(CHECK_PORT_LEF)))" SCAN_DEF=$(abspath $<) \
 	  SCAN_NETLIST=$(abspath $@).new timeout $(CHECK_TIMEOUT) $(DEF_READER) -exit -no_init \
