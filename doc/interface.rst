@@ -65,10 +65,12 @@ rst_cfg_n         The AXI4-Lite slave and the top configuration registers (0x000
                   as described below.
 rst_rxN_n         The receive side of partition N is reset and its FIFO is flushed on
                   both sides. Fronthaul beats of port N are dropped during the reset
-                  and until the end of the frame that is under way when it ends. The
-                  partition's core logic and registers are not reset. Messages lost
-                  this way show as gap positions, or as a time-out of the partition,
-                  and a DMRS symbol that loses a message is counted under
+                  and until the end of the frame that is under way when it ends. A
+                  frame that starts while the flush after the reset is still under
+                  way is dropped whole and counted under FRAMES_DROPPED (see below).
+                  The partition's core logic and registers are not reset. Messages
+                  lost this way show as gap positions, or as a time-out of the
+                  partition, and a DMRS symbol that loses a message is counted under
                   ESTIMATES_SKIPPED.
 ================  ===================================================================
 
@@ -76,6 +78,35 @@ The FIFO flush is a handshake: both sides stop, each clears its pointer while
 the other is stopped, and neither side leaves the flush until the other
 reports a zero pointer. Words in the FIFO are lost, and a frame cut by the
 flush is ended on the core side as an errored frame.
+
+Receive flush
+~~~~~~~~~~~~~
+
+After ``rst_rxN_n`` rises, the receive side leaves its reset through a
+two-stage synchronizer and then completes the flush with the core side. The
+flush ends seven ``clk_rx`` cycles after the rise. In the table, a frame
+starts at offset k when its first beat is taken at the k-th rising edge of
+``clk_rxN`` after the first edge that samples ``rst_rxN_n`` high (k = 0 is
+that edge).
+
+==========  ==============================================================
+Offset      Outcome for the frame
+==========  ==============================================================
+0           dropped with the reset, not counted
+1 to 6      dropped whole, counted under FRAMES_DROPPED
+7 to 10     received
+==========  ==============================================================
+
+This holds for every phase between ``clk_rxN`` and ``clk_core`` and for a
+reset of three ``clk_rx`` cycles or more, which the 32 ns minimum assures.
+After a pulse of one or two cycles the flush ends one or two cycles later.
+A frame that is under way when the reset ends is dropped and not counted,
+whatever its offset. A frame that starts while the FIFO is flushed after a
+core reset is dropped and not counted, as the table of resets says. The
+table is exact in a simulation without delays. In silicon the reset
+synchronizer and the synchronizer of the core side's flush level can each
+take one ``clk_rx`` cycle more, which can put offset 1 into the reset and
+end the flush at offset 9.
 
 With the enable mask at 0 the top launches no read, so after a configuration
 reset alone the output carries no beat that is not combined data. Reads
@@ -394,6 +425,76 @@ start once it holds that position. Weights that are missing for WT_TIMEOUT
 cycles at a slot start are flagged, and the slot is read with the bank as it
 is, with ``cmb_tuser`` set.
 
+Stalls ahead of the aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples pass from the FIFO through the unpacker and the derotator to the
+aligner, and the estimator takes the pilots from the derotator's output.
+The FIFO reads a word only while the message in the unpacker ends inside
+the window, and it reads the last word of a frame only once the first
+sample of that frame's message has left the aligner's head. From that read
+on, only the unpacker's own pace lies between the word and the frame's end
+marker, so a stall at the aligner holds the rest of the message in the FIFO
+and does not delay the estimate. The end marker reaches the estimator 16 to
+19 cycles after the read of the last word, and the estimate is loaded 13
+cycles later, 28 to 31 cycles after the word leaves the FIFO.
+
+=========================  =======================================  ======================================
+Stall                      Longest                                  Where it waits
+=========================  =======================================  ======================================
+window full                as long as the read position stays more  FIFO, from the first word read after
+                           than 511 positions behind the message's  the message's header check; the two
+                           end (``cmb_tready`` held low, an RU      words read before it wait in the
+                           beyond the skew window, or missing       unpacker and the derotator
+                           positions filled faster than they are
+                           read)
+gap fill                   one cycle for each missing position      FIFO for the message's last word, the
+                           before a message                         unpacker for its other words
+slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
+resynchronization          after a slot start reaches the head of
+                           an enabled partition
+derotator hold after a     until the cycle after the load, 14       FIFO for the message's last word
+DMRS symbol                cycles after the symbol's last end
+                           marker
+read before a write in     none, because a completed pair waits in  no stall
+an alignment buffer        a register of its own and reads come at
+                           most one every 4 cycles
+read past a timed-out      none, because a sample below the read    no stall
+partition                  position is dropped at once
+unpacker's pace            part of the 16 to 19 cycles from the     unpacker
+                           read of the last word to its end marker
+=========================  =======================================  ======================================
+
+While every RU is within the skew window, no position is missing and the
+output takes every beat, the window never holds a read. An RU within the
+skew window then never sends a sample more than 511 positions above the
+read position, so every message ends inside the window by the time its
+last word is in the FIFO. A last
+word then waits only for the derotator hold after a DMRS symbol, and for a
+cycle or two in a message of one PRB, whose first sample is still on its
+way. A frame is unpacked in less time than the next one takes to arrive,
+so the FIFO holds at most the frame being received.
+
+=================================================  =====================================
+Figure                                             Value
+=================================================  =====================================
+FIFO                                               64 words of 8 bytes, one of them kept
+                                                   for an end word
+longest frame (8 PRBs with a VLAN tag)             260 bytes, 33 words
+line rate plus 100 ppm                             one word every 6.8 ``clk_core`` cycles
+arrival of a frame of 8 PRBs                       at least 218 cycles
+reading of a frame of 8 PRBs, first word to last   113 cycles, 127 with a derotator hold
+arrival of a frame of one PRB with its gap         at least 68 cycles
+reading of a frame of one PRB                      38 cycles, 52 with a derotator hold
+most words in the FIFO                             33
+=================================================  =====================================
+
+The reading times are the longest of the testbench runs ``workload`` and
+``estimate`` (8 PRBs) and ``late_weights`` (one PRB).
+
+Frames are dropped for want of room only while the read position stops, as
+described under Alignment.
+
 Performance
 -----------
 
@@ -491,9 +592,16 @@ Offset   Name               Type  Reset   Fields
 0x00C    EST_SLOPE          RO    0       17:0 slope ``s``
 0x010    EST_PHASE          RO    0       17:0 phase ``phi``
 0x014    EST_LATENCY        RC    0       7:0 largest estimate latency seen,
-                                          in core cycles
+                                          in core cycles, from the cycle after
+                                          the FIFO read of the last word of
+                                          the message that completes the DMRS
+                                          symbol to the cycle in which the
+                                          estimate is loaded into the
+                                          derotator, at most 255
 0x020    FRAMES_OK          RC    0       frames written
-0x024    FRAMES_DROPPED     RC    0       frames dropped at the FIFO for no room
+0x024    FRAMES_DROPPED     RC    0       frames dropped at the FIFO for no room,
+                                          and frames that start in the flush
+                                          after a receive reset
 0x028    FRAMES_ERRORED     RC    0       frames with tuser at tlast
 0x02C    HEADER_ERRORS      RC    0       frames that failed a header check
 0x030    LATE_MESSAGES      RC    0       messages dropped as late

@@ -38,12 +38,12 @@ port_ingress    clk_rx      captures MAC beats, drops a frame
 port_fifo       both        64-word two-clock FIFO on ``fakeregfile_64x64``, 7-bit Gray
                             pointers, length and exponent checks of each frame as it is
                             written, a Gray count of complete frames, flush handshake
-                            on a reset of either side
+                            on a reset of either side, reads on the aligner's credit
 port_unpack     clk_core    header parsing and checks, BFP unpacking, one sample a cycle
 port_derotate   clk_core    phase ``phi + s * k``, sine and cosine, one complex multiply
 port_estimate   clk_core    pilot stripping with the Gold sequence, sums, CORDIC, update
 port_align      clk_core    alignment buffers (two ``fakeram_256x64``), window, gap fill,
-                            reads with priority over writes
+                            reads with priority over writes, the FIFO's read credit
 port_combine    clk_core    current and next weights, ``COMPLEX_MULTIPLIERS`` complex
                             multipliers, partial sums of both layers
 port_regs       clk_core    register bus slave, counters, interrupt status
@@ -236,20 +236,65 @@ Estimate latency
 
 The next symbol follows the DMRS symbol directly and its samples wait for
 the new estimate, so the estimate must be loaded within 32 cycles of the
-last pilot leaving the FIFO.
+last pilot leaving the FIFO. The figure counts from the cycle in which the
+FIFO macro presents the last word of the message that completes the
+symbol, one cycle after its read, to the cycle in which the estimator's
+load reaches the derotator.
 
-==================================================================  ======
-Stage                                                               Cycles
-==================================================================  ======
-FIFO read of the last word to its end marker (``UNPACK_TO_END``)    11
-derotator and estimator, end marker to the loaded estimate          20
-total                                                               31
-==================================================================  ======
+=================================================================  =========
+Stage                                                              Cycles
+=================================================================  =========
+FIFO macro output of the last word to its end marker on stream B   15 to 18
+end marker on stream B to the loaded estimate                      13
+total                                                              28 to 31
+=================================================================  =========
 
-This leaves one cycle of margin. Each partition measures the figure and
-keeps the largest in EST_LATENCY. The phase sum takes only the pilots of the
-middle six PRBs, which a PRB count in the estimator marks as they arrive, so
-it adds no stage.
+The first stage depends on how many samples of the message are still in
+the splitter, the parser and the emitter when the last word is read. The
+phase sum takes only the pilots of the middle six PRBs, which a PRB count
+in the estimator marks as they arrive, so it adds no stage.
+
+Each partition counts the figure in the estimator and keeps the largest in
+EST_LATENCY. The unpacker marks the last word of every frame that reached
+its body as the splitter takes it, one cycle after the FIFO read, and the
+estimator restarts its count there. The count is held from the symbol's
+last end marker to the load, so frames read in between do not restart it.
+Frames that the parser drops never restart it, and once the FIFO reads on
+the aligner's credit (below) no second frame with samples can be read
+before the end marker of the frame before it has reached stream B.
+
+Flow control ahead of the aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stall of the aligner that catches the symbol's last end marker in the
+unpacker or the derotator adds its whole length to the estimate latency.
+At release 1.1 that gave 53 cycles in the testbench run ``recovery`` (run
+026), where the held read had filled the window. The FIFO therefore reads
+against a credit from the aligner, so that a stall waits in the FIFO,
+which has room for it. The estimator keeps taking its pilots from the
+derotator's output, because it updates the estimate from derotated pilots
+and a tap ahead of the derotator would need a second derotator.
+
+The credit has two parts:
+
+* The aligner raises a registered credit while the message in the
+  unpacker's body ends inside the window, from its position, its PRB count
+  and the read position. The FIFO reads no word while the credit is low.
+  The fields come from the header check, so the first two words of a
+  message's body are read before the credit covers them.
+* The aligner counts message starts between the emitter and its head. The
+  FIFO reads the last word of a frame only while the count is zero, so a
+  gap fill, the slot start wait after a resynchronization and the
+  derotator's hold have already let the message's first sample through.
+
+From the read of a frame's last word on, the rest of its message meets no
+stall but the unpacker's own pace. Stalls and their longest durations are
+listed in the interface specification (Rigging-ULC interface, section
+Stalls ahead of the aligner), with the figures that show that the FIFO
+does not overflow while every RU is within the skew window. The window
+check holds no read in that case, because an RU within the skew window
+sends no sample more than 511 positions above the read position, so the
+416 positions of skew are kept.
 
 Clocks, resets and modes
 ------------------------
