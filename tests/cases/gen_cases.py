@@ -26,6 +26,7 @@ KIND_SEGMENT = 1
 KIND_END = 2
 KIND_WAIT = 3
 KIND_ZEROS = 4
+KIND_RESET = 5
 KIND_CHOICE = 6
 KIND_ALTERNATIVE = 7
 
@@ -58,6 +59,7 @@ OP_CHECK_PINS = 0x18
 OP_WRITE_READ = 0x19
 OP_TEST_MODE = 0x1A
 OP_CHOICES = 0x1B
+OP_WAIT_ALIGN = 0x29
 
 # Performance limits of the interface, in core cycles
 READ_LATENCY_LIMIT = 18
@@ -197,6 +199,16 @@ class Case:
                                      | ((idle if n == 0 else 0) << 72) | (keep << 64) | data)
             now = now + idle + len(beats)
         return now
+
+    def receive_reset(self, port, cycles, idle=0):
+        """Hold rst_rxN_n low for whole clk_rx cycles, after some idle cycles."""
+        assert 0 < cycles and 0 <= idle < 65536
+        self.fh[port].append((KIND_RESET << 92) | (idle << 72) | cycles)
+
+    def hold_sources(self):
+        """Stop every fronthaul source until the script releases it again."""
+        for port in range(PORTS):
+            self.fh[port].append(KIND_SEGMENT << 92)
 
     def weight_block(self, beats):
         for data, last in beats:
@@ -1306,6 +1318,134 @@ def case_recovery():
     return case
 
 
+# Receive flush after rst_rxN_n rises (Rigging-ULC interface, section Receive flush), by the offset of a frame's
+# first beat in clk_rx cycles: below RX_RESET_OFFSETS it is dropped with the reset and not counted, below
+# RX_FLUSH_CYCLES it is dropped whole and counted under FRAMES_DROPPED, and from there on it is received
+RX_RESET_OFFSETS = 1
+RX_FLUSH_CYCLES = 7
+RX_FLUSH_OFFSETS = 11
+RX_RESET_CYCLES = (6, 7, 8)
+
+# Receive resets around the end of a core reset, one trial for each core reset length
+# Trials start on a multiple of 34 core cycles, five clk_rx periods, so that each port keeps its phase from one
+# trial to the next while the core reset grows by a cycle. Ten lengths cover a clk_rx period on every port.
+RACE_TRIALS = 10
+RACE_IDLE = 7
+RACE_CORE_CYCLES = 59
+RACE_ALIGN = 34
+RACE_TIMEOUT = 600
+
+
+def case_rx_flush():
+    rng = random.Random(919)
+    case = Case("rx_flush", "receive resets with a frame at each offset from 0 to 10 clk_rx cycles after the rise")
+    case.op(OP_WATCHDOG, 30000)
+    width = 16
+    slot_number = 91
+    first_prb = 4
+    last_prb = first_prb + RX_FLUSH_OFFSETS
+    assert last_prb < width
+    radios = radios_for(rng)
+
+    # Keep the partition registers at their reset values, with the estimate off
+    segment = Segment(case, width, radios, est_enable=False, out_shift=3)
+    segment.configure(ready=(READY_RANDOM, 32), partitions=False, clear=False)
+    symbols = [radio.samples(rng, width, slot_number, 0, False) for radio in radios]
+
+    def messages(port, first, last, prbs=1):
+        return model.ru_symbol_frames(symbols[port], symbol=0, prbs_per_message=prbs, first_prb=first,
+                                      last_prb=last, **slot_fields(slot_number))
+
+    # Start the slot on every port before the first reset
+    arrivals = [[] for _ in range(PORTS)]
+    for port in range(PORTS):
+        frames = messages(port, 0, first_prb, prbs=first_prb)
+        case.frames(port, [(2 * port, frame, False) for frame in frames])
+        arrivals[port] += frames
+
+    # One reset a port per step, each port at its own offset, so that every port sees all of them
+    # Each port waits three cycles more than the one before it, so that the others are sending while it resets.
+    dropped = [0] * PORTS
+    steps = []
+    for step in range(RX_FLUSH_OFFSETS):
+        case.hold_sources()
+        prb = first_prb + step
+        for port in range(PORTS):
+            offset = (step + 4 * port) % RX_FLUSH_OFFSETS
+            case.receive_reset(port, RX_RESET_CYCLES[(step + port) % len(RX_RESET_CYCLES)], idle=3 * port)
+            start = offset
+            timed = []
+            for frame in messages(port, prb, prb + 1):
+                timed.append((start, frame, False))
+                if start >= RX_FLUSH_CYCLES:
+                    arrivals[port].append(frame)
+                elif start >= RX_RESET_OFFSETS:
+                    dropped[port] += 1
+                start += frame_beats(frame) + IFG
+            case.frames(port, timed)
+        steps.append(list(dropped))
+
+    # Fill the last gaps and end the symbol
+    case.hold_sources()
+    for port in range(PORTS):
+        frames = messages(port, last_prb, width, prbs=width - last_prb)
+        case.frames(port, [(0, frame, False) for frame in frames])
+        arrivals[port] += frames
+    for port in range(PORTS):
+        for frame in arrivals[port]:
+            segment.model.frame(port, frame)
+    segment.add_weights(slot_number, random_weights(rng, width))
+    count = 12 * width
+    beats = segment.model.output(segment.weights, None, count)
+    assert len(beats) == count
+    case.expect(beats)
+
+    # Release one step at a time and read every partition's drop count after it
+    case.op(OP_RELEASE_WT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    case.op(OP_WAIT_FH, ALL_PORTS)
+    for counts in steps:
+        case.op(OP_RELEASE_FH, ALL_PORTS)
+        case.op(OP_WAIT_FH, ALL_PORTS)
+        case.wait_cycles(40)
+        for port in range(PORTS):
+            case.read(part_address(port, "FRAMES_DROPPED"), counts[port])
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    segment.finish(settle=100)
+
+    # Check that no frame was cut and that the dropped messages left gaps, FRAMES_DROPPED being read already
+    segment.check_counters(skip=("FRAMES_DROPPED", "HEADER_ERRORS", "LATE_MESSAGES", "ESTIMATES",
+                                 "ESTIMATES_SKIPPED"))
+
+    # Let a receive reset begin as the core leaves its reset, then check that every port receives a slot
+    # The core side must hold its flush level until the receive side has answered the new request, or both sides
+    # wait for each other. This shows only when the request reaches the core in the cycle after it leaves reset.
+    # The top's registers keep their values through a core reset, so each trial only resynchronizes.
+    case.write(TOP["WIDTH"], 1)
+    case.write(TOP["OUT_SHIFT"], 1)
+    case.write(TOP["TIMEOUT"], RACE_TIMEOUT)
+    case.ready(READY_HIGH)
+    for trial in range(RACE_TRIALS):
+        case.hold_sources()
+        for port in range(PORTS):
+            case.receive_reset(port, RX_RESET_CYCLES[0], idle=RACE_IDLE)
+        case.op(OP_WAIT_ALIGN, RACE_ALIGN)
+        case.op(OP_RELEASE_FH, ALL_PORTS)
+        case.op(OP_RESET_PULSE, RACE_CORE_CYCLES + trial, p=CORE, r=RESET_ALIGNED)
+        case.op(OP_WAIT_FH, ALL_PORTS)
+        case.wait_cycles(40)
+        race = Segment(case, 1, radios, est_enable=False, out_shift=1)
+        case.begin_segment()
+        case.write(TOP["CTRL"], 0x100 | ALL_PORTS)
+        case.op(OP_CHECK_MODE, 0)
+        standard_traffic(race, rng, slot_number + 1 + trial, range(1))
+        race.add_weights(slot_number + 1 + trial, random_weights(rng, 1))
+        race.run_model()
+        case.expect(race.release(12))
+        race.finish(settle=40)
+    return case
+
+
 # Not in the default set: the run takes about 12 s of simulation
 OPTIONAL = {"slot189"}
 
@@ -1329,6 +1469,7 @@ CASES = {
     "late_ru": case_late_ru,
     "late_weights": case_late_weights,
     "recovery": case_recovery,
+    "rx_flush": case_rx_flush,
 }
 
 
