@@ -37,3 +37,25 @@ bench-probes:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: probe runs failed:$$failed"; exit 1; fi; \
 	echo "PASS: probe runs"
+
+# Hierarchy probes on the patched sources of ECO 1, every run that loads estimates held to the limit
+# The probes also compare each estimate's measured latency with the count that the design keeps for EST_LATENCY.
+ECO1_PROBE_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefix $(BENCH_ROOT)/,$(sort $(wildcard macros/*.sv))) \
+  $(ECO1_DIR)/src/tb/ulc_tb.sv $(ECO1_DIR)/src/tb/ulc_probes.sv
+ECO1_PROBE_RUNS ?= workload estimate skew slot273 resets short_resets:+data=resets registers late_ru late_weights \
+  frame_length recovery
+
+.PHONY: bench-probes-eco1
+
+bench-probes-eco1: eco1-sources
+	@failed=""; \
+	for run in $(ECO1_PROBE_RUNS); do \
+	  test=$${run%%:*}; \
+	  case $$run in *:*) extra=$${run#*:} ;; *) extra="" ;; esac; \
+	  POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) BENCH_PROBES=1 \
+	    BENCH_PLUSARGS="+probe_limit=$(PROBE_LIMIT) $$extra" \
+	    $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes-eco1/$$test $(BENCH_ROOT)/tests/cases $$test \
+	    $(BENCH_PERIOD_NS) $(ECO1_PROBE_SOURCES) || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: ECO 1 probe runs failed:$$failed"; exit 1; fi; \
+	echo "PASS: ECO 1 probe runs"
