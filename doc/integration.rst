@@ -307,8 +307,8 @@ netlist                LEVEL.v             the routed database, without fill, de
 physical netlist       LEVEL.phys.v        the routed database, with every cell
 power-aware netlist    LEVEL.pg.v          the routed database, with every cell and its
                                            supply pins, for LVS
-constraints            LEVEL.func.sdc,     the constraints of each mode, as sign-off
-                       LEVEL.shift.sdc     reads them
+constraints            LEVEL.func.sdc,     the layout flow's constraints of each mode,
+                       LEVEL.shift.sdc     with every value resolved on these views
 =====================  ==================  ================================================
 
 The timing views model the functional mode. They are written without the
@@ -317,9 +317,34 @@ constraints. Path exceptions with ``-through`` or ``-to`` are left out, so
 a view can be tighter than the block. The top's view contains the eight
 partitions by their own views at the same corner. The platform has a
 single set of extraction rules, so the three SPEF files of a level carry
-the same wires. Both constraint files source the sign-off helper
-``/opt/signoff/sdc.tcl`` for their port budgets, which must be present
-where you read them.
+the same wires.
+
+The constraint files hold plain SDC commands only, so you can read them
+in any timer without the sign-off installation. Each contains the mode's
+clocks and their uncertainty, its case analysis, the derates, the input
+drivers and output loads, the port budgets and the path exceptions, each
+exception with its reason in a comment above it. Times are in ps and
+capacitances in fF, as the ``set_units`` line states. A port budget counts
+from the arrival of its clock at one register of the block, the one nearest
+the mean arrival of that clock at WC, which ``-reference_pin`` names and a
+comment above the budgets lists. Read the files with the netlist
+``LEVEL.v`` for that reason, and keep the clocks propagated as the files
+set them. The receive clocks reach no register of the top, so the top's
+fronthaul budgets count from the clock edge. ``make handoff`` checks each
+file in OpenSTA on the WC views, where it must read without a message and
+give the same clocks, constraints, constrained endpoints and slack at every
+endpoint as the flow's own file.
+
+At TC and BC another register lies nearest the mean. In the functional
+files, measured on run 026's hand-off views, its arrival differs from that
+of the WC register by up to 1.0 ps in the partition and 5.3 ps for
+``clk_cfg`` at the top, so at those corners the budgets can differ from
+the flow's by that much. Note also that in the top's shift file
+``test_mode`` holds the ``clk_cfg`` gate open by case analysis, and OpenSTA
+then starts ``clk_cfg`` at the gate's output without the tree in front of
+it (about 160 ps at WC). Paths between ``clk_cfg`` and ``clk_core`` in
+shift therefore read that much off in OpenSTA, with the flow's constraints
+as with these.
 
 Estimated figures
 -----------------

@@ -75,16 +75,79 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: FORCE
 	@test -s $$(HANDOFF_$(1)_GDS) || { echo "No GDS $$(HANDOFF_$(1)_GDS): route $(1) first"; exit 1; }
 	@cmp -s $$(HANDOFF_$(1)_GDS) $$@ || { cp $$(HANDOFF_$(1)_GDS) $$@; echo "Copied $$(HANDOFF_$(1)_GDS)"; }
 
-# Copy the constraints of every mode, as sign-off reads them
-.PHONY: handoff-sdc-$(1)
-handoff-sdc-$(1):
-	@mkdir -p $(HANDOFF_DIR)/$(1)
-	@files=$$$$(cd $(LAYOUT_ROOT) && $(PYTHON) $(HANDOFF_MANIFEST) --list-sdc signoff/$(1).toml) || exit 1; \
-	for file in $$$$files; do \
-	  cmp -s $(LAYOUT_ROOT)/$$$$file $(HANDOFF_DIR)/$(1)/$$$${file##*/} || \
-	    { cp $(LAYOUT_ROOT)/$$$$file $(HANDOFF_DIR)/$(1)/ && echo "Copied $$$$file"; } || exit 1; \
-	done
+# List the kit's, the macros' and the partition's views of the corner as
+# the flow does, with the hand-off's own abstract of the partition
+$(BUILD_DIR)/$(1)/handoff/sdc_views.sh: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "HANDOFF_LEVEL=$(1)"; \
+	  echo "HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v"; \
+	  echo "HANDOFF_CORNERS=$(HANDOFF_SDC_CORNER)"; \
+	  echo "HANDOFF_LEFS='$$$$($$($(1)_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	    | sed -n 's/^[A-Z_]*: *//p' | tr '\n' ' ' | sed '$(HANDOFF_$(1)_LEF_EDIT)')'"; \
+	  echo "HANDOFF_LIBS_$(HANDOFF_SDC_CORNER)='$$$$($$($(1)_ORFS) CORNER=$(HANDOFF_SDC_CORNER) \
+	    $(call HANDOFF_$(1)_VARS,$(HANDOFF_SDC_CORNER)) print-LIB_FILES | sed -n 's/^LIB_FILES: *//p')'"; \
+	  echo "HANDOFF_SPEF_$(HANDOFF_SDC_CORNER)=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef"; \
+	} > $$@.new
+	@if grep -q "=''" $$@.new; then echo "No views listed for $(1):"; cat $$@.new; rm -f $$@.new; exit 1; fi
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
+
+# Constraints of one mode with every value resolved: $(1) level, $(2) mode
+define handoff_sdc
+HANDOFF_$(1)_$(2)_INPUTS = $(LAYOUT_ROOT)/flow/constraints/$(1).$(2).sdc $(HANDOFF_SIGNOFF_SDC) $(HANDOFF_SDC_SCRIPTS) \
+  $(BUILD_DIR)/$(1)/handoff/sdc_views.sh $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
+  $(call HANDOFF_$(1)_INPUTS,$(HANDOFF_SDC_CORNER))
+
+$(BUILD_DIR)/$(1)/handoff/sdc_$(2).stamp: $$(HANDOFF_$(1)_$(2)_INPUTS) FORCE
+	$$(call layout_stamp,$$(HANDOFF_$(1)_$(2)_INPUTS),$(HANDOFF_OPENROAD) $(HANDOFF_STA))
+
+# Read the flow's file behind the built tree, as sign-off does, and write
+# what it ran
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(BUILD_DIR)/$(1)/handoff/sdc_$(2).stamp
+	@mkdir -p $$(@D) $(BUILD_DIR)/$(1)/handoff/sdc_$(2)
+	@echo "Resolving the $(2) constraints of $(1)"
+	@start=$$$$(date +%s); cd $(BUILD_DIR)/$(1)/handoff/sdc_$(2) && set -a && . ../sdc_views.sh && set +a && \
+	{ HANDOFF_SDC=$(LAYOUT_ROOT)/flow/constraints/$(1).$(2).sdc HANDOFF_RECORD=record.txt HANDOFF_FIGURES=flow.figures \
+	  HANDOFF_FIGURE_CORNER=$(HANDOFF_SDC_CORNER) $(HANDOFF_OPENROAD) -no_init -exit -threads 1 \
+	  $(HANDOFF_FLOW)/resolve_sdc.tcl > resolve.log 2>&1 && \
+	  $(PYTHON) $(HANDOFF_FLOW)/write_resolved_sdc.py --flow-sdc $(LAYOUT_ROOT)/flow/constraints/$(1).$(2).sdc \
+	    --record record.txt --out $$@.new >> resolve.log 2>&1; } \
+	  || { tail -n 20 resolve.log; rm -f $$@ $$@.new $(HANDOFF_DIR)/manifest.txt; exit 1; }; \
+	mv -f $$@.new $$@; \
+	echo "Resolved the $(2) constraints of $(1) in $$$$(( $$$$(date +%s) - start )) s"
+
+# Read the resolved file in a plain timer on the same views and compare
+$(BUILD_DIR)/$(1)/handoff/sdc_$(2).check: $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc $(HANDOFF_SDC_SCRIPTS)
+	@echo "Checking the $(2) constraints of $(1) at $(HANDOFF_SDC_CORNER)"
+	@rm -f $$@ $(BUILD_DIR)/$(1)/handoff/sdc_$(2)/handoff.figures*
+	@cd $(BUILD_DIR)/$(1)/handoff/sdc_$(2) && set -a && . ../sdc_views.sh && set +a && \
+	HANDOFF_SDC=$$< HANDOFF_FIGURES=handoff.figures \
+	  HANDOFF_FIGURE_CORNER=$(HANDOFF_SDC_CORNER) $(HANDOFF_STA) -no_init -exit -threads 1 \
+	  $(HANDOFF_FLOW)/read_handoff_sdc.tcl > read.log 2>&1 \
+	  || { grep -v '^Warning 1212' read.log | tail -n 20; rm -f $(HANDOFF_DIR)/manifest.txt; exit 1; }
+	@cd $(BUILD_DIR)/$(1)/handoff/sdc_$(2) && \
+	$(PYTHON) $(HANDOFF_FLOW)/compare_sdc.py --sdc $$< --flow flow.figures --handoff handoff.figures \
+	  --corner $(HANDOFF_SDC_CORNER) > compare.log 2>&1; status=$$$$?; cat compare.log; \
+	[ $$$$status -eq 0 ] && cp compare.log $$@ || { rm -f $(HANDOFF_DIR)/manifest.txt; exit 1; }
+endef
+
+# Resolved constraints
+# The flow's constraints take their port budgets from the sign-off
+# command's sdc.tcl, which integration does not have. Each mode is
+# therefore read with it on the hand-off views of one corner and written
+# out with every value resolved, and a plain timer then reads the written
+# file on the same views and must find the same clocks, constraints,
+# endpoints and slack as in the flow's file. One corner is loaded, as in
+# sign-off, because with several the timer mixes their latencies on the
+# generated clk_cfg.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_CORNER ?= WC
+HANDOFF_SIGNOFF_SDC := /opt/signoff/sdc.tcl
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_STA ?= sta
+HANDOFF_SDC_SCRIPTS := $(addprefix $(HANDOFF_FLOW)/,resolve_sdc.tcl read_handoff_sdc.tcl sdc_session.tcl \
+  write_resolved_sdc.py compare_sdc.py)
+HANDOFF_ulc_top_LEF_EDIT = s@[^ ]*/ulc_port\.lef@$(HANDOFF_DIR)/ulc_port/ulc_port.lef@
 
 HANDOFF_ulc_port_DB = $(HANDOFF_PORT_DB)
 HANDOFF_ulc_top_DB = $(HANDOFF_TOP_DB)
@@ -94,9 +157,11 @@ HANDOFF_ulc_top_GDS = $(HANDOFF_TOP_GDS)
 $(eval $(call handoff_level,ulc_port,$(PORT_SDC)))
 $(eval $(call handoff_level,ulc_top,$(TOP_SDC)))
 $(foreach level,ulc_port ulc_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,ulc_port ulc_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_SDC_CHECKS := $(foreach level,ulc_port ulc_top,$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(level)/handoff/sdc_$(mode).check))
 
 # Manifest, which fails on a missing, empty or stray view
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_ulc_port_VIEWS) $(HANDOFF_ulc_top_VIEWS) handoff-sdc-ulc_port handoff-sdc-ulc_top FORCE
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_ulc_port_VIEWS) $(HANDOFF_ulc_top_VIEWS) $(HANDOFF_SDC_CHECKS) FORCE
 	cd $(LAYOUT_ROOT) && $(PYTHON) $(HANDOFF_MANIFEST) --handoff $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
 	  --level ulc_port signoff/ulc_port.toml --level ulc_top signoff/ulc_top.toml \
 	  --source ulc_port $(abspath $(HANDOFF_PORT_DB)) --source ulc_top $(abspath $(HANDOFF_TOP_DB)) --out $@

@@ -65,12 +65,8 @@ def main():
     parser.add_argument("--source", nargs=2, action="append", default=[], metavar=("LEVEL", "DATABASE"),
                         help="routed database that a level's views come from")
     parser.add_argument("--out", help="manifest to write")
-    parser.add_argument("--list-sdc", metavar="CONFIG", help="print the constraints of every mode and stop")
     args = parser.parse_args()
 
-    if args.list_sdc:
-        print(" ".join(mode_constraints(args.list_sdc)))
-        return 0
     if not (args.handoff and args.level and args.out):
         parser.error("--handoff, --level and --out are needed")
 
