@@ -258,3 +258,80 @@ After the RTL freeze
      - The latency plan gives the ``clk_cfg`` registers a target: within 60 ps
        after the top flops' mean. The project's clock check reports them.
      - runs/017; the sign-off run of record
+
+Release 1.2 flow control
+------------------------
+
+V1 to V3 come from a review of release 1.2's read credit, estimate latency
+count and receive flush, by a reviewer who had no part in that change.
+Back-to-back DMRS symbols, a DMRS symbol after a gap fill, the slot start
+wait after a resynchronization, and EST_LATENCY with a header error or a
+second frame in flight were worked through as well and held. The figures
+of V1 were worked cycle by cycle from the specification's frame and reading
+times, with 3 beats of FCS, preamble and gap a frame, and no testbench run
+has been made of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Two RUs send the same stream at line rate plus 100 ppm, one of them
+       416 positions (2,409 cycles) ahead, in messages of 8, 1, 1 and 8 PRBs
+       in turn. The antennas alternate and neither leads by more than 96
+       positions. When the early RU's 8-PRB message at 1,512 to 1,607 passes
+       its header check, the late RU has written antenna 1 only to 1,092, and
+       the credit waits about 320 cycles for the read to reach 1,096. The 26
+       words left of the held frame and the next three frames (8, 8 and about
+       25 words) need 67 words, so the third frame is dropped and its 96
+       positions are combined as zeros while the read moves. With 8-PRB
+       messages alone the credit holds from about 377 positions, and at 416
+       the FIFO reaches 53 words against the specification's 33.
+     - high
+     - The read trails the late RU's sent data by a whole frame, its
+       unpacking and 4 cycles a position, and the 416 positions leave no room
+       for that once a whole message must fit. The credit should pass a body
+       word whose samples are inside the window and hold only the last word
+       until the whole message is, which keeps release 1.1's FIFO fill (about
+       41 words in this case) and the estimate latency. Otherwise the window
+       must be narrowed to about 355 positions and the FIFO figures worked
+       again.
+       The 1.6 us line-rate figure is only 294 to 343 positions with framing
+       and holds nothing.
+     - none. The runs ``skew`` and ``slot273`` stop at 300 and 360 positions
+       of 8-PRB messages, below the first hold.
+   * - V2
+     - ``rst_rxN_n`` and ``rst_core_n`` fall together, ``rst_rxN_n`` rises
+       after 5 ``clk_rx`` cycles and ``rst_core_n`` after 150 ``clk_core``
+       cycles. The receive side stays stopped until the core side has left
+       its reset and answered, near offset 20, so a 1-PRB frame at offset 8
+       is dropped although the receive flush table says it is received. For
+       that frame and one at offset 19, the receive reset row asks for two
+       counts and the core reset row for none. The RTL counts one, because it
+       keeps a single flag for a receive reset on the assumption that a frame
+       starts at most six cycles into the flush.
+     - medium
+     - The specification must give the outcome when a core reset holds the
+       flush that follows a receive reset, for example that the table holds
+       only when the core side has left its reset by offset 7 and that later
+       frames in the flush are not counted. The count must then follow it.
+     - none. ``rx_flush`` reads FRAMES_DROPPED only after receive resets
+       alone.
+   * - V3
+     - The plan and the specification define the credit only as the message
+       in the unpacker ending inside the window. Read that way, a late RU's
+       message that ends below the read position never gets the credit, its
+       FIFO stops for good and the partition never rejoins. In the wait for
+       a slot start after a resynchronization there is no read position to
+       compare with.
+     - low
+     - The documents must state that the credit is high outside the running
+       state and for a message that ends below the read position, as the RTL
+       of ECO 1 has it, so that a model written from them does not stall.
+     - runs ``late_ru`` (late RUs timed out) and the resynchronization at
+       the start of every segment
