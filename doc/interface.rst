@@ -102,11 +102,19 @@ reset of three ``clk_rx`` cycles or more, which the 32 ns minimum assures.
 After a pulse of one or two cycles the flush ends one or two cycles later.
 A frame that is under way when the reset ends is dropped and not counted,
 whatever its offset. A frame that starts while the FIFO is flushed after a
-core reset is dropped and not counted, as the table of resets says. The
-table is exact in a simulation without delays. In silicon the reset
+core reset alone is dropped and not counted, as the table of resets says.
+The table is exact in a simulation without delays. In silicon the reset
 synchronizer and the synchronizer of the core side's flush level can each
 take one ``clk_rx`` cycle more, which can put offset 1 into the reset and
 end the flush at offset 9.
+
+The core side answers the flush only once it has left its own reset. If
+``rst_core_n`` is low with ``rst_rxN_n`` and rises more than two
+``clk_rx`` cycles after it, the flush ends four to five ``clk_rx`` cycles
+after ``rst_core_n`` rises instead of at offset 7. Every frame that starts
+from offset 1 until then is dropped, and all of them together add one to
+FRAMES_DROPPED, or nothing if no frame starts. The core reset has cleared
+FRAMES_DROPPED, so after both resets it reads 1 or 0.
 
 With the enable mask at 0 the top launches no read, so after a configuration
 reset alone the output carries no beat that is not combined data. Reads
@@ -430,24 +438,43 @@ Stalls ahead of the aligner
 
 Samples pass from the FIFO through the unpacker and the derotator to the
 aligner, and the estimator takes the pilots from the derotator's output.
-The FIFO reads a word only while the message in the unpacker ends inside
-the window, and it reads the last word of a frame only once the first
-sample of that frame's message has left the aligner's head. From that read
-on, only the unpacker's own pace lies between the word and the frame's end
-marker, so a stall at the aligner holds the rest of the message in the FIFO
-and does not delay the estimate. The end marker reaches the estimator 16 to
-19 cycles after the read of the last word, and the estimate is loaded 13
-cycles later, 28 to 31 cycles after the word leaves the FIFO.
+The FIFO reads a word only on a credit from the aligner, so that no sample
+waits at the window inside the unpacker or the derotator once the last
+word of its message has been read:
+
+* A word of a message's body is read when every sample that can end in it
+  lies inside the window. The aligner counts 4 samples for each 8-byte
+  word of the body up to that word, but never more than the message has.
+  The count includes the words already held by the FIFO's output register
+  and the unpacker, and a read in the cycle after the credit.
+* The last word of a frame is read when the whole message lies inside the
+  window, and once the first sample of that frame's message has left the
+  aligner's head.
+* Samples below the read position pass, because the aligner drops them as
+  late, so a message that ends below the read position is read at once.
+  The credit is also high while the aligner is not running, up to the
+  slot start that follows a reset or a resynchronization, and while the
+  unpacker holds no message body. The first two words of a message's body
+  are therefore read before its header check ends, and wait in the
+  unpacker if the window is full.
+
+From the read of the last word on, only the unpacker's own pace lies
+between the word and the frame's end marker, so a stall at the aligner
+holds the rest of the message in the FIFO and does not delay the estimate.
+The end marker reaches the estimator 16 to 19 cycles after the read of the
+last word, and the estimate is loaded 13 cycles later, 28 to 31 cycles
+after the word leaves the FIFO.
 
 =========================  =======================================  ======================================
 Stall                      Longest                                  Where it waits
 =========================  =======================================  ======================================
 window full                as long as the read position stays more  FIFO, from the first word read after
-                           than 511 positions behind the message's  the message's header check; the two
-                           end (``cmb_tready`` held low, an RU      words read before it wait in the
-                           beyond the skew window, or missing       unpacker and the derotator
-                           positions filled faster than they are
-                           read)
+                           than 511 positions below a sample that   the message's header check; the two
+                           can end in the next word                 words read before it wait in the
+                           (``cmb_tready`` held low, an RU beyond   unpacker and the derotator
+                           the skew window, missing positions
+                           filled faster than they are read, or an
+                           RU near the skew limit)
 gap fill                   one cycle for each missing position      FIFO for the message's last word, the
                            before a message                         unpacker for its other words
 slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
@@ -465,15 +492,20 @@ unpacker's pace            part of the 16 to 19 cycles from the     unpacker
                            read of the last word to its end marker
 =========================  =======================================  ======================================
 
-While every RU is within the skew window, no position is missing and the
-output takes every beat, the window never holds a read. An RU within the
-skew window then never sends a sample more than 511 positions above the
-read position, so every message ends inside the window by the time its
-last word is in the FIFO. A last
-word then waits only for the derotator hold after a DMRS symbol, and for a
-cycle or two in a message of one PRB, whose first sample is still on its
+While no position is missing, the output takes every beat and the window
+holds no read, a last word waits only for the derotator hold after a DMRS
+symbol, or for a cycle or two in a message of one PRB, whose first sample is still on its
 way. A frame is unpacked in less time than the next one takes to arrive,
 so the FIFO holds at most the frame being received.
+
+Near the skew limit the window can hold reads. The read position trails
+the latest RU's data by a whole frame, its unpacking and the read pace, so
+the message of an RU that leads by 416 positions can end beyond the
+window. That RU's FIFO then holds the words whose samples are still
+outside, the last word of the message and the frames that arrive
+meanwhile. Up to the specification's skew of 416 positions this must fit
+in the 63 words that the FIFO has for frames, with messages of any size,
+and no frame may be dropped for want of room.
 
 =================================================  =====================================
 Figure                                             Value
@@ -486,7 +518,7 @@ arrival of a frame of 8 PRBs                       at least 218 cycles
 reading of a frame of 8 PRBs, first word to last   113 cycles, 127 with a derotator hold
 arrival of a frame of one PRB with its gap         at least 68 cycles
 reading of a frame of one PRB                      38 cycles, 52 with a derotator hold
-most words in the FIFO                             33
+most words in the FIFO while no read is held       33
 =================================================  =====================================
 
 The reading times are the longest of the testbench runs ``workload`` and
