@@ -1,6 +1,6 @@
 --- a/rtl/port/port_align.sv
 +++ b/rtl/port/port_align.sv
-@@ -25,6 +25,16 @@
+@@ -25,6 +25,14 @@
    input  logic [7:0]            b_slot,
    input  logic [8:0]            b_prb0,
  
@@ -9,28 +9,23 @@
 +  input  logic [POS_BITS-1:0]   message_pos,
 +  input  logic [3:0]            message_nprb,
 +  input  logic                  message_start,
-+  input  logic [5:0]            message_words,
-+  input  logic                  read_end,
 +  output logic                  read_credit,
 +  output logic                  starts_taken,
 +
    // resynchronization
    output logic [WIDTH_BITS-1:0] width,
    output logic                  resync,
-@@ -94,6 +104,12 @@
+@@ -94,6 +102,9 @@
    logic [POS_BITS-1:0] committed_gap;
    logic                read_half;
  
-+  logic [5:0]          message_whole;
-+  logic                message_capped;
-+  logic [5:0]          message_reach;
 +  logic [POS_BITS-1:0] message_lead;
 +  logic [1:0]          starts_in_flight;
 +
    // decode the read issue command
    assign command_read = (rd_cmd == RD_READ);
    assign command_start = (rd_cmd == RD_START);
-@@ -140,7 +156,9 @@
+@@ -140,7 +151,9 @@
    assign head_behind_read = head_read_distance[POS_BITS-1];
    assign head_equal = (head_distance == '0);
    assign head_late = head_first & (head_behind | head_behind_read);
@@ -41,7 +36,7 @@
    assign head_write = head_sample & head_equal;
    assign head_fill = head_sample & ~head_equal & ~head_behind;
  
-@@ -173,6 +191,37 @@
+@@ -173,6 +186,34 @@
      end
    end
  
@@ -62,15 +57,12 @@
 +
 +  assign starts_taken = (starts_in_flight == '0);
 +
-+  // let the FIFO read a word whose samples end inside the window
-+  // An 8-byte word ends at most 4 samples, so a body word is judged by 4
-+  // samples for each body word up to it, capped at the end of the message,
-+  // and a frame's last word by the whole message. A sample behind the read
-+  // position passes, since it is dropped as late.
-+  assign message_whole = 6'({message_nprb, 1'b0}) + 6'(message_nprb);
-+  assign message_capped = read_end | (message_words >= message_whole);
-+  assign message_reach = message_capped ? message_whole : message_words;
-+  assign message_lead = message_pos + POS_BITS'({message_reach, 2'd0}) + ~read_position;
++  // let the FIFO read a frame's last word once its message ends inside the window
++  // The lead of its last position over the read position is formed in one
++  // sum. The credit is high outside the running state, while the unpacker
++  // holds no message body, and for a message behind the read position,
++  // which is dropped as late.
++  assign message_lead = message_pos + POS_BITS'({message_nprb, 3'd0}) + POS_BITS'({message_nprb, 2'd0}) + ~read_position;
 +
 +  always_ff @(posedge clk) begin
 +    read_credit <= (state != RUN) | ~message_body | message_lead[POS_BITS-1] | (message_lead[POS_BITS-2:9] == '0);
@@ -81,17 +73,16 @@
      if (!rst_core_n) begin
 --- a/rtl/port/port_fifo.sv
 +++ b/rtl/port/port_fifo.sv
-@@ -17,6 +17,9 @@
+@@ -17,6 +17,8 @@
    input  logic        rst_core_n,
    output logic        rd_valid,
    input  logic        rd_ready,
 +  input  logic        read_credit,
 +  input  logic        starts_taken,
-+  output logic        read_end,
    output logic [63:0] rd_data,
    output logic        rd_last,
    output logic        rd_error,
-@@ -327,12 +330,20 @@
+@@ -327,11 +329,18 @@
    // Pace the read of a frame's last word
    // A complete frame is read faster than the unpacker empties it, so the
    // last word waits until the output word and the unpacker's own word
@@ -103,22 +94,19 @@
    assign next_last = side_band[rd_bin[5:0]][3];
    assign word_slot = ~out_valid | rd_ready;
 -  assign last_slot = ~out_valid & rd_ready;
--  assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & frame_ready & (next_last ? last_slot : word_slot);
-+  assign last_slot = ~out_valid & rd_ready & starts_taken;
++  assign last_slot = ~out_valid & rd_ready & starts_taken & read_credit;
 +
-+  // Read only on the aligner's credit
-+  // A stall of the aligner then waits in the FIFO, not in the unpacker or
-+  // the derotator, where it would hold back the estimate.
-+  assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & frame_ready & read_credit & (next_last ? last_slot : word_slot);
-+
-+  // Tell the aligner which kind of word is next
-+  assign read_end = next_last;
++  // Read a frame's last word only on the aligner's credit
++  // Body words may wait at the window inside the unpacker and the derotator,
++  // as in release 1.1, but the last word waits in the FIFO until the whole
++  // message lies inside the window. None of the message's samples then waits
++  // at the window, so a stall there never holds back the estimate.
+   assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & frame_ready & (next_last ? last_slot : word_slot);
    assign mid_frame_next = read_fire ? (~out_cut & ~out_side[3]) : mid_frame;
  
-   assign rd_valid = out_valid;
 --- a/rtl/port/port_unpack.sv
 +++ b/rtl/port/port_unpack.sv
-@@ -18,6 +18,13 @@
+@@ -18,6 +18,12 @@
    // last word of a frame with samples
    output logic        body_read,
  
@@ -127,12 +115,11 @@
 +  output logic [12:0] message_pos,
 +  output logic [3:0]  message_nprb,
 +  output logic        message_start,
-+  output logic [5:0]  message_words,
 +
    // stream A
    output logic        a_valid,
    input  logic        a_ready,
-@@ -178,7 +185,8 @@
+@@ -178,7 +184,8 @@
      .a_ns        (a_ns),
      .a_slot      (a_slot),
      .a_prb0      (a_prb0),
@@ -142,7 +129,7 @@
    );
  
    // Flag the last word of a frame in its body
-@@ -187,6 +195,20 @@
+@@ -187,6 +194,13 @@
    // place of the rest of a frame was never read.
    assign body_read = rd_valid & rd_ready & rd_last & ~rd_cut & (state == PARSE_BODY);
  
@@ -152,13 +139,6 @@
 +  assign message_body = (state == PARSE_HEADER) | (state == PARSE_BODY);
 +  assign message_pos = field_pos0;
 +  assign message_nprb = field_nprb;
-+
-+  // Count the body words up to the second FIFO read from now
-+  // The splitter's word and the FIFO's output word count as two whenever
-+  // either is held, and the second read covers a read in the cycle after
-+  // the aligner's registered credit. The body starts with the fifth word
-+  // at the earliest.
-+  assign message_words = (hw_valid | rd_valid) ? hw_index[6:1] : hw_index[6:1] - 6'd2;
 +
    // Accept half-words by state
    assign item_free = ~item_valid | item_ready;
@@ -187,7 +167,7 @@
    assign take_item = item_valid & item_ready;
 --- a/rtl/port/ulc_port.sv
 +++ b/rtl/port/ulc_port.sv
-@@ -93,6 +93,16 @@
+@@ -93,6 +93,14 @@
    logic                  fifo_drop;
    logic                  body_read;
  
@@ -198,23 +178,20 @@
 +  logic                  message_start;
 +  logic                  read_credit;
 +  logic                  starts_taken;
-+  logic [5:0]            message_words;
-+  logic                  read_end;
 +
    // stream A
    logic                  a_valid;
    logic                  a_ready;
-@@ -238,6 +248,9 @@
+@@ -238,6 +246,8 @@
      .rst_core_n     (core_reset_n),
      .rd_valid       (fifo_valid),
      .rd_ready       (fifo_ready),
 +    .read_credit    (read_credit),
 +    .starts_taken   (starts_taken),
-+    .read_end       (read_end),
      .rd_data        (fifo_data),
      .rd_last        (fifo_last),
      .rd_error       (fifo_error),
-@@ -260,6 +273,11 @@
+@@ -260,6 +270,10 @@
      .rd_cut           (fifo_cut),
      .rd_drop          (fifo_drop),
      .body_read        (body_read),
@@ -222,11 +199,10 @@
 +    .message_pos      (message_pos),
 +    .message_nprb     (message_nprb),
 +    .message_start    (message_start),
-+    .message_words    (message_words),
      .a_valid          (a_valid),
      .a_ready          (a_ready),
      .a_end            (a_end),
-@@ -377,6 +395,14 @@
+@@ -377,6 +391,12 @@
      .b_sym      (b_sym),
      .b_slot     (b_slot),
      .b_prb0     (b_prb0),
@@ -236,8 +212,6 @@
 +    .message_start (message_start),
 +    .read_credit   (read_credit),
 +    .starts_taken  (starts_taken),
-+    .message_words (message_words),
-+    .read_end      (read_end),
      .width      (width),
      .resync     (resync),
      .read_valid (read_valid),
