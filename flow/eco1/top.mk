@@ -1,8 +1,5 @@
 # ECO 1 at the top: release 1.1's routed top with the ECO partition
 
-# The ECO stages take their own thread count, which stays out of the release stages' stamps
-ECO1_THREADS ?= 8
-ECO1_PORT_OUT := $(BUILD_DIR)/eco1/ulc_port
 ECO1_TOP_OUT := $(BUILD_DIR)/eco1/ulc_top
 ECO1_TOP_RESULTS := $(ECO1_TOP_OUT)/flow/results/asap7/ulc_top/base
 ECO1_TOP_REPORTS := $(ECO1_TOP_OUT)/flow/reports/asap7/ulc_top/base
