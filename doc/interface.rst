@@ -438,25 +438,20 @@ Stalls ahead of the aligner
 
 Samples pass from the FIFO through the unpacker and the derotator to the
 aligner, and the estimator takes the pilots from the derotator's output.
-The FIFO reads a word only on a credit from the aligner, so that no sample
-waits at the window inside the unpacker or the derotator once the last
-word of its message has been read:
+The FIFO holds back the last word of each frame, so that no sample of its
+message waits at the window inside the unpacker or the derotator once that
+word has been read:
 
-* A word of a message's body is read when every sample that can end in it
-  lies inside the window. The aligner counts 4 samples for each 8-byte
-  word of the body up to that word, but never more than the message has.
-  The count includes the words already held by the FIFO's output register
-  and the unpacker, and a read in the cycle after the credit.
 * The last word of a frame is read when the whole message lies inside the
   window, and once the first sample of that frame's message has left the
   aligner's head.
-* Samples below the read position pass, because the aligner drops them as
-  late, so a message that ends below the read position is read at once.
-  The credit is also high while the aligner is not running, up to the
-  slot start that follows a reset or a resynchronization, and while the
-  unpacker holds no message body. The first two words of a message's body
-  are therefore read before its header check ends, and wait in the
-  unpacker if the window is full.
+* A message that ends below the read position passes at once, because the
+  aligner drops its samples as late. The credit is also high while the
+  aligner is not running, up to the slot start that follows a reset or a
+  resynchronization, and while the unpacker holds no message body.
+* Body words are read as the unpacker takes them. A body sample beyond the
+  window waits at the aligner's head, and the unpacker and the derotator
+  stop behind it, as at release 1.1.
 
 From the read of the last word on, only the unpacker's own pace lies
 between the word and the frame's end marker, so a stall at the aligner
@@ -468,13 +463,12 @@ after the word leaves the FIFO.
 =========================  =======================================  ======================================
 Stall                      Longest                                  Where it waits
 =========================  =======================================  ======================================
-window full                as long as the read position stays more  FIFO, from the first word read after
-                           than 511 positions below a sample that   the message's header check; the two
-                           can end in the next word                 words read before it wait in the
-                           (``cmb_tready`` held low, an RU beyond   unpacker and the derotator
-                           the skew window, missing positions
-                           filled faster than they are read, or an
-                           RU near the skew limit)
+window full                as long as the read position stays more  FIFO for the message's last word and
+                           than 511 positions below the message's   the frames behind it, the unpacker
+                           end (``cmb_tready`` held low, an RU      and the derotator for the body
+                           beyond the skew window, missing          samples already read
+                           positions filled faster than they are
+                           read, or an RU near the skew limit)
 gap fill                   one cycle for each missing position      FIFO for the message's last word, the
                            before a message                         unpacker for its other words
 slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
@@ -501,9 +495,9 @@ so the FIFO holds at most the frame being received.
 Near the skew limit the window can hold reads. The read position trails
 the latest RU's data by a whole frame, its unpacking and the read pace, so
 the message of an RU that leads by 416 positions can end beyond the
-window. That RU's FIFO then holds the words whose samples are still
-outside, the last word of the message and the frames that arrive
-meanwhile. Up to the specification's skew of 416 positions this must fit
+window. That RU's body samples then wait at the aligner's head as at
+release 1.1, and its FIFO holds the rest of the body, the last word of the
+message and the frames that arrive meanwhile. Up to the specification's skew of 416 positions this must fit
 in the 63 words that the FIFO has for frames, with messages of any size,
 and no frame may be dropped for want of room.
 

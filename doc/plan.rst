@@ -275,43 +275,47 @@ which has room for it. The estimator keeps taking its pilots from the
 derotator's output, because it updates the estimate from derotated pilots
 and a tap ahead of the derotator would need a second derotator.
 
-The credit has two parts:
+The FIFO holds back only the last word of each frame, on two conditions:
 
-* The aligner raises a registered credit when every sample that can end in
-  the next word the FIFO reads lies inside the window. It works from the
-  position and PRB count of the message in the unpacker's body and from
-  the read position. A body word counts 4 samples for each 8-byte word of
-  the body up to it, capped at the end of the message, and a frame's last
-  word counts the whole message. The count includes the words in the
-  FIFO's output register and the unpacker's splitter and a read in the
-  cycle after the credit is formed. The FIFO reads no word while the
-  credit is low.
+* The aligner raises a registered credit while the message in the
+  unpacker's body ends inside the window. It works from the position and
+  PRB count of that message, taken from its header check, and from the
+  read position.
 * The aligner counts message starts between the emitter and its head. The
-  FIFO reads the last word of a frame only while the count is zero, so a
-  gap fill, the slot start wait after a resynchronization and the
-  derotator's hold have already let the message's first sample through.
+  last word waits until the count is zero, so a gap fill, the slot start
+  wait after a resynchronization and the derotator's hold have already let
+  the message's first sample through.
+
+Body words are read as in release 1.1, and a body sample beyond the window
+waits at the aligner's head with the unpacker and the derotator stopped
+behind it. The last word of its frame then stays in the FIFO. It is read
+only once the whole message lies inside the window, and by then every
+sample ahead of it can be written, so from that read on the rest of the
+message meets no stall but the unpacker's own pace. The FIFO reads the
+last word only after its output register and the splitter are empty, as
+at release 1.1, so the samples ahead of it are those of a flowing
+pipeline.
 
 The credit is high outside the running state, where there is no read
-position to compare with, and while the unpacker holds no message body.
-Samples below the read position also pass, because the aligner drops them
-as late, so a late RU's FIFO keeps moving. The fields come from the header
-check, so the first two words of a message's body are read before the
-credit covers them.
+position to compare with, and while the unpacker holds no message body. A
+message that ends below the read position also passes, because the
+aligner drops its samples as late, so a late RU's FIFO keeps moving.
 
-From the read of a frame's last word on, the rest of its message meets no
-stall but the unpacker's own pace. Stalls and their longest durations are
-listed in the interface specification (Rigging-ULC interface, section
-Stalls ahead of the aligner), with the figures of the FIFO.
+Stalls and their longest durations are listed in the interface
+specification (Rigging-ULC interface, section Stalls ahead of the
+aligner), with the figures of the FIFO.
 
 Note that the window can hold a read even while every RU is within the
 skew window. The read trails the latest RU's data by a whole frame, its
 unpacking and the read pace, so at 416 positions of skew a leading RU's
-message can end beyond the window. A credit on whole messages then held
-that RU's FIFO until the whole message fitted, long enough for the FIFO
-to overflow with messages of 8, 1, 1 and 8 PRBs. Judging each body word by
-its own samples lets the body flow into the window as release 1.1 did, and
-only the last word and the words whose samples are still outside wait in
-the FIFO.
+message can end beyond the window. A first form of the credit held every
+word of such a message in the FIFO until the whole message fitted, long
+enough for the FIFO to overflow with messages of 8, 1, 1 and 8 PRBs
+(design review, row V1). A second form judged each body word by its own
+samples and needed a 13-bit sum of the splitter's word count, which the
+routed ECO missed by 384.6 ps at SS. Holding only the last word keeps
+release 1.1's flow for the body, and the FIFO holds one word more than it
+did there for each message that waits at the window.
 
 Clocks, resets and modes
 ------------------------

@@ -40,3 +40,20 @@ $(ECO1_DIR)/ulc_port/synth.v: $(ECO1_DIR)/ulc_port/synth.stamp
 
 .PHONY: eco1-synth-port
 eco1-synth-port: $(ECO1_DIR)/ulc_port/synth.v
+
+# Sources of the project's own runs on the patched copy
+ECO1_BENCH_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefix $(ECO1_ROOT)/,$(sort $(wildcard macros/*.sv))) \
+  $(ECO1_DIR)/src/tb/ulc_tb.sv
+ECO1_FOURSTATE_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefix $(ECO1_ROOT)/,$(sort $(wildcard macros/*.sv))) \
+  $(ECO1_ROOT)/tests/fourstate/fourstate_tb.sv
+
+# The frozen check's exceptions, the cells that the ECO removed and its new
+# clock sinks, are committed as the ECO run writes them
+.PHONY: eco1-check-except
+eco1-check-except: $(ECO1_DIR)/ulc_port/eco1_report.txt
+	@{ echo "# Cells removed and clock sinks added by ECO 1, written by flow/eco1/write_report.py"; \
+	  echo "# (make eco1-report-port); make eco1-check-except compares this file with the run's"; \
+	  echo "[frozen]"; cat $(ECO1_DIR)/ulc_port/frozen_except.toml; } > $(ECO1_DIR)/ulc_port/except.toml
+	@cmp -s $(ECO1_DIR)/ulc_port/except.toml signoff/ulc_port_eco1.except.toml || \
+	  { echo "FAIL: signoff/ulc_port_eco1.except.toml is stale; copy $(ECO1_DIR)/ulc_port/except.toml over it"; exit 1; }
+	@echo "PASS: the frozen exceptions match the ECO run"

@@ -1,4 +1,4 @@
-include = "signoff/ulc_port.limits.toml"
+include = ["signoff/ulc_port.limits.toml", "signoff/ulc_port_eco1.except.toml"]
 design = "designs/ulc_port_eco1.json"
 
 # ECO 1 on release 1.1's routed partition
@@ -10,12 +10,19 @@ gds = "build/eco1/ulc_port/final.gds"
 [frozen]
 start = "build/ulc_port/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed partition: only the cells of the patch's cones are placed, and every other cell, the pins and the clock tree stay"
+reason = "a functional ECO on the routed partition: only the cells of the patch's cones are placed, and every other cell, the pins and the clock tree stay; the exceptions, in signoff/ulc_port_eco1.except.toml, are the cells of the release's cones that the patch made dead and were removed, and the flops that the patch added, which join the clock tree as new sinks"
 
 # ECO targets
+# The estimate latency holds in every run of the bench, and the ECO adds no
+# cell beyond the patch's cones (245 gates and 5 flops) and the 10 cells that
+# the routed repair put on their nets (flow/eco1, runs/027)
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "cells_added"
+max = 260
 
 # Macros of the kit, with the project's own models
 [[macro]]
