@@ -93,15 +93,42 @@
    localparam logic [3:0] KIND_CHOICE = 4'd6;
  
    // script operations
-@@ -49,6 +50,7 @@
+@@ -49,6 +50,8 @@
    localparam logic [7:0] OP_WRITE_READ = 8'h19;
    localparam logic [7:0] OP_TEST_MODE = 8'h1A;
    localparam logic [7:0] OP_CHOICES = 8'h1B;
 +  localparam logic [7:0] OP_WAIT_ALIGN = 8'h29;
++  localparam logic [7:0] OP_RX_PERIOD = 8'h2A;
  
    // access flags
    localparam int FLAG_SLVERR_TOO = 2;
-@@ -343,6 +345,7 @@
+@@ -328,6 +331,25 @@
+     endcase
+   endfunction
+ 
++  // One period for every receive clock, in fs, or 0 for each port's own offset
++  longint unsigned rx_period_fs = 0;
++
++  function automatic real rx_period(input int port);
++    if (rx_period_fs != 0)
++      return real'(rx_period_fs) * 1.0e-6;
++    return 6.4 * (1.0 + rx_ppm(port) * 1.0e-6);
++  endfunction
++
++  // Core reset started by a receive reset record, released at this core cycle
++  longint unsigned core_release = 0;
++
++  always @(core_drive)
++    if (core_release != 0 && core_cycle >= core_release) begin
++      rst_core_n = 1'b1;
++      core_release = 0;
++      $display("ulc_tb: cycle %0d, rst_core_n released", core_cycle);
++    end
++
+   // Place a receive clock edge on the falling edge of clk_core in the core cycle in which it falls
+   // An edge of its own would cost the simulator a time step. Every flop of the block is on a rising edge, so a
+   // simulation without delays sees the same order of rising edges, and each receive clock keeps its mean period.
+@@ -343,6 +365,7 @@
      real period;
      int index;
      int idle_left;
@@ -109,7 +136,7 @@
      bit idle_done;
      bit fetching;
  
-@@ -351,6 +354,14 @@
+@@ -351,6 +374,14 @@
        fh_tvalid[port] = 1'b0;
        if (!fh_loaded[port])
          return;
@@ -124,7 +151,7 @@
        if (idle_left > 0) begin
          idle_left--;
          return;
-@@ -390,6 +401,19 @@
+@@ -390,6 +421,27 @@
              else
                fetching = 1'b0;
            end
@@ -139,12 +166,20 @@
 +              idle_done = 1'b0;
 +              index++;
 +              $display("ulc_tb: cycle %0d, rst_rx%0d_n low for %0d clk_rx cycles", core_cycle, port, reset_left);
++
++              // Pull rst_core_n down in the same step, unless a record of another port already did
++              if (record[63:32] != 32'd0 && core_release == 0) begin
++                rst_core_n = 1'b0;
++                core_release = core_cycle + longint'(record[63:32]);
++                $display("ulc_tb: cycle %0d, rst_core_n low with rst_rx%0d_n for %0d core cycles", core_cycle, port,
++                         record[63:32]);
++              end
 +            end
 +          end
            default: begin
              fh_done[port] = 1'b1;
              fetching = 1'b0;
-@@ -407,6 +431,7 @@
+@@ -407,6 +459,7 @@
        fh_loaded[port] = 1'b0;
        index = 0;
        idle_left = 0;
@@ -152,7 +187,20 @@
        idle_done = 1'b0;
        wait (setup_done);
        $readmemh($sformatf("%s/fh%0d.hex", data_dir, port), records);
-@@ -1130,6 +1155,34 @@
+@@ -418,11 +471,11 @@
+       real moment;
+       clk_rx[port] = 1'b0;
+       wait (setup_done);
+-      period = 6.4 * (1.0 + rx_ppm(port) * 1.0e-6);
+       moment = 0.3 + 0.77 * port;
+       forever begin
+         #(on_core_fall(moment) - $realtime);
+         clk_rx[port] = 1'b1;
++        period = rx_period(port);
+         moment += period * 0.5;
+         #(on_core_fall(moment) - $realtime);
+         clk_rx[port] = 1'b0;
+@@ -1130,6 +1183,34 @@
      judge_access(op, response, read_data, completed);
    endtask
  
@@ -187,7 +235,7 @@
    // Script interpreter
    initial begin
      logic [119:0] op;
-@@ -1149,9 +1202,17 @@
+@@ -1149,9 +1230,17 @@
        waiting_for = $sformatf("script line %0d", index + 1);
        index++;
        case (op[119:112])
@@ -206,7 +254,7 @@
            axi_access(op[119:112] == OP_WRITE, op[79:64], op[63:32], response, read_data, completed);
            if (!completed)
              fail($sformatf("access to %04h did not complete", op[79:64]));
-@@ -1160,12 +1221,23 @@
+@@ -1160,12 +1249,29 @@
  
          OP_WAIT_CYCLES: wait_cycles(longint'(op[95:64]));
  
@@ -220,6 +268,12 @@
 +            while (core_cycle % longint'(op[95:64]) != 0);
 +        end
 +
++        OP_RX_PERIOD: begin
++          rx_period_fs = longint'(op[95:64]);
++          if (rx_period_fs != 0)
++            $display("ulc_tb: cycle %0d, every clk_rx period %0d fs", core_cycle, rx_period_fs);
++        end
++
          OP_WAIT_BEATS: begin
            waiting_for = $sformatf("%0d output beats of segment %0d", op[95:64], segment_number);
            wait (segment_beat >= int'(op[95:64]));
@@ -230,7 +284,7 @@
            for (int port = 0; port < PORTS; port++)
              if (op[64 + port])
                fh_released[port]++;
-@@ -1313,21 +1385,11 @@
+@@ -1313,21 +1419,11 @@
          end
  
          OP_FIGURE_ESTIMATE: begin

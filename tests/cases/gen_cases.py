@@ -60,6 +60,7 @@ OP_WRITE_READ = 0x19
 OP_TEST_MODE = 0x1A
 OP_CHOICES = 0x1B
 OP_WAIT_ALIGN = 0x29
+OP_RX_PERIOD = 0x2A
 
 # Performance limits of the interface, in core cycles
 READ_LATENCY_LIMIT = 18
@@ -200,10 +201,10 @@ class Case:
             now = now + idle + len(beats)
         return now
 
-    def receive_reset(self, port, cycles, idle=0):
-        """Hold rst_rxN_n low for whole clk_rx cycles, after some idle cycles."""
-        assert 0 < cycles and 0 <= idle < 65536
-        self.fh[port].append((KIND_RESET << 92) | (idle << 72) | cycles)
+    def receive_reset(self, port, cycles, idle=0, core_cycles=0):
+        """Hold rst_rxN_n low for whole clk_rx cycles, after some idle cycles, and rst_core_n with it if asked."""
+        assert 0 < cycles and 0 <= idle < 65536 and 0 <= core_cycles < (1 << 32)
+        self.fh[port].append((KIND_RESET << 92) | (idle << 72) | (core_cycles << 32) | cycles)
 
     def hold_sources(self):
         """Stop every fronthaul source until the script releases it again."""
@@ -1446,6 +1447,242 @@ def case_rx_flush():
     return case
 
 
+# Skew window between RUs in positions, and the fastest receive clock (Rigging-ULC interface)
+SKEW_WINDOW = 416
+RX_FAST_PERIOD_FS = round(RX_NS * 1e6 / (1 + 100e-6))
+
+# Message sizes in turn, in PRBs, the antennas alternating from message to message
+MIXED_MESSAGES = (8, 1, 1, 8)
+LIMIT_LEADS = (0, SKEW_WINDOW, 0, SKEW_WINDOW, 208, SKEW_WINDOW, 104, 312)
+BEYOND_LEAD = 600
+BEYOND_PORTS = (1, 5)
+
+
+def mixed_frames(radio, rng, width, slot_number, symbol, dmrs, per_antenna=False):
+    """One symbol of both antennas in messages of 8, 1, 1 and 8 PRBs in turn, antennas alternating.
+
+    With per_antenna each antenna takes the sizes in turn, so that both send a message of one size in a row.
+    """
+    antennas = radio.samples(rng, width, slot_number, symbol, dmrs)
+    frames = []
+    first = [0, 0]
+    sizes = itertools.cycle(MIXED_MESSAGES)
+    antenna = 0
+    while min(first) < width:
+        if not per_antenna or antenna == 0:
+            size = next(sizes)
+        if first[antenna] < width:
+            last = min(first[antenna] + size, width)
+            pair = model.ru_symbol_frames(antennas, symbol=symbol, prbs_per_message=last - first[antenna],
+                                          first_prb=first[antenna], last_prb=last, **slot_fields(slot_number))
+            frames.append(pair[antenna])
+            first[antenna] = last
+        antenna ^= 1
+    return frames
+
+
+def mixed_traffic(segment, rng, slot_number, symbols, leads, per_antenna=False):
+    """Every RU at line rate, each one its lead in positions ahead of the latest, at the mean rate of the stream."""
+    per_port = []
+    for port in range(PORTS):
+        per_symbol = []
+        for symbol in symbols:
+            dmrs = bool((segment.dmrs_mask >> symbol) & 1)
+            frames = mixed_frames(segment.radios[port], rng, segment.width, slot_number, symbol, dmrs, per_antenna)
+            per_symbol.append([(frame, False) for frame in frames])
+        per_port.append(per_symbol)
+    cycles = sum(frame_beats(frame) + IFG for frame, _ in per_port[0][0])
+    rate = cycles / (12 * segment.width)
+    for port in range(PORTS):
+        offset = round((max(leads) - leads[port]) * rate)
+        segment.add_frames(port, line_rate_schedule(per_port[port], offset))
+    print(f"gen_cases: {cycles} clk_rx cycles a symbol, {rate:.4f} a position, "
+          f"lead of {max(leads)} positions in {round(max(leads) * rate)} clk_rx cycles")
+
+
+def case_skew_limit():
+    rng = random.Random(1010)
+    case = Case("skew_limit", "messages of 8, 1, 1 and 8 PRBs at line rate with the full skew window, then past it")
+    case.op(OP_WATCHDOG, 120000)
+    case.op(OP_RX_PERIOD, RX_FAST_PERIOD_FS)
+    width = 36
+    slot_number = 140
+    symbols = range(6)
+
+    # At the window, with the output always ready, the sizes in turn over the stream and then over each antenna
+    # Frames are dropped for want of room only while the read position stops, which it never does here.
+    radios = radios_for(rng)
+    estimates = None
+    for per_antenna in (False, True):
+        segment = Segment(case, width, radios, dmrs_mask=(1 << 2) | (1 << 5), out_shift=4, estimates=estimates)
+        segment.configure(ready=(READY_HIGH, 0))
+        mixed_traffic(segment, rng, slot_number, symbols, LIMIT_LEADS, per_antenna)
+        segment.add_weights(slot_number, random_weights(rng, width))
+        segment.run_model()
+        count = len(symbols) * 12 * width
+        case.expect(segment.release(count))
+        segment.finish()
+        case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT)
+        segment.check_counters()
+        segment.check_estimates()
+        for port in range(PORTS):
+            case.read(part_address(port, "IRQ_STATUS"), 0, 0x01)
+        estimates = segment.estimates()
+        slot_number += 1
+
+    # Past the window: two RUs overflow, and every beat must be the full sum or a partial one
+    symbols = range(4)
+    segment = Segment(case, width, radios, dmrs_mask=1 << 2, est_enable=False, timeout=8000,
+                      estimates=estimates)
+    segment.configure(ready=(READY_HIGH, 0), part_irq_enable=0x19)
+    leads = [BEYOND_LEAD if port in BEYOND_PORTS else 0 for port in range(PORTS)]
+    mixed_traffic(segment, rng, slot_number, symbols, leads)
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    count = len(symbols) * 12 * width
+    case.op(OP_CHOICES, 4 ** len(BEYOND_PORTS))
+    primary = segment.release(count)
+    alternatives = []
+    for zeroed in itertools.product(([], [0], [1], [0, 1]), repeat=len(BEYOND_PORTS)):
+        if not any(zeroed):
+            continue
+        partitions = list(segment.model.partitions)
+        for early, antennas in zip(BEYOND_PORTS, zeroed):
+            clone = copy.copy(partitions[early])
+            clone.written = [{index: (0, 0) for index in store} if antenna in antennas else store
+                             for antenna, store in enumerate(partitions[early].written)]
+            partitions[early] = clone
+        alternatives.append(model.combine_output(partitions, segment.model.start_position,
+                                                 segment.model.start_sym, width, segment.mask,
+                                                 segment.weights, segment.out_shift, None, count))
+    case.expect_choices(primary, alternatives)
+    segment.finish(settle=2000)
+    case.op(OP_CHECK_TOLERATED, 1)
+    for early in BEYOND_PORTS:
+        case.read(part_address(early, "FRAMES_DROPPED"), nonzero=True)
+        case.read(part_address(early, "IRQ_STATUS"), 0x01, 0x01)
+        case.read(part_address(early, "HEADER_ERRORS"), 0)
+        case.read(part_address(early, "FRAMES_ERRORED"), 0)
+    segment.check_counters([port for port in range(PORTS) if port not in BEYOND_PORTS])
+    case.op(OP_RX_PERIOD, 0)
+    return case
+
+
+# A receive reset with a core reset around it, by the offset of a frame's first beat after the rise of rst_rxN_n
+# With rst_core_n still low, the flush ends 4 to 5 clk_rx cycles after it rises (Rigging-ULC interface, section
+# Receive flush). Every frame that starts in the flush is dropped, and together they add one to FRAMES_DROPPED.
+COMBINED_RX_CYCLES = 5
+COMBINED_CORE_CYCLES = (150, 153, 156)
+COMBINED_FLUSH_AFTER_CORE = (4, 5)
+COMBINED_OFFSETS = ((1, 12, 24), (4, 19), (8, 19, 30), (12, 24), (19, 30), (1, 19), (4, 24), (8, 24))
+COMBINED_RESET_AT = 150
+COMBINED_SETTLE = 200
+
+
+def combined_outcome(offset, core_cycles):
+    """Outcome of a frame that starts at this offset, with rst_core_n low for core_cycles from the same moment."""
+    # The port's own reset falls up to one clk_rx cycle after rst_core_n, which moves the rise earlier in offsets
+    core_rise = core_cycles * CORE_NS / RX_NS - COMBINED_RX_CYCLES - 0.5
+    earliest = core_rise - 1 + COMBINED_FLUSH_AFTER_CORE[0]
+    latest = core_rise + COMBINED_FLUSH_AFTER_CORE[1]
+    if offset < RX_RESET_OFFSETS:
+        return "reset"
+    if offset < earliest:
+        return "dropped"
+    assert offset >= latest, f"offset {offset} may fall either side of the flush end ({earliest:.2f} to {latest:.2f})"
+    return "received"
+
+
+def case_combined_resets():
+    rng = random.Random(1111)
+    case = Case("combined_resets", "receive and core resets falling together in mid-traffic, frames in the flush")
+    case.op(OP_WATCHDOG, 100000)
+    width = 8
+    radios = radios_for(rng)
+    for trial, core_cycles in enumerate(COMBINED_CORE_CYCLES):
+        traffic_slot = 160 + 2 * trial
+        slot_number = traffic_slot + 1
+
+        # Traffic of one slot up to the resets, its output unchecked
+        before = Segment(case, width, radios, est_enable=False, out_shift=2, timeout=0xFFFF)
+        before.configure(ready=(READY_RANDOM, 32))
+        case.op(OP_CHECK_MODE, 1)
+        before.add_weights(traffic_slot, random_weights(rng, width))
+
+        # Every port ends its traffic just before the resets and sends its test frames after the rise
+        # The first port to reach its receive reset pulls rst_core_n down with it, so the others follow within
+        # one clk_rx period. The port that anchors the slot start sends no test frame.
+        anchor = trial % PORTS
+        symbol0 = []
+        received = [[] for _ in range(PORTS)]
+        dropped = [0] * PORTS
+        for port in range(PORTS):
+            radio = radios[port]
+            per_symbol = [[(frame, False) for frame in radio.symbol_frames(rng, width, traffic_slot, symbol, False)]
+                          for symbol in range(4)]
+            timed = [item for item in line_rate_schedule(per_symbol, port % 4)
+                     if item[0] + frame_beats(item[1]) <= COMBINED_RESET_AT]
+            now = case.frames(port, timed)
+            case.receive_reset(port, COMBINED_RX_CYCLES, idle=COMBINED_RESET_AT - now, core_cycles=core_cycles)
+            antennas = radio.samples(rng, width, slot_number, 0, False)
+            frames = model.ru_symbol_frames(antennas, symbol=0, prbs_per_message=1, **slot_fields(slot_number))
+            offsets = () if port == anchor else COMBINED_OFFSETS[(port + trial) % len(COMBINED_OFFSETS)]
+            tests = []
+            for offset, frame in zip(offsets, frames):
+                tests.append((offset, frame, False))
+                outcome = combined_outcome(offset, core_cycles)
+                if outcome == "received":
+                    received[port].append(frame)
+                elif outcome == "dropped":
+                    dropped[port] = 1
+            case.frames(port, tests)
+            symbol0.append(frames[len(offsets):])
+        case.op(OP_RELEASE_WT)
+        case.op(OP_RELEASE_FH, ALL_PORTS)
+        case.op(OP_WAIT_FH, ALL_PORTS)
+        case.op(OP_WAIT_WT)
+        case.wait_cycles(COMBINED_SETTLE)
+        print(f"gen_cases: trial {trial}, {core_cycles} core cycles, FRAMES_DROPPED {dropped}")
+
+        # The core reset started a resynchronization and left the partition registers at their reset values
+        # The estimate is switched on again before the DMRS symbol, which the reset value of DMRS_MASK places
+        # at symbol 2.
+        after = Segment(case, width, radios, out_shift=before.out_shift, timeout=before.timeout)
+        case.begin_segment()
+        for port in range(PORTS):
+            radio = radios[port]
+            case.write(part_address(port, "DMRS_CFG"), radio.delta | (radio.nscid << 1) | (1 << 2))
+            case.write(part_address(port, "NID"), radio.nid)
+        case.op(OP_CHECK_MODE, 0)
+        case.ready(READY_RANDOM, 32)
+        for port in range(PORTS):
+            radio = radios[port]
+            per_symbol = [[(frame, False) for frame in symbol0[port]]]
+            for symbol in range(1, 4):
+                dmrs = bool((after.dmrs_mask >> symbol) & 1)
+                frames = radio.symbol_frames(rng, width, slot_number, symbol, dmrs)
+                per_symbol.append([(frame, False) for frame in frames])
+            after.add_frames(port, line_rate_schedule(per_symbol, int(rng.uniform(0, 20))))
+        after.add_weights(slot_number, random_weights(rng, width))
+
+        # Feed the anchor first, whose slot start sets the read position that the others wait for
+        for port in [anchor] + [port for port in range(PORTS) if port != anchor]:
+            frames = received[port] + [frame for _, frame, _ in sorted(after.timed[port], key=lambda item: item[0])]
+            for frame in frames:
+                after.model.frame(port, frame)
+        count = 4 * 12 * width
+        case.expect(after.release(count))
+        after.finish()
+        case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT)
+        for port in range(PORTS):
+            counters = after.model.partitions[port].counters
+            for name in COUNTERS:
+                value = dropped[port] if name == "FRAMES_DROPPED" else counters[MODEL_COUNTER[name]]
+                case.read(part_address(port, name), value)
+        after.check_estimates()
+    return case
+
+
 # Not in the default set: the run takes about 12 s of simulation
 OPTIONAL = {"slot189"}
 
@@ -1470,6 +1707,8 @@ CASES = {
     "late_weights": case_late_weights,
     "recovery": case_recovery,
     "rx_flush": case_rx_flush,
+    "skew_limit": case_skew_limit,
+    "combined_resets": case_combined_resets,
 }
 
 
