@@ -40,10 +40,11 @@ bench-probes:
 
 # Hierarchy probes on the patched sources of ECO 1, every run that loads estimates held to the limit
 # The probes also compare each estimate's measured latency with the count that the design keeps for EST_LATENCY.
+# skew_limit and combined_resets lie outside the sign-off set.
 ECO1_PROBE_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefix $(BENCH_ROOT)/,$(sort $(wildcard macros/*.sv))) \
   $(ECO1_DIR)/src/tb/ulc_tb.sv $(ECO1_DIR)/src/tb/ulc_probes.sv
 ECO1_PROBE_RUNS ?= workload estimate skew slot273 resets short_resets:+data=resets registers late_ru late_weights \
-  frame_length recovery
+  frame_length recovery skew_limit combined_resets
 
 .PHONY: bench-probes-eco1
 
