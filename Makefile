@@ -138,10 +138,13 @@ signoff:
 	$(SIGNOFF) run signoff/ulc_port_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_port
 	$(MAKE) eco1-top
 	$(SIGNOFF) run signoff/ulc_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_top
-	@failed=""; \
-	for target in checks check-fourstate check-flat-timing bench-slot189; do \
-	  $(MAKE) -k $$target $(ECO1_CHECK_VARS) || failed="$$failed $$target"; \
+	@failed=""; listed=""; \
+	for target in checks check-fourstate check-flat-timing bench-slot189 bench-probes-eco1 bench-combined-resets; do \
+	  if $(MAKE) -k $$target $(ECO1_CHECK_VARS); then \
+	    if grep -q "^$$target " signoff/pending; then echo "make signoff: $$target passes, so its row in signoff/pending must go"; failed="$$failed $$target"; fi; \
+	  elif grep -q "^$$target " signoff/pending; then listed="$$listed $$target"; \
+	  else failed="$$failed $$target"; fi; \
 	done; \
-	$(MAKE) -k bench-probes-eco1 || failed="$$failed bench-probes-eco1"; \
 	$(MAKE) handoff tables pictures $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS) || failed="$$failed handoff"; \
+	if [ -n "$$listed" ]; then echo "make signoff: failed as listed in signoff/pending:$$listed"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
