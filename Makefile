@@ -121,7 +121,7 @@ ECO1_CHECK_VARS = CHECKS_OUT=$(BUILD)/eco1/checks CHECK_SIGNOFF=$(ECO1_SIGNOFF) 
   CHECK_PORT_RESULTS=$(ECO1_PORT_RESULTS) CHECK_TOP_RESULTS=$(ECO1_TOP_RESULTS) \
   CHECK_PORT_CHAINS=$(ECO1_PORT_REPORTS)/scan_chains.rpt \
   FOURSTATE_OUT=$(BUILD)/eco1/fourstate FOURSTATE_SOURCES="$(ECO1_FOURSTATE_SOURCES)" \
-  BENCH_OUT=$(BUILD)/eco1/bench-extra BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
+  BENCH_OUT=$(ECO1_DIR)/bench-extra BENCH_SOURCES="$(ECO1_BENCH_SOURCES)"
 ECO1_HANDOFF_VARS = HANDOFF_PORT_DB=$(ECO1_PORT_RESULTS)/6_final.odb HANDOFF_TOP_DB=$(ECO1_TOP_RESULTS)/6_final.odb \
   HANDOFF_PORT_GDS=$(ECO1_PORT_OUT)/final.gds HANDOFF_TOP_GDS=$(ECO1_TOP_OUT)/final.gds \
   PICTURE_TOP_DEF=$(ECO1_TOP_OUT)/final.def PICTURE_PORT_DEF=$(ECO1_PORT_OUT)/final.def \
@@ -138,13 +138,20 @@ signoff:
 	$(SIGNOFF) run signoff/ulc_port_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_port
 	$(MAKE) eco1-top
 	$(SIGNOFF) run signoff/ulc_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_top
+	$(MAKE) eco1-checks
+
+# The project's checks and runs on the ECO build, with the hand-off views,
+# tables and pictures. A failing run that signoff/pending lists by its
+# target is reported apart; a listed run that passes fails the target.
+.PHONY: eco1-checks
+eco1-checks:
 	@failed=""; listed=""; \
 	for target in checks check-fourstate check-flat-timing bench-slot189 bench-probes-eco1 bench-combined-resets; do \
 	  if $(MAKE) -k $$target $(ECO1_CHECK_VARS); then \
-	    if grep -q "^$$target " signoff/pending; then echo "make signoff: $$target passes, so its row in signoff/pending must go"; failed="$$failed $$target"; fi; \
+	    if grep -q "^$$target " signoff/pending; then echo "make eco1-checks: $$target passes, so its row in signoff/pending must go"; failed="$$failed $$target"; fi; \
 	  elif grep -q "^$$target " signoff/pending; then listed="$$listed $$target"; \
 	  else failed="$$failed $$target"; fi; \
 	done; \
 	$(MAKE) handoff tables pictures $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS) || failed="$$failed handoff"; \
-	if [ -n "$$listed" ]; then echo "make signoff: failed as listed in signoff/pending:$$listed"; fi; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$listed" ]; then echo "make eco1-checks: failed as listed in signoff/pending:$$listed"; fi; \
+	if [ -n "$$failed" ]; then echo "make eco1-checks: failed:$$failed"; exit 1; fi

@@ -107,6 +107,7 @@ foreach words $lines {
 puts "Moved $moved endpoints to the patched cones"
 
 # Take out removed registers, bridging their places in the scan chains
+set scan_pins {}
 set removed_registers {}
 foreach words $lines {
   if { [lindex $words 0] != "remove" } {
@@ -116,6 +117,7 @@ foreach words $lines {
   set scan_in [[$inst findITerm SI] getNet]
   set next [eco1_chain_successor [[$inst findITerm QN] getNet] $inst]
   if { $next != {} && $scan_in != "NULL" } {
+    eco1_note_scan_pin $next
     lappend released [[$next getNet] getName]
     $next disconnect
     $next connect $scan_in
@@ -164,6 +166,8 @@ foreach entry $new_registers {
     utl::error FLW 947 "no scan successor of [$neighbour getName]"
   }
   [$inst findITerm SI] connect [$next getNet]
+  eco1_note_scan_pin [$inst findITerm SI]
+  eco1_note_scan_pin $next
   $next disconnect
   $next connect [eco1_output_net [$inst findITerm QN] ${prefix}scan]
   lappend log [format "clock and scan %s: leaf %s, after %s, %.1f um away" [$inst getName] [$leaf getName] \
@@ -189,8 +193,8 @@ puts "Patched: $patched"
 report_checks -path_delay min_max -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_3_eco1_patched.rpt
 eco1_write_chains $::env(ECO1_RELEASE_CHAINS) $::env(REPORTS_DIR)/scan_chains.rpt
 
-# Endpoints that the patch moved or added
-set endpoint_pins {}
+# Endpoints that the patch moved or added, scan inputs that it rewired among them
+set endpoint_pins $scan_pins
 foreach words $lines {
   switch [lindex $words 0] {
     register { lappend endpoint_pins [lindex $words 1]/D }

@@ -302,6 +302,13 @@ proc eco1_chain_successor { net self { inverters_name {} } } {
   return {}
 }
 
+# Keep the name of a rewired scan input, so that its hold is checked
+proc eco1_note_scan_pin { term } {
+  if { [string match *dbITerm* $term] } {
+    lappend ::scan_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+}
+
 # Legalize new and resized cells, every other placed cell locked
 proc eco1_place_changed { block changed } {
   if { [dict size [dict get $changed touched]] == 0 } {
