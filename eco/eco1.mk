@@ -53,7 +53,7 @@ ECO1_FOURSTATE_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefi
 eco1-check-except: $(ECO1_DIR)/ulc_port/eco1_report.txt
 	@{ echo "# Cells removed and clock sinks added by ECO 1, written by flow/eco1/write_report.py"; \
 	  echo "# (make eco1-report-port); make eco1-check-except compares this file with the run's"; \
-	  echo "[frozen]"; cat $(ECO1_DIR)/ulc_port/frozen_except.toml; } > $(ECO1_DIR)/ulc_port/except.toml
+	  cat $(ECO1_DIR)/ulc_port/frozen_except.toml; } > $(ECO1_DIR)/ulc_port/except.toml
 	@cmp -s $(ECO1_DIR)/ulc_port/except.toml signoff/ulc_port_eco1.except.toml || \
 	  { echo "FAIL: signoff/ulc_port_eco1.except.toml is stale; copy $(ECO1_DIR)/ulc_port/except.toml over it"; exit 1; }
 	@echo "PASS: the frozen exceptions match the ECO run"

@@ -14,15 +14,14 @@ reason = "a functional ECO on the routed partition: only the cells of the patch'
 
 # ECO targets
 # The estimate latency holds in every run of the bench, and the ECO adds no
-# cell beyond the patch's cones (245 gates and 5 flops) and the 10 cells that
-# the routed repair put on their nets (flow/eco1, runs/027)
+# cell beyond the patch's cones, 245 gates and 5 flops (flow/eco1, runs/027)
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 32
 
 [[goal]]
 figure = "cells_added"
-max = 260
+max = 250
 
 # Macros of the kit, with the project's own models
 [[macro]]
