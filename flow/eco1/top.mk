@@ -31,7 +31,10 @@ $(ECO1_TOP_OUT)/final.def: $(ECO1_TOP_OUT)/stamps/final.stamp
 	$(ECO1_TOP_STAGE) run RUN_SCRIPT=$(LAYOUT_FLOW)/route/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $(ECO1_TOP_OUT)/final.gds
 	cp $(ECO1_TOP_RESULTS)/6_final.v $(ECO1_TOP_OUT)/final.v
-	cp $(ECO1_TOP_RESULTS)/6_final.def $@
+	cp $(ECO1_TOP_RESULTS)/6_final.def $@.new
+	@cmp -s $@.new $(TOP_OUT)/final.def || { echo "FAIL: the ECO top's DEF differs from release 1.1's"; exit 1; }
+	@echo "PASS: the ECO top's DEF is release 1.1's byte for byte"
+	mv -f $@.new $@
 
 .PHONY: eco1-top
 eco1-top: $(ECO1_TOP_OUT)/final.def
