@@ -485,6 +485,28 @@ this file give the cause and fix of each run that decided something.
      - 22,434
      - SIGNOFF PASS; release run SIGNOFF PASS; clk_cfg 47.1 ps after the clk_core
        mean (plan 60)
+   * - 027
+     - 241726f
+     - ulc_port_eco1
+     - ECO 1 on run 026's routed partition, sign-off
+     - +4.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 44,801
+     - SIGNOFF PASS; 250 cells added, 202 removed, 6 resized
+   * - 027
+     - 080bf7a
+     - ulc_top_eco1
+     - run 026's routed top with the ECO partition, sign-off
+     - +72.1
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0
+     - 22,434
+     - SIGNOFF PASS; run 026's routed top unchanged
 
 Outlines at RTL freeze
 ----------------------
