@@ -10,7 +10,7 @@ ECO1_TOP_STAGE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
   DESIGN_CONFIG=$(LAYOUT_FLOW)/ulc_top/config.mk WORK_HOME=$(ECO1_TOP_OUT)/flow \
   LAYOUT_FLOW=$(LAYOUT_FLOW) LAYOUT_FLOORPLAN=$(TOP_OUT)/floorplan LAYOUT_OUT=$(ECO1_TOP_OUT) \
   LAYOUT_NETLIST=$(abspath $(TOP_NETLIST)) LAYOUT_SDC=$(abspath $(TOP_SDC)) LAYOUT_PORT=$(ECO1_PORT_OUT) \
-  NUM_CORES=$(ECO1_THREADS) $(LAYOUT_TOOL_VARS) CORNERS="$(TOP_CORNERS)" DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_TOOL_VARS)
+  $(LAYOUT_TOOL_VARS) CORNERS="$(TOP_CORNERS)" DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_TOOL_VARS)
 
 ECO1_TOP_INPUTS := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def \
   $(TOP_RESULTS)/6_final.v $(ECO1_PORT_OUT)/final.gds $(ECO1_PORT_OUT)/views/ulc_port.lef \
@@ -26,9 +26,9 @@ $(ECO1_TOP_OUT)/final.def: $(ECO1_TOP_OUT)/stamps/final.stamp
 	mkdir -p $(ECO1_TOP_RESULTS) $(ECO1_TOP_REPORTS) $(ECO1_TOP_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(ECO1_TOP_RESULTS)/
 	cp $(TOP_OUT)/flow/reports/asap7/ulc_top/base/5_route_drc.rpt $(ECO1_TOP_REPORTS)/
-	$(ECO1_TOP_STAGE) do-gds
+	$(ECO1_TOP_STAGE) NUM_CORES=$(ECO1_THREADS) do-gds
 	rm -f $(ECO1_TOP_OUT)/routed_figures.txt
-	$(ECO1_TOP_STAGE) run RUN_SCRIPT=$(LAYOUT_FLOW)/route/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
+	$(ECO1_TOP_STAGE) NUM_CORES=$(ECO1_THREADS) run RUN_SCRIPT=$(LAYOUT_FLOW)/route/report_routed.tcl RUN_LOG_NAME_STEM=report_routed
 	cp $(ECO1_TOP_RESULTS)/6_final.gds $(ECO1_TOP_OUT)/final.gds
 	cp $(ECO1_TOP_RESULTS)/6_final.v $(ECO1_TOP_OUT)/final.v
 	cp $(ECO1_TOP_RESULTS)/6_final.def $@.new
