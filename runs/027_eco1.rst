@@ -217,6 +217,33 @@ check passed its bars.
 
 93.3%, 90%NOTE
 
+Project checks on the ECO build
+-------------------------------
+
+``make eco1-checks`` ran after the top's sign-off. SLVT (6.2%, 4.1%),
+utilization (53.94%) and channels, hold buffers (2.27%, 5.70%), the clock
+tree limits, scan shift through every chain (4 of the partition with the
+two new ``clk_rx`` flops in chain 3, now 489 flops, and 37 of the top), the
+scan path proof, the four-state reset run, ``bench-slot189`` and
+``bench-probes-eco1`` passed. Flat timing met every clock pair at SS
+(``clk_core`` setup +17.0 ps at ``u_port6/u_align.starts_in_flight[1]``,
++29.1 ps at release 1.1; hold +27.5 ps) and at FF (``clk_core`` hold
++7.2 ps at ``u_port5/u_fifo.u_regfile.u_macro/ren_in``, the FIFO's read
+enable that the patch changed, +10.4 ps at release 1.1; ``clk_cfg`` and the
+crossings +18.6 ps; ``clk_rx`` +14.1 ps). ``bench-combined-resets`` failed
+as listed (``ulc_tb: test combined_resets failed with 8 errors``).
+
+=================================  ========================  ========================
+Clock (SS)                         Release 1.1 (run 026)     ECO 1 (run 027)
+=================================  ========================  ========================
+partition clk_core tree            158.9 to 179.0, 20.1      159.0 to 179.2, 20.1
+partition clk_rx tree              82.9 to 93.2, 10.3        83.0 to 93.3, 10.3
+partition flops from top pin       355.0 to 388.8            355.1 to 389.0
+top clk_core                       273.0 to 343.6, 70.6      273.0 to 343.6, 70.6
+top clk_cfg, lag after clk_core    334.8 to 361.1, 47.1      334.8 to 361.1, 47.1
+skew across levels, SS / FF        90.0 / 63.4               90.1 / 63.5
+=================================  ========================  ========================
+
 Hand-off constraints
 --------------------
 
