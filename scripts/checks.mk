@@ -168,6 +168,7 @@ TABLES_OUT ?= $(CHECKS_ROOT)/doc/signoff_tables.rst
 tables: $(foreach corner,WC BC,$(CHECKS_OUT)/clock/ulc_port_$(corner).txt $(CHECKS_OUT)/clock/ulc_top_$(corner).txt)
 	$(PYTHON) $(CHECKS_ROOT)/scripts/gen_signoff_tables.py --signoff $(CHECK_SIGNOFF) \
 	  --port-def $(CHECK_PORT_HOLD_DEF) --top-def $(CHECK_TOP_HOLD_DEF) --port-lef $(CHECK_PORT_LEF) \
-	  --clock-dir $(CHECKS_OUT)/clock --commit $(TABLES_COMMIT) --root $(CHECKS_ROOT) --out $(TABLES_OUT)
+	  --clock-dir $(CHECKS_OUT)/clock --commit $(TABLES_COMMIT) --root $(CHECKS_ROOT) --out $(TABLES_OUT) \
+	  $(if $(TABLES_NAME_SUFFIX),--name-suffix $(TABLES_NAME_SUFFIX))
 
 FORCE:

@@ -72,7 +72,7 @@ def sha256(path):
 
 
 # Sign-off report of a level
-def read_report(signoff, level):
+def read_report(signoff, level, suffix=""):
     path = need(os.path.join(signoff, level, "report.json"))
     try:
         report = json.load(open(path))
@@ -81,8 +81,8 @@ def read_report(signoff, level):
     for key in ("verdict", "figures", "inputs", "checks"):
         if key not in report:
             raise ReadError("%s has no %s" % (path, key))
-    if report.get("name") != level:
-        raise ReadError("%s is the report of %s, not %s" % (path, report.get("name"), level))
+    if report.get("name") != level + suffix:
+        raise ReadError("%s is the report of %s, not %s" % (path, report.get("name"), level + suffix))
     return report
 
 
@@ -429,6 +429,7 @@ def main():
     parser.add_argument("--commit", required=True, help="commit that the sign-off runs were made from")
     parser.add_argument("--root", default=".", help="project root, for the commit's files")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--name-suffix", default="", help="ending of the configurations' names, such as _eco1")
     args = parser.parse_args()
 
     try:
@@ -447,7 +448,7 @@ def build(args):
     reports = {}
     for level in LEVELS:
         print("Reading the %s sign-off report" % level)
-        reports[level] = read_report(args.signoff, level)
+        reports[level] = read_report(args.signoff, level, args.name_suffix)
         count = check_commit(reports[level], level, args.commit, args.root)
         print("  verdict SIGNOFF %s, %d committed inputs match %s" % (reports[level]["verdict"], count, args.commit))
 
