@@ -101,6 +101,10 @@ def check_commit(report, level, commit, root):
 
 def check_layout(report, level, def_path):
     entries = [(path, digest) for path, digest in report["inputs"].items() if path.endswith("/%s/final.def" % level)]
+    # An ECO run also reads its start layout, so take the one given here
+    given = [entry for entry in entries if os.path.abspath(def_path).endswith("/" + entry[0])]
+    if len(given) == 1:
+        entries = given
     if len(entries) != 1:
         raise ReadError("the %s report names no single layout %s/final.def" % (level, level))
     if sha256(def_path) != entries[0][1]:
