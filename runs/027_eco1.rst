@@ -205,8 +205,7 @@ Release 1.1's partition, run 026, read +4.3 / +168.4 / +251.2 ps of setup
 and +27.5 / +15.7 / +5.0 ps of hold in func mode. The shift-mode setup at SS
 fell from +328.0 to +293.5 ps, on the path from the FIFO's side band to
 its read pointer (``u_fifo.rd_bin[6]``), whose read enable the patch
-changed.
-Sign-off counts 870 rerouted nets where the stage counts 648, the nets it
+changed. Sign-off counts 870 rerouted nets where the stage counts 648, the nets it
 destroyed and routed again; sign-off's count includes the nets whose wires
 the router moved.
 
@@ -215,7 +214,25 @@ The partition's mutant check drew from the ECO's RTL: survivors 5, 22 and
 (110 holds EST_LATENCY's valid at 1), none of which was analysed. The
 check passed its bars.
 
-93.3%, 90%NOTE
+The top's timing, drop and power are release 1.1's, figure for figure
+(run 026), since its database and the partition's interface are
+unchanged; the DRC deck found 134 more stock markers with the ECO
+partition's GDS merged in. The top's mutant check drew from the ECO's RTL
+and left 1 and 21 of all modules and 91 and 93 of the control logic, the
+same four as the first draw above.
+
+The partition was signed off at 241726f (03:59 to 04:26). The first
+sign-off of the top stopped its frozen check with ``frozen.start is the
+final layout itself``, because the top's layout is unchanged; the top
+was signed off again at 080bf7a with the release netlist as the frozen
+start (04:31 to 05:20), and ``make eco1-top`` holds the DEF to release
+1.1's byte for byte. Nothing that the partition's sign-off reads changed
+between the two commits, so release 1.2 is 080bf7a.
+
+``signoff run signoff/ulc_port_eco1.toml --release`` passed on the same
+build (SIGNOFF PASS, 30 passed, the record matched, 05:18 to 05:54).
+The top's release run (``signoff run signoff/ulc_top_eco1.toml --release``, from
+05:54) had not ended when this record was written.
 
 Project checks on the ECO build
 -------------------------------
@@ -232,6 +249,15 @@ scan path proof, the four-state reset run, ``bench-slot189`` and
 enable that the patch changed, +10.4 ps at release 1.1; ``clk_cfg`` and the
 crossings +18.6 ps; ``clk_rx`` +14.1 ps). ``bench-combined-resets`` failed
 as listed (``ulc_tb: test combined_resets failed with 8 errors``).
+
+``make handoff`` wrote the 26 views from the ECO build, and each level's
+resolved SDC read on its own and timed as the flow's constraints. ``make
+tables`` then failed (``build/eco1/signoff/ulc_port/report.json is the
+report of ulc_port_eco1, not ulc_port``), so ``make eco1-checks`` ended
+with ``failed: handoff``. After the table generator learned the ECO
+configurations' names and their start layouts (3c5b789 and e81b43a),
+``make tables pictures`` passed on the same build, and the tables and
+pictures in doc/ come from that run.
 
 =================================  ========================  ========================
 Clock (SS)                         Release 1.1 (run 026)     ECO 1 (run 027)
