@@ -1,4 +1,4 @@
-# Functional ECO helpers
+# Functional ECO procedures
 
 # Database name of a netlist name: brackets that are no bus index are escaped
 proc eco1_db_name { name } {
