@@ -231,8 +231,8 @@ between the two commits, so release 1.2 is 080bf7a.
 
 ``signoff run signoff/ulc_port_eco1.toml --release`` passed on the same
 build (SIGNOFF PASS, 30 passed, the record matched, 05:18 to 05:54).
-The top's release run (``signoff run signoff/ulc_top_eco1.toml --release``, from
-05:54) had not ended when this record was written.
+``signoff run signoff/ulc_top_eco1.toml --release`` passed as well
+(SIGNOFF PASS, 31 passed, 05:54 to 07:00).
 
 Project checks on the ECO build
 -------------------------------

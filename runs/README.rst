@@ -495,7 +495,7 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 0
      - 44,801
-     - SIGNOFF PASS; 250 cells added, 202 removed, 6 resized
+     - SIGNOFF PASS; release run SIGNOFF PASS; 250 cells added, 202 removed, 6 resized
    * - 027
      - 080bf7a
      - ulc_top_eco1
@@ -506,7 +506,7 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 0
      - 22,434
-     - SIGNOFF PASS; run 026's routed top unchanged
+     - SIGNOFF PASS; release run SIGNOFF PASS; run 026's routed top unchanged
 
 Outlines at RTL freeze
 ----------------------
