@@ -303,8 +303,8 @@ has been made of them.
        again.
        The 1.6 us line-rate figure is only 294 to 343 positions with framing
        and holds nothing.
-     - none. The runs ``skew`` and ``slot273`` stop at 300 and 360 positions
-       of 8-PRB messages, below the first hold.
+     - run ``skew_limit``, added for this row (``skew`` and ``slot273`` stop
+       at 300 and 360 positions of 8-PRB messages, below the first hold)
    * - V2
      - ``rst_rxN_n`` and ``rst_core_n`` fall together, ``rst_rxN_n`` rises
        after 5 ``clk_rx`` cycles and ``rst_core_n`` after 150 ``clk_core``
@@ -320,8 +320,8 @@ has been made of them.
        flush that follows a receive reset, for example that the table holds
        only when the core side has left its reset by offset 7 and that later
        frames in the flush are not counted. The count must then follow it.
-     - none. ``rx_flush`` reads FRAMES_DROPPED only after receive resets
-       alone.
+     - run ``combined_resets``, added for this row (``rx_flush`` reads
+       FRAMES_DROPPED only after receive resets alone)
    * - V3
      - The plan and the specification define the credit only as the message
        in the unpacker ending inside the window. Read that way, a late RU's

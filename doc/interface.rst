@@ -110,10 +110,11 @@ end the flush at offset 9.
 
 The core side answers the flush only once it has left its own reset. If
 ``rst_core_n`` is low with ``rst_rxN_n`` and rises more than two
-``clk_rx`` cycles after it, the flush ends four to five ``clk_rx`` cycles
-after ``rst_core_n`` rises instead of at offset 7. Every frame that starts
-from offset 1 until then is dropped, and all of them together add one to
-FRAMES_DROPPED, or nothing if no frame starts. The core reset has cleared
+``clk_rx`` cycles after it, the flush ends three to four ``clk_rx`` cycles
+after ``rst_core_n`` rises instead of at offset 7, so the first frame
+received starts at the fourth or fifth edge of ``clk_rxN`` after the rise.
+Every frame that starts from offset 1 until then is dropped, and all of
+them together add one to FRAMES_DROPPED, or nothing if no frame starts. The core reset has cleared
 FRAMES_DROPPED, so after both resets it reads 1 or 0.
 
 With the enable mask at 0 the top launches no read, so after a configuration
@@ -417,6 +418,7 @@ presented on ``cmb_tvalid``, which stays until it is taken. The
 top sends the width to every partition, which clears its buffers, and waits
 for the first message that starts a slot (symbolId 0, startPrbu 0) at any
 enabled partition. That slot's first position becomes the read position.
+A message that reaches a partition before then is dropped and not counted.
 From then on a partition writes each antenna's samples at their positions
 within the window of 512 positions above the read position. A message that
 starts below the antenna's next expected position, or below the read

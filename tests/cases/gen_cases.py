@@ -1569,12 +1569,15 @@ def case_skew_limit():
 
 
 # A receive reset with a core reset around it, by the offset of a frame's first beat after the rise of rst_rxN_n
-# With rst_core_n still low, the flush ends 4 to 5 clk_rx cycles after it rises (Rigging-ULC interface, section
-# Receive flush). Every frame that starts in the flush is dropped, and together they add one to FRAMES_DROPPED.
+# With rst_core_n still low, the flush ends 3 to 4 clk_rx cycles after it rises, and one cycle more is allowed for
+# the synchronizers (Rigging-ULC interface, section Receive flush). Every frame that starts in the flush is dropped,
+# and together they add one to FRAMES_DROPPED. In every trial some frames that start a slot come at offset 24, and
+# other messages at 29 or later, because a message that arrives before the read position is set is dropped
+# uncounted (section Alignment).
 COMBINED_RX_CYCLES = 5
 COMBINED_CORE_CYCLES = (150, 153, 156)
-COMBINED_FLUSH_AFTER_CORE = (4, 5)
-COMBINED_OFFSETS = ((1, 12, 24), (4, 19), (8, 19, 30), (12, 24), (19, 30), (1, 19), (4, 24), (8, 24))
+COMBINED_FLUSH_AFTER_CORE = (3, 5)
+COMBINED_OFFSETS = ((1, 12, 30), (4, 18), (7, 18, 29), (12, 24), (18, 30), (1, 18), (4, 24), (8, 24))
 COMBINED_RESET_AT = 150
 COMBINED_SETTLE = 200
 
@@ -1665,7 +1668,7 @@ def case_combined_resets():
             after.add_frames(port, line_rate_schedule(per_symbol, int(rng.uniform(0, 20))))
         after.add_weights(slot_number, random_weights(rng, width))
 
-        # Feed the anchor first, whose slot start sets the read position that the others wait for
+        # Feed the anchor first, so that the model meets a slot start before any other message, as the design does
         for port in [anchor] + [port for port in range(PORTS) if port != anchor]:
             frames = received[port] + [frame for _, frame, _ in sorted(after.timed[port], key=lambda item: item[0])]
             for frame in frames:
