@@ -507,6 +507,28 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 22,434
      - SIGNOFF PASS; release run SIGNOFF PASS; run 026's routed top unchanged
+   * - 028
+     - 4909c57
+     - ulc_port_eco1
+     - clean make signoff from an empty build folder, sign-off
+     - +4.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 44,801
+     - SIGNOFF PASS; release run SIGNOFF PASS; figures as run 027
+   * - 028
+     - 4909c57
+     - ulc_top_eco1
+     - clean make signoff from an empty build folder, sign-off
+     - +72.1
+     - 0
+     - +17.1 (FF)
+     - 0
+     - 0
+     - 22,434
+     - SIGNOFF PASS; release run SIGNOFF PASS; figures as run 027
 
 Outlines at RTL freeze
 ----------------------
