@@ -70,9 +70,6 @@ include scripts/pictures.mk
 include tools/fourstate/fourstate.mk
 include tools/bench.mk
 include tools/units.mk
-include eco/eco1.mk
-include flow/eco1/port.mk
-include flow/eco1/top.mk
 
 # The committed bump feed points must match the routed top's M9 stripes
 .PHONY: check-bumps
@@ -82,76 +79,37 @@ check-bumps:
 	  { echo "FAIL: signoff/ulc_top.bumps.toml is stale; copy $(BUILD)/ulc_top/bumps.toml over it"; exit 1; }
 	@echo "PASS: bump feed points match the layout"
 
-# Whole sign-off of release 1.1, as it was released
+# Whole sign-off
 # Every level is rebuilt to GDS, the partition first, with the ECO stage on
 # each routed database, then the sign-off command runs on each level, with
 # its figures recorded in runs/signoff.csv, and the project's own checks,
 # the testbench runs outside the sign-off set, the hand-off views and the
 # generated tables and pictures follow. A layout or sign-off step that fails
 # stops the target. The project's own checks and runs all run, even after one
-# fails, so that a listed miss still leaves the hand-off views, and the
-# target then fails with the names of those that failed.
+# fails, so that a listed miss still leaves the hand-off views. A failing
+# check that signoff/pending lists by its target is reported apart, a listed
+# check that passes fails the target, and any other failure fails it.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 12
+SIGNOFF_CHECKS := checks check-fourstate check-flat-timing bench-slot189 bench-probes bench-combined-resets
 
-.PHONY: signoff signoff-release11
-signoff-release11:
+.PHONY: signoff signoff-checks
+signoff:
 	$(MAKE) route-port views-port
 	$(SIGNOFF) run signoff/ulc_port.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ulc_port
 	$(MAKE) route-top
 	$(MAKE) check-bumps
 	$(SIGNOFF) run signoff/ulc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ulc_top
-	@failed=""; \
-	for target in checks check-fourstate check-flat-timing bench-slot189 bench-probes; do \
-	  $(MAKE) -k $$target || failed="$$failed $$target"; \
-	done; \
-	$(MAKE) handoff tables pictures || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff-release11: failed:$$failed"; exit 1; fi
+	$(MAKE) signoff-checks
 
-# Whole sign-off of release 1.2: release 1.1's databases, then ECO 1 on them
-# The partition takes the patch's cones into its routed database, and the
-# top keeps its database and takes the ECO partition's views and GDS. The
-# sign-off command runs on each ECO level, then the project's checks and
-# runs, the hand-off views, tables and pictures follow on the ECO build.
-ECO1_SIGNOFF := $(BUILD)/eco1/signoff
-ECO1_CHECK_VARS = CHECKS_OUT=$(BUILD)/eco1/checks CHECK_SIGNOFF=$(ECO1_SIGNOFF) \
-  CHECK_PORT_DEF=$(ECO1_PORT_OUT)/final.def CHECK_PORT_HOLD_DEF=$(ECO1_PORT_OUT)/final.def \
-  CHECK_TOP_DEF=$(ECO1_TOP_OUT)/final.def CHECK_TOP_HOLD_DEF=$(ECO1_TOP_OUT)/final.def \
-  CHECK_PORT_LEF=$(ECO1_PORT_OUT)/views/ulc_port.lef CHECK_PORT_VIEWS=$(ECO1_PORT_OUT)/views \
-  CHECK_PORT_RESULTS=$(ECO1_PORT_RESULTS) CHECK_TOP_RESULTS=$(ECO1_TOP_RESULTS) \
-  CHECK_PORT_CHAINS=$(ECO1_PORT_REPORTS)/scan_chains.rpt \
-  FOURSTATE_OUT=$(BUILD)/eco1/fourstate FOURSTATE_SOURCES="$(ECO1_FOURSTATE_SOURCES)" \
-  BENCH_OUT=$(ECO1_DIR)/bench-extra BENCH_SOURCES="$(ECO1_BENCH_SOURCES)" TABLES_NAME_SUFFIX=_eco1
-ECO1_HANDOFF_VARS = HANDOFF_PORT_DB=$(ECO1_PORT_RESULTS)/6_final.odb HANDOFF_TOP_DB=$(ECO1_TOP_RESULTS)/6_final.odb \
-  HANDOFF_PORT_GDS=$(ECO1_PORT_OUT)/final.gds HANDOFF_TOP_GDS=$(ECO1_TOP_OUT)/final.gds \
-  PICTURE_TOP_DEF=$(ECO1_TOP_OUT)/final.def PICTURE_PORT_DEF=$(ECO1_PORT_OUT)/final.def \
-  PICTURE_PORT_LEF=$(ECO1_PORT_OUT)/views/ulc_port.lef
-
-signoff:
-	$(MAKE) route-port views-port
-	$(MAKE) route-top
-	$(MAKE) check-bumps
-	$(MAKE) eco1-sources
-	$(MAKE) eco1-synth-port
-	$(MAKE) eco1-port eco1-views-port eco1-report-port
-	$(MAKE) eco1-check-except
-	$(SIGNOFF) run signoff/ulc_port_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_port
-	$(MAKE) eco1-top
-	$(SIGNOFF) run signoff/ulc_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF)/ulc_top
-	$(MAKE) eco1-checks
-
-# The project's checks and runs on the ECO build, with the hand-off views,
-# tables and pictures. A failing run that signoff/pending lists by its
-# target is reported apart; a listed run that passes fails the target.
-.PHONY: eco1-checks
-eco1-checks:
+signoff-checks:
 	@failed=""; listed=""; \
-	for target in checks check-fourstate check-flat-timing bench-slot189 bench-probes-eco1 bench-combined-resets; do \
-	  if $(MAKE) -k $$target $(ECO1_CHECK_VARS); then \
-	    if grep -q "^$$target " signoff/pending; then echo "make eco1-checks: $$target passes, so its row in signoff/pending must go"; failed="$$failed $$target"; fi; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) -k $$target; then \
+	    if grep -q "^$$target " signoff/pending; then echo "make signoff-checks: $$target passes, so its row in signoff/pending must go"; failed="$$failed $$target"; fi; \
 	  elif grep -q "^$$target " signoff/pending; then listed="$$listed $$target"; \
 	  else failed="$$failed $$target"; fi; \
 	done; \
-	$(MAKE) handoff tables pictures $(ECO1_CHECK_VARS) $(ECO1_HANDOFF_VARS) || failed="$$failed handoff"; \
-	if [ -n "$$listed" ]; then echo "make eco1-checks: failed as listed in signoff/pending:$$listed"; fi; \
-	if [ -n "$$failed" ]; then echo "make eco1-checks: failed:$$failed"; exit 1; fi
+	$(MAKE) handoff tables pictures || failed="$$failed handoff"; \
+	if [ -n "$$listed" ]; then echo "make signoff-checks: failed as listed in signoff/pending:$$listed"; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff-checks: failed:$$failed"; exit 1; fi

@@ -16,7 +16,4 @@ package ulc_pkg;
   localparam logic [1:0] RD_START = 2'd2;
   localparam logic [1:0] RD_RESYNC = 2'd3;
 
-  // cycles from the FIFO read of a message's last word to its end marker
-  localparam int UNPACK_TO_END = 11;
-
 endpackage

@@ -123,3 +123,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out to 0"
+
+# Estimate latency in every run of the bench, besides the workload figure
+[[goal]]
+figure = "bench_max_estimate_latency_cycles"
+max = 32

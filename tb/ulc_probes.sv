@@ -24,6 +24,7 @@ package ulc_probes_pkg;
   // Results
   int latency_largest [PARTITIONS];
   int latency_count [PARTITIONS];
+  int latency_compared [PARTITIONS];
 
   function automatic void fail(input string message);
     errors++;
@@ -47,9 +48,11 @@ package ulc_probes_pkg;
     int partitions;
     int largest;
     int count;
+    int compared;
     partitions = 0;
     largest = 0;
     count = 0;
+    compared = 0;
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       if (bound[partition] != 0)
         partitions++;
@@ -59,16 +62,19 @@ package ulc_probes_pkg;
     if (partitions != PARTITIONS)
       fail($sformatf("probes bound in %0d of %0d partitions", partitions, PARTITIONS));
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      $display("ulc_probes: partition %0d largest estimate latency %0d cycles over %0d estimates", partition,
-               latency_largest[partition], latency_count[partition]);
+      $display("ulc_probes: partition %0d largest estimate latency %0d cycles over %0d estimates, %0d compared with the design's count",
+               partition, latency_largest[partition], latency_count[partition], latency_compared[partition]);
       if (measuring[partition])
         $display("ulc_probes: partition %0d still waits for a sample with its new estimate", partition);
       count += latency_count[partition];
+      compared += latency_compared[partition];
       if (latency_largest[partition] > largest)
         largest = latency_largest[partition];
     end
     if (count == 0)
       fail("no estimate latency measured, no DMRS symbol end or no load seen");
+    if (compared != count)
+      fail($sformatf("%0d of %0d measured estimates compared with the design's count", compared, count));
     return largest;
   endfunction
 
@@ -197,6 +203,8 @@ module ulc_estimate_probe (
   input logic        resync,
   input logic        angle_busy,
   input logic        est_load,
+  input logic [7:0]  est_latency,
+  input logic        est_latency_valid,
   input logic        e0_valid,
   input logic [1:0]  work_seen,
   input logic signed [15:0] work_i [2],
@@ -261,15 +269,29 @@ module ulc_estimate_probe (
                          cycle));
         end else begin
           latency = int'(cycle - pilot_read[partition] - 1);
-          $display("ulc_probes: partition %0d estimate latency %0d cycles, pilot read at %0d, symbol end %0d later",
-                   partition, latency, pilot_read[partition], symbol_end[partition] - pilot_read[partition]);
+          $display("ulc_probes: partition %0d estimate latency %0d cycles, pilot read at %0d, symbol end %0d later, design count %0d",
+                   partition, latency, pilot_read[partition], symbol_end[partition] - pilot_read[partition],
+                   est_latency);
           latency_count[partition]++;
           if (latency > latency_largest[partition])
             latency_largest[partition] = latency;
+
+          // Hold the design's count of the same estimate to the measurement, saturated as the register is
+          if (est_latency_valid === 1'b1) begin
+            latency_compared[partition]++;
+            if (int'(est_latency) != ((latency > 255) ? 255 : latency))
+              fail($sformatf("partition %0d: estimate loaded at cycle %0d counted %0d cycles by the design, %0d by the probes",
+                             partition, cycle, est_latency, latency));
+          end
         end
         loaded[partition] = 1'b1;
         load_cycle[partition] = cycle;
       end
+
+      // The design's count must come with the load and only then
+      if (est_latency_valid !== est_load)
+        fail($sformatf("partition %0d: latency count valid %b and load %b at cycle %0d", partition, est_latency_valid,
+                       est_load, cycle));
       if (measuring[partition] && !loaded[partition] && cycle > symbol_end[partition] + 1000) begin
         fail($sformatf("partition %0d: no estimate loaded within 1000 cycles of the symbol end at cycle %0d", partition,
                        symbol_end[partition]));

@@ -19,53 +19,33 @@ bench-slot189:
 	  $(BENCH_SOURCES)
 
 # Hierarchy probes, bound into the partitions, outside the sign-off bench
+# Every run that loads estimates is held to the limit, and the probes also compare each estimate's measured
+# latency with the count that the design keeps for EST_LATENCY. skew_limit lies outside the sign-off set.
 PROBE_SOURCES = $(BENCH_SOURCES) $(BENCH_ROOT)/tb/ulc_probes.sv
 PROBE_LIMIT ?= 32
+PROBE_RUNS ?= workload estimate skew slot273 resets short_resets:+data=resets registers late_ru late_weights \
+  frame_length recovery skew_limit
 
 .PHONY: bench-probes
 
-# Hold only the workload's measured latency to the limit, because recovery exceeds it while the aligner
-# holds the derotator
 bench-probes:
 	@failed=""; \
-	for run in workload:+probe_limit=$(PROBE_LIMIT) recovery:; do \
+	for run in $(PROBE_RUNS); do \
 	  test=$${run%%:*}; \
+	  case $$run in *:*) extra=$${run#*:} ;; *) extra="" ;; esac; \
 	  POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) BENCH_PROBES=1 \
-	    BENCH_PLUSARGS="$${run#*:}" \
+	    BENCH_PLUSARGS="+probe_limit=$(PROBE_LIMIT) $$extra" \
 	    $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes/$$test $(BENCH_ROOT)/tests/cases $$test \
 	    $(BENCH_PERIOD_NS) $(PROBE_SOURCES) || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: probe runs failed:$$failed"; exit 1; fi; \
 	echo "PASS: probe runs"
 
-# Hierarchy probes on the patched sources of ECO 1, every run that loads estimates held to the limit
-# The probes also compare each estimate's measured latency with the count that the design keeps for EST_LATENCY.
-# skew_limit and combined_resets lie outside the sign-off set.
-ECO1_PROBE_SOURCES = $(addprefix $(ECO1_DIR)/src/,$(TOP_SOURCES)) $(addprefix $(BENCH_ROOT)/,$(sort $(wildcard macros/*.sv))) \
-  $(ECO1_DIR)/src/tb/ulc_tb.sv $(ECO1_DIR)/src/tb/ulc_probes.sv
-ECO1_PROBE_RUNS ?= workload estimate skew slot273 resets short_resets:+data=resets registers late_ru late_weights \
-  frame_length recovery skew_limit
-
-.PHONY: bench-probes-eco1
-
-bench-probes-eco1: eco1-sources
-	@failed=""; \
-	for run in $(ECO1_PROBE_RUNS); do \
-	  test=$${run%%:*}; \
-	  case $$run in *:*) extra=$${run#*:} ;; *) extra="" ;; esac; \
-	  POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) BENCH_PROBES=1 \
-	    BENCH_PLUSARGS="+probe_limit=$(PROBE_LIMIT) $$extra" \
-	    $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes-eco1/$$test $(BENCH_ROOT)/tests/cases $$test \
-	    $(BENCH_PERIOD_NS) $(ECO1_PROBE_SOURCES) || failed="$$failed $$test"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL: ECO 1 probe runs failed:$$failed"; exit 1; fi; \
-	echo "PASS: ECO 1 probe runs"
-
-# Receive and core resets together, a listed miss (signoff/pending)
+# Receive and core resets together
 .PHONY: bench-combined-resets
 
-bench-combined-resets: eco1-sources
+bench-combined-resets:
 	@POPPY=$(POPPY) BENCH_THREADS=$(BENCH_THREADS) BENCH_TIMEOUT=$(BENCH_TIMEOUT) BENCH_PROBES=1 \
 	  BENCH_PLUSARGS="+probe_limit=$(PROBE_LIMIT)" \
-	  $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes-eco1/combined_resets $(BENCH_ROOT)/tests/cases combined_resets \
-	  $(BENCH_PERIOD_NS) $(ECO1_PROBE_SOURCES)
+	  $(BENCH_ROOT)/tools/bench/run_bench.sh $(BENCH_OUT)/probes/combined_resets $(BENCH_ROOT)/tests/cases combined_resets \
+	  $(BENCH_PERIOD_NS) $(PROBE_SOURCES)

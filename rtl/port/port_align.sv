@@ -25,6 +25,14 @@ module port_align
   input  logic [7:0]            b_slot,
   input  logic [8:0]            b_prb0,
 
+  // message read from the FIFO
+  input  logic                  message_body,
+  input  logic [POS_BITS-1:0]   message_pos,
+  input  logic [3:0]            message_nprb,
+  input  logic                  message_start,
+  output logic                  read_credit,
+  output logic                  starts_taken,
+
   // resynchronization
   output logic [WIDTH_BITS-1:0] width,
   output logic                  resync,
@@ -94,6 +102,9 @@ module port_align
   logic [POS_BITS-1:0] committed_gap;
   logic                read_half;
 
+  logic [POS_BITS-1:0] message_lead;
+  logic [1:0]          starts_in_flight;
+
   // decode the read issue command
   assign command_read = (rd_cmd == RD_READ);
   assign command_start = (rd_cmd == RD_START);
@@ -140,7 +151,9 @@ module port_align
   assign head_behind_read = head_read_distance[POS_BITS-1];
   assign head_equal = (head_distance == '0);
   assign head_late = head_first & (head_behind | head_behind_read);
-  assign head_sample = (state == RUN) & head_valid & ~head_end & (head_first | ~dropping) & ~head_late;
+  // A sample that the read has passed is dropped at once. Waiting for its
+  // antenna to be pulled up to the read would hold stream B for a cycle.
+  assign head_sample = (state == RUN) & head_valid & ~head_end & (head_first | ~dropping) & ~head_late & ~head_behind_read;
   assign head_write = head_sample & head_equal;
   assign head_fill = head_sample & ~head_equal & ~head_behind;
 
@@ -171,6 +184,34 @@ module port_align
         end
       endcase
     end
+  end
+
+  // count message starts on their way from the unpacker to the head
+  // The FIFO reads the last word of a frame only when none is left, so a
+  // gap fill, the slot start wait or the derotator's hold of a message's
+  // first sample never holds back the symbol's last end marker. A frame
+  // that a flush cuts ends without a last word, so a second start can
+  // follow its own, which is why the count has two bits.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      starts_in_flight <= '0;
+    end
+    else begin
+      starts_in_flight <= starts_in_flight + 2'(message_start) - 2'(pop & head_first);
+    end
+  end
+
+  assign starts_taken = (starts_in_flight == '0);
+
+  // let the FIFO read a frame's last word once its message ends inside the window
+  // The lead of its last position over the read position is formed in one
+  // sum. The credit is high outside the running state, while the unpacker
+  // holds no message body, and for a message behind the read position,
+  // which is dropped as late.
+  assign message_lead = message_pos + POS_BITS'({message_nprb, 3'd0}) + POS_BITS'({message_nprb, 2'd0}) + ~read_position;
+
+  always_ff @(posedge clk) begin
+    read_credit <= (state != RUN) | ~message_body | message_lead[POS_BITS-1] | (message_lead[POS_BITS-2:9] == '0);
   end
 
   // track the state and the message being dropped

@@ -25,6 +25,9 @@ module port_estimate
   input  logic [8:0]            b_prb0,
   input  logic [3:0]            b_nprb,
 
+  // last FIFO word of a frame with samples, in the splitter
+  input  logic                  body_read,
+
   // configuration and resynchronization
   input  logic [13:0]           cfg_dmrs_mask,
   input  logic                  cfg_delta,
@@ -46,9 +49,6 @@ module port_estimate
   output logic [7:0]            est_latency,
   output logic                  est_latency_valid
 );
-
-  // cycles from an end marker on stream A to the same beat on stream B
-  localparam int DEROTATE_LATENCY = 7;
 
   // beat flags that travel down the pipeline
   typedef struct packed {
@@ -822,21 +822,24 @@ module port_estimate
     end
   end
 
-  // latency from the end marker on stream A to the load
+  // count the cycles since the FIFO read of the last word of a frame with samples
+  // The splitter takes that word one cycle after the read, so the count
+  // starts at 2. It is held from the symbol's last end marker to the load,
+  // so that a frame read in between does not restart it.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       latency_count <= '0;
       est_latency <= '0;
       est_latency_valid <= 1'b0;
     end else begin
-      if (e0_valid && conclude && complete) begin
-        latency_count <= 8'd1;
+      if (body_read && !est_pending) begin
+        latency_count <= 8'd2;
       end else if (latency_count != 8'hff) begin
         latency_count <= latency_count + 8'd1;
       end
       est_latency_valid <= u1_valid;
       if (u1_valid) begin
-        est_latency <= 8'(UNPACK_TO_END + DEROTATE_LATENCY) + latency_count + 8'd1;
+        est_latency <= latency_count;
       end
     end
   end

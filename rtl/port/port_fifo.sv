@@ -17,6 +17,8 @@ module port_fifo (
   input  logic        rst_core_n,
   output logic        rd_valid,
   input  logic        rd_ready,
+  input  logic        read_credit,
+  input  logic        starts_taken,
   output logic [63:0] rd_data,
   output logic        rd_last,
   output logic        rd_error,
@@ -327,11 +329,18 @@ module port_fifo (
   // Pace the read of a frame's last word
   // A complete frame is read faster than the unpacker empties it, so the
   // last word waits until the output word and the unpacker's own word
-  // are gone. Its read then stays a fixed time ahead of the end marker,
-  // which the estimate latency counts from.
+  // are gone, and until its message's first sample has left the aligner's
+  // head. From this read, which the estimate latency counts from, only the
+  // unpacker's own pace lies before the frame's end marker.
   assign next_last = side_band[rd_bin[5:0]][3];
   assign word_slot = ~out_valid | rd_ready;
-  assign last_slot = ~out_valid & rd_ready;
+  assign last_slot = ~out_valid & rd_ready & starts_taken & read_credit;
+
+  // Read a frame's last word only on the aligner's credit
+  // Body words may wait at the window inside the unpacker and the derotator,
+  // as in release 1.1, but the last word waits in the FIFO until the whole
+  // message lies inside the window. None of the message's samples then waits
+  // at the window, so a stall there never holds back the estimate.
   assign ren = rst_core_n & (rd_state == RD_RUN) & ~empty & frame_ready & (next_last ? last_slot : word_slot);
   assign mid_frame_next = read_fire ? (~out_cut & ~out_side[3]) : mid_frame;
 

@@ -15,6 +15,15 @@ module port_unpack (
   input  logic        rd_cut,
   input  logic        rd_drop,
 
+  // last word of a frame with samples
+  output logic        body_read,
+
+  // message in the body, for the aligner's read credit
+  output logic        message_body,
+  output logic [12:0] message_pos,
+  output logic [3:0]  message_nprb,
+  output logic        message_start,
+
   // stream A
   output logic        a_valid,
   input  logic        a_ready,
@@ -175,8 +184,22 @@ module port_unpack (
     .a_ns        (a_ns),
     .a_slot      (a_slot),
     .a_prb0      (a_prb0),
-    .a_nprb      (a_nprb)
+    .a_nprb      (a_nprb),
+    .message_start (message_start)
   );
+
+  // Flag the last word of a frame in its body
+  // It enters the splitter in the cycle after its FIFO read, which the
+  // estimator counts the estimate latency from. A word that a flush put in
+  // place of the rest of a frame was never read.
+  assign body_read = rd_valid & rd_ready & rd_last & ~rd_cut & (state == PARSE_BODY);
+
+  // Give the aligner the message whose words are read
+  // The fields are the message's own from its header check on, and no
+  // word of its body is read before the state reaches PARSE_HEADER.
+  assign message_body = (state == PARSE_HEADER) | (state == PARSE_BODY);
+  assign message_pos = field_pos0;
+  assign message_nprb = field_nprb;
 
   // Accept half-words by state
   assign item_free = ~item_valid | item_ready;

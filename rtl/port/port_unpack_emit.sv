@@ -39,7 +39,10 @@ module port_unpack_emit (
   output logic [4:0]  a_ns,
   output logic [7:0]  a_slot,
   output logic [8:0]  a_prb0,
-  output logic [3:0]  a_nprb
+  output logic [3:0]  a_nprb,
+
+  // first sample of a message leaves
+  output logic        message_start
 );
 
   logic [15:0] previous_hw;
@@ -154,6 +157,7 @@ module port_unpack_emit (
   assign emit_sample = pair_valid & ~pair_header & advance & (step < pair_count);
   assign end_step = pair_valid & ~pair_header & advance & (step >= pair_count);
   assign emit_end = end_step & sent;
+  assign message_start = emit_sample & first_pending;
   assign pair_done = load_fields | (pair_valid & ~pair_header & advance & (step + 2'd1 >= step_total));
   assign item_ready = ~pair_valid | pair_done;
   assign take_item = item_valid & item_ready;

@@ -91,6 +91,15 @@ module ulc_port
   logic [1:0]            fifo_bytes;
   logic                  fifo_cut;
   logic                  fifo_drop;
+  logic                  body_read;
+
+  // unpacker to aligner, and the aligner's read credit
+  logic                  message_body;
+  logic [POS_BITS-1:0]   message_pos;
+  logic [3:0]            message_nprb;
+  logic                  message_start;
+  logic                  read_credit;
+  logic                  starts_taken;
 
   // stream A
   logic                  a_valid;
@@ -237,6 +246,8 @@ module ulc_port
     .rst_core_n     (core_reset_n),
     .rd_valid       (fifo_valid),
     .rd_ready       (fifo_ready),
+    .read_credit    (read_credit),
+    .starts_taken   (starts_taken),
     .rd_data        (fifo_data),
     .rd_last        (fifo_last),
     .rd_error       (fifo_error),
@@ -258,6 +269,11 @@ module ulc_port
     .rd_bytes         (fifo_bytes),
     .rd_cut           (fifo_cut),
     .rd_drop          (fifo_drop),
+    .body_read        (body_read),
+    .message_body     (message_body),
+    .message_pos      (message_pos),
+    .message_nprb     (message_nprb),
+    .message_start    (message_start),
     .a_valid          (a_valid),
     .a_ready          (a_ready),
     .a_end            (a_end),
@@ -339,6 +355,7 @@ module ulc_port
     .b_slot              (b_slot),
     .b_prb0              (b_prb0),
     .b_nprb              (b_nprb),
+    .body_read           (body_read),
     .cfg_dmrs_mask       (cfg_dmrs_mask),
     .cfg_delta           (cfg_delta),
     .cfg_nscid           (cfg_nscid),
@@ -374,6 +391,12 @@ module ulc_port
     .b_sym      (b_sym),
     .b_slot     (b_slot),
     .b_prb0     (b_prb0),
+    .message_body  (message_body),
+    .message_pos   (message_pos),
+    .message_nprb  (message_nprb),
+    .message_start (message_start),
+    .read_credit   (read_credit),
+    .starts_taken  (starts_taken),
     .width      (width),
     .resync     (resync),
     .read_valid (read_valid),
