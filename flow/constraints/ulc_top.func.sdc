@@ -86,7 +86,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports clk_cfg_phase]
 # Chains 4k to 4k+2 run through the clk_core flops of partition k and
 # 4k+3 through its clk_rx flops, 32 to 34 through the top's clk_core flops
 # and 35 and 36 through its clk_cfg flops. The top's 300 ps and its wire
-# fit inside the partition's scan budget of 600.
+# fit inside the partition's scan budget of 450.
 foreach port {0 1 2 3 4 5 6 7} {
   set first [expr {4 * $port}]
   set core_chains [get_ports [list "scan_in\[$first\]" "scan_in\[[expr {$first + 1}]\]" "scan_in\[[expr {$first + 2}]\]"]]
