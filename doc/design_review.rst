@@ -101,7 +101,7 @@ First round
        over about 255 ps fails at the top.
      - high
      - Fixed latency plan: spine 200 ps to every partition pin, partition tree
-       150 ps, top flops 330 ps, weight RAM clocks 30 to 50 ps early.
+       150 ps, top flops 330 ps, weight RAM clocks 8 to 22 ps early.
      - insertion and skew script on both levels (not run yet: no clock tree)
    * - R11
      - The top's hold budget (about 159 um2) is taken by the weight RAM inputs,

@@ -355,14 +355,15 @@ partition tree, ``clk_core`` pin to sinks       150 ps, within 20 ps
 top tree, block pin to top flops                330 ps mean, latest 350 ps
 ``clk_cfg`` gate and its registers              registers within 60 ps after the
                                                 top flops' mean, cap 420 ps
-weight RAM clock pins                           30 to 50 ps before the flops
+weight RAM clock pins                           8 to 22 ps before the flops
                                                 that write them
 ==============================================  ===============================
 
-Every ``clk_core`` flop then lands between about 300 and 390 ps and the
-weight RAM clocks at 280 to 310 ps, so the skew across the levels stays
-below its limit. The early RAM clocks give the RAM inputs part of
-their 50 ps hold time for free. The top's tree is built with 20 ps of skew and
+Every ``clk_core`` flop then lands between about 300 and 390 ps. The
+weight RAM clock pins count in the skew across the levels as well, so
+their lead is small enough that they land no earlier than the earliest top
+flops, and the skew across the levels stays below its limit. The lead
+still gives the RAM inputs part of their 50 ps hold time. The top's tree is built with 20 ps of skew and
 80 ps of slew at its leaves. The latest flops sit behind the weight
 FIFO's clock gates, and the wider slew brought them from 378 to 352 ps on
 a routed trial layout (runs/017). With 30 ps of skew the tree came out
@@ -514,7 +515,7 @@ reserve                                             1%               2%
 The block inputs need only the skew of their registers against the mean
 clock arrival, because their budgets count from it. At the top
 the weight write data leaves one register for all three RAMs, so it gets
-one delay chain before it fans out, and the early RAM clocks cut the rest.
+one delay chain before it fans out, and the RAM clocks' lead cuts the rest.
 Five hold buffers a pin on all 414 inputs of the three weight RAMs would
 take about 151 um2, nearly the whole top budget of about 159 um2 at the
 planned 15,000 cells.

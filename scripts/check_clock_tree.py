@@ -109,13 +109,11 @@ def judge_level(level, header, sinks, failures):
 def judge_across(top, partition, failures):
     _, top_sinks, top_ports = top
     _, part_sinks, _ = partition
-    print("Across the levels: top arrival at each partition pin plus the partition's own insertion, registers only")
+    print("Across the levels: top arrival at each partition pin plus the partition's own insertion, registers and macros")
     for clock in ("clk_core",):
         pins = top_ports.get(clock, {})
-        # Registers only: the macros' clock pins are set ahead of the
-        # registers on purpose, and the level check holds them
-        inner = [arrival for kind, _, arrival in part_sinks.get(clock, []) if kind == "flop"]
-        outer = [arrival for kind, _, arrival in top_sinks.get(clock, []) if kind == "flop"]
+        inner = [arrival for kind, _, arrival in part_sinks.get(clock, []) if kind in ("flop", "macro")]
+        outer = [arrival for kind, _, arrival in top_sinks.get(clock, []) if kind in ("flop", "macro")]
         core_pins = {pin: arrival for pin, arrival in pins.items() if pin.endswith("/clk_core")}
         if not core_pins or not inner or not outer:
             failures.append("across: no %s arrivals at %s" % (clock, "partition pins" if not core_pins else "sinks"))

@@ -29,7 +29,7 @@ MACRO = re.compile(r"^fake")
 DELAY_CELL = re.compile(r"^HB\d")
 PARTITION = "ulc_port"
 WEIGHT_RAMS = re.compile(r"^u_weights\.")
-PLANNED_LEAD = (30.0, 50.0)
+PLANNED_LEAD = (8.0, 22.0)
 
 # Hold buffer classes, in the order that decides them
 CLASSES = (
@@ -659,9 +659,9 @@ def clock_section(arrivals, netlists):
     lines += paragraph("Insertion delay is counted from the block's clock pin, as the mean of the early and "
                        "late arrival at each sink. The partition's own rows count from its pin, and the rows from "
                        "the block pin add the arrival at each partition's pin. Skew is the spread of the sinks' "
-                       "arrivals, and across the levels it counts registers only, as the clock tree check does. "
-                       "The weight RAM clocks are planned early and are given in a table of their own, so the "
-                       "top's rows count registers only.")
+                       "arrivals. Across the levels it counts registers and macro clock pins, as the clock tree "
+                       "check does. The weight RAM clocks are planned slightly early and are also given in a "
+                       "table of their own.")
     weights = weight_rams(netlists["ulc_top"])
     for corner, _ in CLOCK_CORNERS:
         _, port_sinks, _ = arrivals["ulc_port", corner]
@@ -687,22 +687,20 @@ def clock_section(arrivals, netlists):
                          "-" if skew_limit is None else "%.0f" % skew_limit, verdict])
 
         caps = clock_check.CAPS
-        top_core = values(top_sinks, "clk_core", ("flop",))
+        top_core = values(top_sinks, "clk_core", ("flop", "macro"))
         port_core = values(port_sinks, "clk_core", ("flop", "macro"))
-        port_core_flops = values(port_sinks, "clk_core", ("flop",))
         spine = {pin: arrival for pin, arrival in top_ports.get("clk_core", {}).items() if pin.endswith("/clk_core")}
         if len(spine) != 8:
             raise ReadError("%d partition clk_core pins at %s, not 8" % (len(spine), corner))
-        row("clk_core", "top registers", top_core, caps["ulc_top"]["clk_core"], clock_check.SKEW)
+        row("clk_core", "top registers and RAMs", top_core, caps["ulc_top"]["clk_core"], clock_check.SKEW)
         row("clk_core", "partition sinks, from its pin", port_core, None, clock_check.SKEW)
         row("clk_core", "spine at the partition pins", list(spine.values()), None, None)
         through = [pin + inner for pin in spine.values() for inner in (min(port_core), max(port_core))]
         row("clk_core", "partition sinks, from the block pin", through, clock_check.PARTITION_CAPS["clk_core"], None,
             len(spine) * len(port_core))
-        every = top_core + [pin + inner for pin in spine.values()
-                            for inner in (min(port_core_flops), max(port_core_flops))]
-        row("clk_core", "all registers, across the levels", every, None, clock_check.SKEW_ACROSS,
-            len(top_core) + len(spine) * len(port_core_flops))
+        every = top_core + through
+        row("clk_core", "all sinks, across the levels", every, None, clock_check.SKEW_ACROSS,
+            len(top_core) + len(spine) * len(port_core))
         row("clk_cfg", "top registers", values(top_sinks, "clk_cfg", ("flop",)), caps["ulc_top"]["clk_cfg"],
             clock_check.SKEW)
         port_rx = values(port_sinks, "clk_rx", ("flop", "macro"))

@@ -11,8 +11,10 @@ export LAYOUT_SPINE_TARGET = 200
 export LAYOUT_SPINE_TOLERANCE = 7
 export LAYOUT_TOP_TARGET = 330
 export LAYOUT_TOP_LATEST = 354
-export LAYOUT_RAM_LEAD_MIN = 30
-export LAYOUT_RAM_LEAD_MAX = 50
+# The RAM clocks count in the skew across the levels, so their lead is kept
+# small enough that they land no earlier than the earliest top flops
+export LAYOUT_RAM_LEAD_MIN = 8
+export LAYOUT_RAM_LEAD_MAX = 22
 export LAYOUT_CLOCK_SKEW = 20
 
 export CTS_CLUSTER_SIZE = 32
