@@ -48,8 +48,11 @@ rst_core_n        All core and partition core logic returns to its reset state, 
                   partition registers) returns to its reset value. The estimates
                   restart from a phase and slope of 0, and both weight banks are
                   invalid. ``cmb_tvalid`` falls, and a beat presented and not yet
-                  taken is lost. ``wt_tready`` is low. AXI4-Lite accesses to core
-                  or partition registers end with SLVERR, and an access to them in
+                  taken is lost. A weight block under way is lost, and
+                  ``wt_tready`` can stay high for four cycles after the fall
+                  before it is low. Send the blocks of bring-up again, not the
+                  rest of that block. AXI4-Lite accesses to core or partition
+                  registers end with SLVERR, and an access to them in
                   flight ends with SLVERR. Every partition FIFO is flushed on both
                   sides (see below), and fronthaul beats are dropped, uncounted,
                   until the flush ends and then to the end of the frame under way.
@@ -125,9 +128,9 @@ clears the enable mask through the configuration domain's synchronizer, at
 most three ``clk_cfg`` edges after ``rst_cfg_n`` falls, so up to two reads
 can still be launched after the fall. With the six reads that the output's
 credits allow in flight, at most eight beats follow the fall of
-``rst_cfg_n``. After a
-pulse shorter than 32 ns a few of them can be rounded with the reset value
-of 3 instead. The output then stops, usually in mid-symbol, so the last beat
+``rst_cfg_n``. After a pulse shorter than 32 ns a few of them can be rounded
+wrongly, with the reset value of 3 or a mix of both values within one beat.
+The output then stops, usually in mid-symbol, so the last beat
 of the cut symbol has ``cmb_tlast`` low. The partitions go on writing until
 their window is full, and the frames that then find no room are dropped and
 counted under FRAMES_DROPPED.
@@ -174,7 +177,9 @@ Fronthaul ports
 ---------------
 
 Port N (0 to 7) takes O-RAN split-7.2x U-plane messages from its 10GbE MAC.
-There is no ready, so the block must take every beat.
+There is no ready, so the block must take every beat. Frames are at least
+two idle beats apart, as a 10GbE MAC leaves them for the preamble and the
+inter-frame gap.
 
 ==================  =====  =======================================================
 Port                Dir    Notes
@@ -223,7 +228,8 @@ Offset  Size  Field and the check applied
 A message holds one section. It is also rejected when slotId is above 1,
 subframeId above 9, symbolId above 13, the exponent of any PRB above 7, or
 startPrbu + numPrbu above the configured width. The frame must end exactly
-after the last PRB, and any other length is a header error.
+after the last PRB, and any other length is a header error. Other header
+bits are not checked.
 
 A partition starts to unpack a frame only once the whole frame is in its
 FIFO. A frame that fails a header check, its length check or its exponent
@@ -334,6 +340,8 @@ the pilots turn through less than a cycle up to about 460 ns.
 The estimate is loaded only when every PRB of both antennas of the symbol
 arrived in frames that ended with a good ``tlast``; otherwise the symbol is
 counted under ESTIMATES_SKIPPED and ``phi`` and ``s`` keep their values.
+The estimator takes every DMRS symbol that arrives whole, also before the
+output starts. A symbol that a resynchronization cuts gives no estimate.
 
 ``angle(x, y)`` first scales the pair: with ``n`` the bit length of
 ``max(abs(x), abs(y))``, both are shifted right (arithmetically) by
@@ -377,7 +385,7 @@ w11 im    w11 re     w10 im    w10 re     w01 im    w01 re     w00 im    w00 re
 
 The block for slot ``n`` is stored in bank ``n mod 2``. A block for a bank
 that is being read waits, with ``wt_tready`` low, until that bank's slot has
-been read to its end.
+been read to its end. The top can take up to its first three beats first.
 
 Combined output port
 --------------------
@@ -418,7 +426,8 @@ presented on ``cmb_tvalid``, which stays until it is taken. The
 top sends the width to every partition, which clears its buffers, and waits
 for the first message that starts a slot (symbolId 0, startPrbu 0) at any
 enabled partition. That slot's first position becomes the read position.
-A message that reaches a partition before then is dropped and not counted.
+A message that reaches a partition before then is dropped, and it counts
+only under FRAMES_OK, FRAMES_ERRORED or HEADER_ERRORS.
 From then on a partition writes each antenna's samples at their positions
 within the window of 512 positions above the read position. A message that
 starts below the antenna's next expected position, or below the read
@@ -426,6 +435,9 @@ position, is dropped and counted as late. A message that starts above the
 expected position first has the positions between them written as zeros.
 A sample beyond the window waits, which backs up the FIFO; frames that then
 find no room at their first beat are dropped and counted as overflow.
+
+A partition outside the enable mask works as usual, and the top only leaves
+it out of the read condition and the sum.
 
 The top reads position ``p`` when every enabled partition that is not timed
 out has written ``p`` for both antennas, the output has room, and the bank
@@ -566,7 +578,7 @@ clk_cfg_phase              out     ``clk_core`` domain
 
 One access is served at a time. A write and a read that are both pending are
 served write first. An address with no register reads 0 and ignores writes,
-with OKAY.
+with OKAY. So do the bits of a register outside its fields.
 
 Address map
 ~~~~~~~~~~~
@@ -589,9 +601,13 @@ Offset   Name          Type  Reset       Fields
 =======  ============  ====  ==========  ===========================================
 0x000    ID            RO    0x554C4301
 0x004    CTRL          RW    0           7:0 partition enable mask; 8 resync (reads 0,
-                                         a write of 1 starts a resynchronization)
+                                         a write of 1 starts a resynchronization).
+                                         A mask written without the resync bit
+                                         applies from a beat shortly after the
+                                         write, without a resynchronization.
 0x008    WIDTH         RW    273         8:0 PRBs, 1 to 273; taken at resync
-0x00C    OUT_SHIFT     RW    3           2:0 output shift
+0x00C    OUT_SHIFT     RW    3           2:0 output shift, applies from a beat
+                                         shortly after the write
 0x010    TIMEOUT       RW    4096        15:0 partition time-out in core cycles
 0x014    WT_TIMEOUT    RW    4096        15:0 weight time-out in core cycles
 0x018    IRQ_ENABLE    RW    0           same bits as IRQ_STATUS
@@ -605,8 +621,9 @@ Offset   Name          Type  Reset       Fields
 0x110    OUT_BEATS     RC    0           output beats
 =======  ============  ====  ==========  ===========================================
 
-RC counters wrap at 2**32 and clear on any write. Bits 15:8 of IRQ_STATUS are
-copies of the partitions' interrupt outputs and clear in the partitions.
+RC counters wrap at 2**32, keep their value when read, and clear on any
+write. Bits 15:8 of IRQ_STATUS are copies of the partitions' interrupt
+outputs and clear in the partitions.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -626,16 +643,21 @@ Offset   Name               Type  Reset   Fields
                                           symbol to the cycle in which the
                                           estimate is loaded into the
                                           derotator, at most 255
-0x020    FRAMES_OK          RC    0       frames written
+0x020    FRAMES_OK          RC    0       frames that passed the header checks
+                                          and ended with tuser low, written or
+                                          not
 0x024    FRAMES_DROPPED     RC    0       frames dropped at the FIFO for no room,
                                           and frames that start in the flush
                                           after a receive reset
 0x028    FRAMES_ERRORED     RC    0       frames with tuser at tlast
-0x02C    HEADER_ERRORS      RC    0       frames that failed a header check
+0x02C    HEADER_ERRORS      RC    0       frames that failed a header check,
+                                          at any time
 0x030    LATE_MESSAGES      RC    0       messages dropped as late
-0x034    GAP_POSITIONS      RC    0       positions written as zeros
+0x034    GAP_POSITIONS      RC    0       positions written as zeros, counted
+                                          for each antenna
 0x038    ESTIMATES          RC    0       estimates loaded
-0x03C    ESTIMATES_SKIPPED  RC    0       DMRS symbols with no estimate
+0x03C    ESTIMATES_SKIPPED  RC    0       DMRS symbols with no estimate while
+                                          the estimate enable bit is set
 0x040    IRQ_STATUS         W1C   0       0 drop; 1 errored frame; 2 header
                                           error; 3 late; 4 gap; 5 estimate
                                           skipped; 6 estimate loaded
