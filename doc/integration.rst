@@ -135,7 +135,10 @@ running. At power-up:
 4. Release ``rst_cfg_n`` at least three ``clk_cfg`` cycles (6 ``clk_core``
    cycles) after ``rst_core_n``, so that a four-state simulation of the
    block resets the configuration domain on known edges.
-5. Release the receive resets in any order once their MAC clocks run.
+5. Release the receive resets in any order once their MAC clocks run. If a
+   MAC clock starts only after ``rst_core_n`` has risen, its partition can
+   count one dropped frame as the clock starts. Clear that partition's
+   FRAMES_DROPPED and IRQ_STATUS after you release that receive reset.
 
 A shorter pulse on ``rst_core_n`` alone is stretched on the block to 32
 ``clk_core`` cycles, but a pulse on ``rst_core_n`` and ``rst_cfg_n``
@@ -235,15 +238,21 @@ checks reject other formats and the alignment buffers rely on the order:
 
 The RUs may then be up to 416 positions apart, which is about 4.5 us when
 an RU spreads its traffic over the symbol and 1.6 us when it sends at line
-rate. A later RU is dropped as late and counted, and an earlier one backs
-up its FIFO until frames are dropped for overflow.
+rate. Two RUs are apart by the distance between the last positions that
+their ports have received at the same moment. A later RU is dropped as late
+and counted, and an earlier one backs up its FIFO until frames are dropped
+for overflow.
 
 Bring-up
 --------
 
 After the resets, read ID (0x554C4301) to check the register path. Then:
 
-1. Write WIDTH with the carrier's PRB count.
+1. Write WIDTH with the carrier's PRB count. Write TIMEOUT for your RUs'
+   pace. It must be longer than the longest wait for the next message of a
+   working RU that trails the others, and shorter than the time in which the
+   others send 512 positions less their skew (about 2,000 cycles at line
+   rate with the RUs in step), or they drop frames while an RU is missing.
 2. Write CTRL with the partition enable mask and the resync bit set. The
    width is taken at a resynchronization, and the length of every weight
    block is checked against the width that was taken last, so this write
@@ -256,10 +265,11 @@ After the resets, read ID (0x554C4301) to check the register path. Then:
    then starts at the first subcarrier of the next slot that begins at an
    enabled port.
 
-From then on send one block a slot, ahead of its slot. A block for the
-bank that is being read waits with ``wt_tready`` low. Note that CTRL holds
-the enable mask, so every write of the resync bit must carry the mask as
-well.
+From then on send one block a slot, ahead of its slot and not before the
+slot two earlier has begun to be read, or it replaces that slot's weights.
+A block for the bank that is being read waits with ``wt_tready`` low. Note
+that CTRL holds the enable mask, so every write of the resync bit must carry
+the mask as well.
 
 To see partition interrupts on ``cfg_irq``, enable them both in the
 partition's IRQ_ENABLE and in bits 15:8 of the top's IRQ_ENABLE.
