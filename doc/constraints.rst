@@ -16,8 +16,9 @@ flow/constraints/ulc_top.shift.sdc    top     shift  layout, sign-off
 
 Each file stands alone, because the layout flow copies the constraints into
 its results folder, where a second file beside them would not be found.
-The two modes of a level differ only in their clocks, their case analysis
-and the bounds on the resets in test. Keep the rest of the two files equal
+The two modes of a level differ only in their clocks, their case analysis,
+the bounds on the resets in test and, at the top, the false paths on the
+scan ports that only ``func`` has. Keep the rest of the two files equal
 when you edit one of them.
 
 Clocks
@@ -48,8 +49,18 @@ of their own registers, which lie behind the gate and its own tree, as in
 ``func``. Counted from the ``clk_core`` registers they missed budgets in
 both modes.
 
-Case analysis on ``test_mode`` and ``scan_en`` and the generated clock on
-the ``clk_cfg`` gate are the only other exceptions.
+Besides case analysis on ``test_mode`` and ``scan_en`` and the generated
+clock on the ``clk_cfg`` gate, the files hold the following exceptions, each
+with its reason in a comment above it:
+
+- a ``set_max_delay`` bound and a false path on hold for each asynchronous
+  reset input, and in the partition for ``rst_core_n`` in shift only,
+  because in ``func`` it comes synchronized from the top with a port budget
+- in the partition, a bound of one ``clk_core`` period on the paths into the
+  FIFO's synchronizer stages in both directions and from its side-band flops
+  to ``clk_core``, each with a false path on hold
+- in the top's ``func`` file only, false paths on the setup of ``scan_in``
+  and ``scan_out``, whose setup is timed in shift
 
 Synthesis reads the ``func`` file of each level. The partition is a box in
 the top's synthesis, and the top's paths into it are timed by its timing
