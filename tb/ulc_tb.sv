@@ -52,6 +52,7 @@ module ulc_tb;
   localparam logic [7:0] OP_CHOICES = 8'h1B;
   localparam logic [7:0] OP_WAIT_ALIGN = 8'h29;
   localparam logic [7:0] OP_RX_PERIOD = 8'h2A;
+  localparam logic [7:0] OP_WAIT_SINCE_RELEASE = 8'h2B;
 
   // access flags
   localparam int FLAG_SLVERR_TOO = 2;
@@ -235,6 +236,7 @@ module ulc_tb;
   string waiting_for = "power-up";
   longint unsigned out_beats = 0;
   int segment_beat = 0;
+  longint unsigned release_cycle = 0;
 
   int fh_released [PORTS];
   int fh_started [PORTS];
@@ -1265,6 +1267,18 @@ module ulc_tb;
             $display("ulc_tb: cycle %0d, every clk_rx period %0d fs", core_cycle, rx_period_fs);
         end
 
+        // Wait for a core cycle counted from the last fronthaul release, to place a step against the streams
+        // A script that is already late has lost its place in the traffic, so the run fails.
+        OP_WAIT_SINCE_RELEASE: begin
+          waiting_for = $sformatf("core cycle %0d after the fronthaul release", op[95:64]);
+          if (core_cycle > release_cycle + longint'(op[95:64]))
+            fail($sformatf("script reached core cycle %0d after the fronthaul release, later than %0d",
+                           core_cycle - release_cycle, op[95:64]));
+          while (core_cycle < release_cycle + longint'(op[95:64]))
+            @(core_drive);
+          $display("ulc_tb: cycle %0d, %0d cycles after the fronthaul release", core_cycle, core_cycle - release_cycle);
+        end
+
         OP_WAIT_BEATS: begin
           waiting_for = $sformatf("%0d output beats of segment %0d", op[95:64], segment_number);
           wait (segment_beat >= int'(op[95:64]));
@@ -1272,6 +1286,7 @@ module ulc_tb;
 
         OP_RELEASE_FH: begin
           latency_unread = 1'b1;
+          release_cycle = core_cycle;
           for (int port = 0; port < PORTS; port++)
             if (op[64 + port])
               fh_released[port]++;
