@@ -1686,6 +1686,138 @@ def case_combined_resets():
     return case
 
 
+def symbol_frames(segment, radio, rng, slot_number, symbols):
+    """Frames of whole symbols of one RU, as (frame, tuser) lists, one list a symbol."""
+    per_symbol = []
+    for symbol in symbols:
+        dmrs = segment.est_enable and bool((segment.dmrs_mask >> symbol) & 1)
+        frames = radio.symbol_frames(rng, segment.width, slot_number, symbol, dmrs)
+        per_symbol.append([(frame, False) for frame in frames])
+    return per_symbol
+
+
+def feed_model(segment, timed_by_port, ports=range(PORTS)):
+    for port in ports:
+        for _, frame, tuser in sorted(timed_by_port[port], key=lambda item: item[0]):
+            segment.model.frame(port, frame, not tuser)
+
+
+# Weights of a slot that come during a pause in the traffic, ahead of the slot's data
+# The block follows the last beat of the slot before by WT_TIMEOUT and 100 cycles, and the data by WT_TIMEOUT and
+# 600, so a time-out that counts while no partition holds the slot's first position refuses the block.
+EARLY_WT_TIMEOUT = 300
+EARLY_BLOCK_DELAY = EARLY_WT_TIMEOUT + 100
+EARLY_DATA_DELAY = EARLY_WT_TIMEOUT + 600
+
+
+def case_weights_early():
+    rng = random.Random(1212)
+    case = Case("weights_early", "the weights of a slot come during a pause in the traffic, before its data")
+    case.op(OP_WATCHDOG, 40000)
+    width = 2
+    first_slot = 120
+    late_slot = first_slot + 2
+    radios = radios_for(rng)
+    segment = Segment(case, width, radios, wt_timeout=EARLY_WT_TIMEOUT, out_shift=1)
+    segment.configure(ready=(READY_HIGH, 0))
+    subcarriers = 12 * width
+
+    # Two slots in time, then the third after the pause
+    resumed = [[] for _ in range(PORTS)]
+    for port in range(PORTS):
+        per_symbol = symbol_frames(segment, radios[port], rng, first_slot, range(14)) \
+            + symbol_frames(segment, radios[port], rng, first_slot + 1, range(14))
+        segment.add_frames(port, line_rate_schedule(per_symbol, int(rng.uniform(0, 20))))
+        per_symbol = symbol_frames(segment, radios[port], rng, late_slot, range(14))
+        resumed[port] = line_rate_schedule(per_symbol, int(rng.uniform(0, 20)))
+    segment.add_weights(first_slot, random_weights(rng, width))
+    segment.add_weights(first_slot + 1, random_weights(rng, width))
+    case.wt.append(KIND_SEGMENT << 132)
+    segment.add_weights(late_slot, random_weights(rng, width))
+
+    # Every slot is read with its own weights
+    segment.run_model()
+    feed_model(segment, resumed)
+    count = 3 * 14 * subcarriers
+    beats = segment.model.output(segment.weights, None, count)
+    assert len(beats) == count and not any(user for _, _, user in beats)
+    case.expect(beats)
+
+    # Hold the late slot's block and data behind a segment marker
+    for port in range(PORTS):
+        case.frames(port, segment.timed[port])
+    case.hold_sources()
+    for port in range(PORTS):
+        case.frames(port, resumed[port])
+    case.op(OP_RELEASE_WT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+
+    # Pause after the last beat of the second slot
+    case.op(OP_WAIT_BEATS, 2 * 14 * subcarriers)
+    case.wait_cycles(EARLY_BLOCK_DELAY)
+    case.op(OP_RELEASE_WT)
+    case.wait_cycles(EARLY_DATA_DELAY - EARLY_BLOCK_DELAY)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    segment.finish()
+    segment.check_counters()
+    case.read(TOP["WT_BLOCKS"], 3)
+    case.read(TOP["WT_ERRORS"], 0)
+
+    # The slot after the traffic has neither data nor a block, which must not flag its weights either
+    case.read(TOP["IRQ_STATUS"], 0, 0x03)
+    case.read(TOP["OUT_BEATS"], count)
+    return case
+
+
+# Every RU pauses at a symbol boundary for three times TIMEOUT
+STALL_TIMEOUT = 1600
+
+
+def case_stall_all():
+    rng = random.Random(1515)
+    case = Case("stall_all", "every RU pauses at a symbol boundary for three times TIMEOUT and goes on")
+    case.op(OP_WATCHDOG, 40000)
+    width = 4
+    slot_number = 170
+    radios = radios_for(rng)
+    segment = Segment(case, width, radios, timeout=STALL_TIMEOUT, out_shift=3)
+    segment.configure(ready=(READY_RANDOM, 32))
+    resumed = [[] for _ in range(PORTS)]
+    for port in range(PORTS):
+        per_symbol = symbol_frames(segment, radios[port], rng, slot_number, range(4))
+        segment.add_frames(port, line_rate_schedule(per_symbol, int(rng.uniform(0, 20))))
+        per_symbol = symbol_frames(segment, radios[port], rng, slot_number, range(4, 8))
+        resumed[port] = line_rate_schedule(per_symbol, int(rng.uniform(0, 20)))
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    feed_model(segment, resumed)
+    count = 8 * 12 * width
+    beats = segment.model.output(segment.weights, None, count)
+    assert len(beats) == count and not any(user for _, _, user in beats)
+    case.expect(beats)
+
+    # Stop every source after symbol 3 and release them together
+    for port in range(PORTS):
+        case.frames(port, segment.timed[port])
+    case.hold_sources()
+    for port in range(PORTS):
+        case.frames(port, resumed[port])
+    case.op(OP_RELEASE_WT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    case.op(OP_WAIT_FH, ALL_PORTS)
+    case.wait_cycles(3 * STALL_TIMEOUT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    segment.finish()
+    segment.check_counters()
+
+    # The end of the traffic is a pause too, which the counter reads have outlasted by now
+    case.read(TOP["STATUS"], 0, 0xFF)
+    case.read(TOP["IRQ_STATUS"], 0, 0x01)
+    return case
+
+
+
+
 # Not in the default set: the run takes about 12 s of simulation
 OPTIONAL = {"slot189"}
 
@@ -1712,6 +1844,8 @@ CASES = {
     "rx_flush": case_rx_flush,
     "skew_limit": case_skew_limit,
     "combined_resets": case_combined_resets,
+    "weights_early": case_weights_early,
+    "stall_all": case_stall_all,
 }
 
 
