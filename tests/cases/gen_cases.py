@@ -61,6 +61,7 @@ OP_TEST_MODE = 0x1A
 OP_CHOICES = 0x1B
 OP_WAIT_ALIGN = 0x29
 OP_RX_PERIOD = 0x2A
+OP_WAIT_SINCE_RELEASE = 0x2B
 
 # Performance limits of the interface, in core cycles
 READ_LATENCY_LIMIT = 18
@@ -186,6 +187,12 @@ class Case:
         for port in range(PORTS):
             self.fh[port].append(KIND_SEGMENT << 92)
         self.wt.append(KIND_SEGMENT << 132)
+        self.exp.append(KIND_SEGMENT << 68)
+
+    def begin_output(self):
+        """Start a segment of the expected output alone, for a resynchronization while the streams run on."""
+        self.op(OP_SEGMENT, self.segments)
+        self.segments += 1
         self.exp.append(KIND_SEGMENT << 68)
 
     def frames(self, port, timed_frames):
@@ -1769,6 +1776,53 @@ def case_weights_early():
     return case
 
 
+# Lost messages at a symbol start, which leave gaps on both antennas of one RU
+# The RU keeps its timing, so the lost messages leave idle time on its port and every RU stays in step.
+GAP_PORT = 5
+
+
+def lose_messages(timed, first, count):
+    """The schedule without `count` frames from index `first`, the others at their own times."""
+    return timed[:first] + timed[first + count:]
+
+
+def case_gap_burst():
+    rng = random.Random(1414)
+    case = Case("gap_burst", "one RU loses several message pairs at a symbol start, at widths 64 and 100")
+    case.op(OP_WATCHDOG, 120000)
+    radios = radios_for(rng)
+    estimates = None
+
+    # Three pairs of 8 PRBs at width 64, then five pairs at width 100, with TIMEOUT at 65,535
+    # At width 100 the lossy RU leads the others by 30 to 60 clk_rx cycles, so that its gap is known before their
+    # messages reach the edge of the window.
+    for width, pairs, lead in ((64, 3, 0), (100, 5, 30)):
+        slot_number = 150 if width == 64 else 151
+        symbols = range(4) if width == 64 else range(3)
+        segment = Segment(case, width, radios, timeout=0xFFFF, out_shift=5, estimates=estimates)
+        segment.configure(ready=(READY_HIGH, 0), part_irq_enable=0x11)
+        for port in range(PORTS):
+            per_symbol = symbol_frames(segment, radios[port], rng, slot_number, symbols)
+            offset = 0 if port == GAP_PORT else lead + int(rng.uniform(0, 30))
+            timed = line_rate_schedule(per_symbol, offset)
+            if port == GAP_PORT:
+                timed = lose_messages(timed, len(per_symbol[0]), 2 * pairs)
+            segment.add_frames(port, timed)
+        segment.add_weights(slot_number, random_weights(rng, width))
+        segment.run_model()
+        lost = segment.model.partitions[GAP_PORT].counters["gap_positions"]
+        assert lost == 2 * pairs * 8 * 12, lost
+        print(f"gen_cases: width {width}, RU {GAP_PORT} loses {pairs} message pairs, {lost // 2} positions an antenna")
+        count = len(symbols) * 12 * width
+        case.expect(segment.release(count))
+        segment.finish()
+        segment.check_counters()
+        case.read(part_address(GAP_PORT, "IRQ_STATUS"), 0x10, 0x11)
+        case.read(TOP["STATUS"], 0, 0xFF)
+        estimates = segment.estimates()
+    return case
+
+
 # Every RU pauses at a symbol boundary for three times TIMEOUT
 STALL_TIMEOUT = 1600
 
@@ -1816,6 +1870,140 @@ def case_stall_all():
     return case
 
 
+# Slot starts received before a resynchronization
+# RU 0 leads the others by 300 positions. The output stops once the read reaches HELD_READ_BEATS, which places the
+# window's edge in the last symbol of slot X+1, so that RU 0's slot-start messages of slot X+2 wait in its FIFO.
+HELD_LEAD = 300
+HELD_READ_BEATS = 137
+
+# Both resets in mid-traffic and the bring-up while the RUs go on sending at width 3, placed in symbols of the stream
+# from its release. The read of slot s-2 waits for WT_TIMEOUT at its reset value, which leaves the window's edge in
+# symbol 0 of slot s-1, and step 5 follows the last message of that symbol.
+BRING_WIDTH = 3
+BRING_RESET_SYMBOL = 14 + 5
+BRING_STEP5_SYMBOL = 42 + 2.2
+
+
+def case_resync_held():
+    rng = random.Random(1616)
+    case = Case("resync_held", "slot starts received before a resynchronization, and a bring-up in mid-traffic")
+    case.op(OP_WATCHDOG, 60000)
+
+    # Slot X from every RU, RU 0 ahead, and the output stopped in slot X
+    width = 2
+    slot_x = 180
+    radios = radios_for(rng)
+    segment = Segment(case, width, radios, est_enable=False, out_shift=1)
+    segment.configure(ready=(READY_HIGH, 0))
+    rate = rx_cycles_per_position(segment)
+    for port in range(PORTS):
+        slots = [(slot_x, range(14)), (slot_x + 1, range(14)), (slot_x + 2, range(1))] if port == 0 \
+            else [(slot_x, range(14)), (slot_x + 1, range(3))]
+        per_symbol = []
+        for slot_number, symbols in slots:
+            per_symbol += symbol_frames(segment, radios[port], rng, slot_number, symbols)
+        offset = 0 if port == 0 else int(HELD_LEAD * rate) + int(rng.uniform(0, 10))
+        segment.add_frames(port, line_rate_schedule(per_symbol, offset))
+    segment.add_weights(slot_x, random_weights(rng, width))
+    segment.add_weights(slot_x + 1, random_weights(rng, width))
+    segment.run_model()
+    case.expect(segment.release(HELD_READ_BEATS + 20))
+    case.op(OP_WAIT_BEATS, HELD_READ_BEATS)
+    case.ready(READY_LOW)
+    case.op(OP_WAIT_FH, ALL_PORTS)
+    case.wait_cycles(400)
+    case.op(OP_CHECK_MODE, 1)
+
+    # Resynchronize with the beat that waits on the output taken unchecked
+    after = Segment(case, width, radios, est_enable=False, out_shift=1)
+    case.begin_segment()
+    for name in COUNTERS:
+        case.write(all_address(name), 0)
+    case.write(TOP["CTRL"], 0x100 | ALL_PORTS)
+    case.wait_cycles(40)
+    case.ready(READY_HIGH)
+    case.wait_cycles(40)
+    case.op(OP_CHECK_MODE, 0)
+
+    # Every RU sends slot X+3 in step, which must start the output
+    standard_traffic(after, rng, slot_x + 3, range(14), offsets=[int(rng.uniform(0, 20)) for _ in range(PORTS)])
+    after.add_weights(slot_x + 3, random_weights(rng, width))
+    after.run_model()
+    count = 14 * 12 * width
+    case.expect(after.release(count))
+    after.finish()
+    after.check_counters(skip={(0, "FRAMES_OK"), (0, "FRAMES_DROPPED")})
+
+    # Both resets fall in the traffic of slot s-3, and the RUs go on through the bring-up into slot s+1
+    width = BRING_WIDTH
+    slot_s = 200
+    radios = radios_for(rng)
+    before = Segment(case, width, radios, est_enable=False, out_shift=2)
+    before.configure(ready=(READY_HIGH, 0))
+    streams = []
+    for port in range(PORTS):
+        per_symbol = []
+        for slot_number in range(slot_s - 4, slot_s + 1):
+            per_symbol += symbol_frames(before, radios[port], rng, slot_number, range(14))
+        per_symbol += symbol_frames(before, radios[port], rng, slot_s + 1, range(2))
+        timed = line_rate_schedule(per_symbol, int(rng.uniform(0, 20)))
+        before.add_frames(port, [item for item in timed if model.parse_frame(item[1], width).slot_number
+                                 == slot_s - 4])
+        streams.append(timed)
+        case.frames(port, timed)
+    symbol_cycles = sum(frame_beats(frame) + IFG for frame, _ in per_symbol[0]) * RX_NS / CORE_NS
+    before.add_weights(slot_s - 4, random_weights(rng, width))
+    before.run_model()
+    count = 14 * 12 * width
+    case.expect(before.model.output(before.weights, None, count))
+    case.op(OP_RELEASE_WT)
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    case.op(OP_WAIT_OUT)
+    case.op(OP_CHECK_MODE, 1)
+
+    # Reset both domains, the configuration domain released last
+    case.op(OP_WAIT_SINCE_RELEASE, int(BRING_RESET_SYMBOL * symbol_cycles))
+    case.op(OP_RESET_ASSERT, p=CORE)
+    case.op(OP_RESET_ASSERT, p=CFG)
+    case.wait_cycles(40)
+    case.op(OP_RESET_RELEASE, p=CORE)
+    case.wait_cycles(8)
+    case.op(OP_RESET_RELEASE, p=CFG)
+    case.wait_cycles(16)
+
+    # Bring up (Rigging-ULC integration, section Bring-up) with the estimate off
+    case.read(TOP["ID"], 0x554C4301)
+    case.write(TOP["WIDTH"], width)
+    case.write(TOP["CTRL"], 0x100 | ALL_PORTS)
+    case.write(all_address("DMRS_MASK"), before.dmrs_mask)
+    case.write(all_address("DMRS_CFG"), 0)
+    case.write(all_address("NID"), radios[0].nid)
+    case.wt.append(KIND_SEGMENT << 132)
+    weights = {slot_s: random_weights(rng, width), slot_s + 1: random_weights(rng, width)}
+    for slot_number, block in weights.items():
+        case.weight_block(model.build_weight_block(slot_number, block, width))
+    case.op(OP_RELEASE_WT)
+    case.op(OP_WAIT_SINCE_RELEASE, int(BRING_STEP5_SYMBOL * symbol_cycles))
+    case.begin_output()
+    case.write(TOP["CTRL"], 0x100 | ALL_PORTS)
+    case.op(OP_CHECK_MODE, 0)
+
+    # Only slot s on is combined, from the messages that follow step 5
+    bring = Segment(case, width, radios, est_enable=False, out_shift=3)
+    for port in range(PORTS):
+        for _, frame, tuser in streams[port]:
+            if model.parse_frame(frame, width).slot_number >= slot_s:
+                bring.model.frame(port, frame, not tuser)
+    count = 16 * 12 * width
+    beats = bring.model.output(weights, None, count)
+    assert len(beats) == count and not any(user for _, _, user in beats)
+    case.expect(beats)
+    print(f"gen_cases: width {width}, {symbol_cycles:.0f} core cycles a symbol, resets at "
+          f"{int(BRING_RESET_SYMBOL * symbol_cycles)}, step 5 at {int(BRING_STEP5_SYMBOL * symbol_cycles)}")
+    bring.finish()
+    case.read(TOP["WT_BLOCKS"], 2)
+    case.read(TOP["WT_ERRORS"], 0)
+    return case
 
 
 # Not in the default set: the run takes about 12 s of simulation
@@ -1845,7 +2033,9 @@ CASES = {
     "skew_limit": case_skew_limit,
     "combined_resets": case_combined_resets,
     "weights_early": case_weights_early,
+    "gap_burst": case_gap_burst,
     "stall_all": case_stall_all,
+    "resync_held": case_resync_held,
 }
 
 
