@@ -234,6 +234,24 @@ def test_gap_fill_and_late_drop():
     assert len(partition.message(frame(1, 0))) == 12
 
 
+def test_gap_on_both_antennas():
+    width = 64
+    partition = ulc.PartitionModel(width, est_enable=False)
+    sym = ulc.absolute_symbol(7, 0, 0, 1)
+    partition.start(ulc.running_position(sym, width, 0))
+    mantissas = [(5, 7)] * 96
+
+    # Lose PRBs 0 to 23 of both antennas, then go on in alternate messages
+    for start in (24, 32):
+        for antenna in range(2):
+            partition.message(ulc.build_uplane_frame(antenna, 7, 0, 0, 1, start, mantissas, [0] * 8))
+    assert partition.counters["gap_positions"] == 2 * 288
+    for store in partition.written:
+        assert len(store) == 288 + 192
+        assert all(store[index] == (0, 0) for index in range(288))
+        assert all(store[index] == (5, 7) for index in range(288, 480))
+
+
 # Physical cases
 
 DMRS_SYMBOLS = (2, 11)
