@@ -106,6 +106,8 @@ module top_align
   logic [CREDIT_BITS-1:0] credits;
   logic [1:0] spacing_count;
   logic parts_ok;
+  logic any_holder;
+  logic part_counting;
   logic [7:0] enable_q;
   logic any_enabled;
   logic others_ok;
@@ -160,6 +162,7 @@ module top_align
 
   assign active = enable_q & ~timed_out;
   assign parts_ok = &(holds | ~active);
+  assign any_holder = |(holds & enable_q);
   assign group_start = sub == 7'd0;
   assign slot_start = (k == 12'd0) && (symbol == 4'd0);
 
@@ -175,7 +178,7 @@ module top_align
     if (!rst_n || resync) begin
       launch_q <= 1'b0;
     end else begin
-      launch_q <= (state == A_RUN) && any_enabled && parts_ok && others_ok;
+      launch_q <= (state == A_RUN) && any_enabled && parts_ok && any_holder && others_ok;
     end
   end
 
@@ -408,15 +411,18 @@ module top_align
     end
   end
 
-  // time out partitions that hold back the read
+  // Time out a partition only while another enabled partition holds the position and the output
+  // has room. While no enabled partition holds it the counts stand still and the read waits.
+  assign part_counting = (credits != '0) && any_holder;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!rst_n || (state != A_RUN) || !active[i] || holds[i] || launch) begin
         part_wait[i] <= 16'd0;
-      end else if ((credits != '0) && (!group_start || next_ready)) begin
+      end else if (part_counting) begin
         part_wait[i] <= part_wait[i] + 16'd1;
       end
-      timeout_hit[i] <= active[i] && !holds[i] && (part_wait[i] == timeout) && (state == A_RUN);
+      timeout_hit[i] <= active[i] && !holds[i] && part_counting && (part_wait[i] == timeout) && (state == A_RUN);
     end
   end
 
