@@ -95,6 +95,12 @@ module top_align
   logic [15:0] wt_wait_count;
   logic slot_start;
   logic current_stale;
+  logic weights_alone;
+  logic target_ready_q;
+  logic force_stale;
+  logic refetch;
+  logic first_read;
+  logic [1:0] bank_busy;
 
   // read conditions
   logic [7:0][12:0] ahead;
@@ -107,6 +113,7 @@ module top_align
   logic [1:0] spacing_count;
   logic parts_ok;
   logic any_holder;
+  logic holds_current;
   logic part_counting;
   logic [7:0] enable_q;
   logic any_enabled;
@@ -163,6 +170,7 @@ module top_align
   assign active = enable_q & ~timed_out;
   assign parts_ok = &(holds | ~active);
   assign any_holder = |(holds & enable_q);
+  assign holds_current = spacing_count <= 2'd1;
   assign group_start = sub == 7'd0;
   assign slot_start = (k == 12'd0) && (symbol == 4'd0);
 
@@ -171,7 +179,7 @@ module top_align
   // so their present values are safe for the next cycle.
   assign credits_left = (credits + CREDIT_BITS'(credit_return) + CREDIT_BITS'(credit_drop)) != '0;
   assign spacing_done = (spacing_count <= 2'd1) && !launch;
-  assign weights_ready = !group_start || next_ready || fetch_done;
+  assign weights_ready = !group_start || ((next_ready || fetch_done) && !force_stale);
   assign others_ok = credits_left && spacing_done && weights_ready;
 
   always_ff @(posedge clk) begin
@@ -189,6 +197,25 @@ module top_align
   // ask for the next group once its bank holds the slot
   assign target_weights_ok = bank_valid[fetch_slot[0]] && (bank_slot[fetch_slot[0]] == fetch_slot);
   assign fetch_req = fetch_pending && (!target_new_slot || target_weights_ok || fetch_force);
+
+  // Count the weight time-out only while the data of the slot's first position is in every
+  // active partition and the output has room, so that the missing weights alone hold back the read.
+  assign weights_alone = fetch_pending && target_new_slot && !target_weights_ok && !fetch_force && slot_start
+                      && (state == A_RUN) && holds_current && parts_ok && any_holder && (credits != '0);
+
+  // A block that completes after the time-out but before the slot's first read makes the forced
+  // fetch stale. The read then waits for a fetch from the block and goes out unflagged. The bank
+  // check is registered, since it reaches the launch decision.
+  always_ff @(posedge clk) begin
+    target_ready_q <= target_weights_ok;
+  end
+
+  assign force_stale = fetch_force && target_new_slot && target_ready_q;
+  assign refetch = force_stale && !fetch_pending;
+
+  // Claim the slot's bank in the cycle of its first read too, so that no block starts with that read
+  assign first_read = launch && group_start && target_new_slot;
+  assign read_busy = bank_busy | (first_read ? (2'b01 << fetch_slot[0]) : 2'b00);
 
   // sequence the alignment
   always_ff @(posedge clk) begin
@@ -352,7 +379,7 @@ module top_align
       target_new_slot <= 1'b0;
       fetch_force <= 1'b0;
       current_stale <= 1'b0;
-      read_busy <= 2'b00;
+      bank_busy <= 2'b00;
       wt_wait_count <= 16'd0;
       ev_wt_late <= 1'b0;
     end else begin
@@ -371,6 +398,7 @@ module top_align
         fetch_pending <= 1'b1;
         next_ready <= 1'b0;
         current_stale <= fetch_force;
+        ev_wt_late <= first_read && fetch_force;
         if ((group + 6'd1 < groups) && !k_is_last) begin
           fetch_group <= group + 6'd1;
           target_new_slot <= 1'b0;
@@ -390,29 +418,37 @@ module top_align
           next_ready <= 1'b1;
         end
 
-        // time out missing weights at the slot start and read the bank as it is
-        if (fetch_pending && target_new_slot && !target_weights_ok && !fetch_force && slot_start) begin
+        // time out missing weights and fetch from the bank as it is
+        if (weights_alone) begin
           if (wt_wait_count == wt_timeout) begin
             fetch_force <= 1'b1;
-            ev_wt_late <= 1'b1;
           end else begin
             wt_wait_count <= wt_wait_count + 16'd1;
           end
         end
+
+        // fetch again from the completed block
+        if (refetch) begin
+          fetch_pending <= 1'b1;
+          next_ready <= 1'b0;
+          fetch_force <= 1'b0;
+        end
       end
 
-      // hold the banks in use
-      if (fetch_req && target_new_slot) begin
-        read_busy[fetch_slot[0]] <= 1'b1;
+      // Hold a bank from the fetch of its slot's first group, or from the first read when the
+      // weights timed out, so that the slot's own block can still be written before that read.
+      if ((fetch_req && target_new_slot && !fetch_force) || first_read) begin
+        bank_busy[fetch_slot[0]] <= 1'b1;
       end
       if (launch && slot_end) begin
-        read_busy[slot[0]] <= 1'b0;
+        bank_busy[slot[0]] <= 1'b0;
       end
     end
   end
 
   // Time out a partition only while another enabled partition holds the position and the output
   // has room. While no enabled partition holds it the counts stand still and the read waits.
+  // The weights are left out, since their own time-out waits for every active partition.
   assign part_counting = (credits != '0) && any_holder;
 
   always_ff @(posedge clk) begin
