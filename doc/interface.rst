@@ -375,9 +375,13 @@ and antenna ``a``:
 w11 im    w11 re     w10 im    w10 re     w01 im    w01 re     w00 im    w00 re
 ========  =========  ========  =========  ========  =========  ========  =========
 
-The block for slot ``n`` is stored in bank ``n mod 2``. A block for a bank
-that is being read waits, with ``wt_tready`` low, until that bank's slot has
-been read to its end.
+The block for slot ``n`` is stored in bank ``n mod 2``. A bank is being read
+from the fetch of its slot's first group, or from the slot's first read when
+the slot is flagged (see Alignment). A block for a bank that is being read
+waits, with ``wt_tready`` low, until that bank's slot has been read to its
+end. A flagged slot is read with what its bank holds as each group is
+fetched. That is normally the block of slot ``n - 2``, and it can include
+beats of a block that was under way at the slot's first read.
 
 Combined output port
 --------------------
@@ -429,11 +433,25 @@ find no room at their first beat are dropped and counted as overflow.
 
 The top reads position ``p`` when every enabled partition that is not timed
 out has written ``p`` for both antennas, the output has room, and the bank
-of the position's slot holds that slot's weights. A partition that holds
-back the read for TIMEOUT cycles is timed out; it rejoins at the next group
-start once it holds that position. Weights that are missing for WT_TIMEOUT
-cycles at a slot start are flagged, and the slot is read with the bank as it
-is, with ``cmb_tuser`` set.
+of the position's slot holds that slot's weights. A partition holds ``p``
+once it has written it for both antennas. While no enabled partition holds
+``p``, timed out or not, the read waits and neither time-out counts, so a
+pause of every RU only delays the output.
+
+Each enabled partition that is not timed out and lacks ``p`` counts the
+cycles in which another enabled partition holds ``p`` and the output has
+room. The count starts again at every read. A partition whose count reaches
+TIMEOUT is timed out, and it rejoins at the next group start once it holds
+that position.
+
+At the first position of a slot, the top counts the cycles in which every
+enabled partition that is not timed out holds the position and the output
+has room, but the bank lacks the slot's weights. Weights that arrive before
+the slot's data are therefore never late. When the count reaches
+WT_TIMEOUT, the slot is flagged. It is read from its bank as it stands
+(see Weights port) with ``cmb_tuser`` set on every beat, and IRQ_STATUS
+bit 1 is set with its first read. If the slot's block completes before
+that first read, the slot is read with its own weights and is not flagged.
 
 Stalls ahead of the aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,8 +610,10 @@ Offset   Name          Type  Reset       Fields
                                          a write of 1 starts a resynchronization)
 0x008    WIDTH         RW    273         8:0 PRBs, 1 to 273; taken at resync
 0x00C    OUT_SHIFT     RW    3           2:0 output shift
-0x010    TIMEOUT       RW    4096        15:0 partition time-out in core cycles
-0x014    WT_TIMEOUT    RW    4096        15:0 weight time-out in core cycles
+0x010    TIMEOUT       RW    4096        15:0 partition time-out in core cycles,
+                                         counted as under Alignment
+0x014    WT_TIMEOUT    RW    4096        15:0 weight time-out in core cycles,
+                                         counted as under Alignment
 0x018    IRQ_ENABLE    RW    0           same bits as IRQ_STATUS
 0x100    STATUS        RO    0           7:0 timed-out partitions; 8 reading;
                                          9 bank 0 valid; 10 bank 1 valid
