@@ -17,6 +17,9 @@ PORT_TOOL_VARS = LAYOUT_CLOCK_BALANCE_TCL=$(LAYOUT_ROOT)/tools/layout_balance_cl
 # BUFx8 is left out of the top's tree: on one placement it took three
 # levels of the path to the latest flops, at up to 95 ps of slew, and the
 # tree came 43 ps later than on the placement before (runs/022).
+# Leaves drive 32 registers at most: with 64 the builder padded one
+# placement's tree by 46 ps to hold its skew, and the latest top register
+# passed the 350 ps cap (runs/029).
 TOP_TOOL_VARS = LAYOUT_TOOL_TCL=$(LAYOUT_ROOT)/tools/layout_top_parts.tcl \
-  CTS_ARGS="-max_skew 20 -max_slew 80 -sink_clustering_size 64 -root_buf BUFx24_ASAP7_75t_SL \
+  CTS_ARGS="-max_skew 20 -max_slew 80 -sink_clustering_size 32 -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}"
