@@ -332,6 +332,6 @@ has been made of them.
      - low
      - The documents must state that the credit is high outside the running
        state and for a message that ends below the read position, as the RTL
-       of ECO 1 has it, so that a model written from them does not stall.
+       has it, so that a model written from them does not stall.
      - runs ``late_ru`` (late RUs timed out) and the resynchronization at
        the start of every segment

@@ -300,15 +300,6 @@ in ``build/handoff/manifest.txt``. The target does not start the layout,
 so route both levels first. To take the views from another database, set
 ``HANDOFF_PORT_DB`` or ``HANDOFF_TOP_DB``.
 
-For release 1.2, ``make signoff`` writes the views from the ECO build. The
-partition's views come from the ECO partition's routed database and GDS
-(``build/eco1/ulc_port/``), which is release 1.1's partition with the
-changes of ECO 1. The top's views come from ``build/eco1/ulc_top/``, which
-holds release 1.1's routed top unchanged, and its GDS, which merges the
-ECO partition's. The partition's pins, outline and interface flops are
-those of release 1.1, so the top's netlist, placement and wiring stay as
-released.
-
 In the table, LEVEL is ``ulc_port`` or ``ulc_top``, and CORNER is ``WC``
 (SS), ``TC`` (TT) or ``BC`` (FF).
 
