@@ -23,9 +23,10 @@ module port_align_buffer
   input  logic                read_now,
   input  logic [7:0]          read_addr,
   output logic [63:0]         read_data,
+  output logic                read_empty,
 
-  // every position below it is in the RAM
-  output logic [POS_BITS-1:0] committed
+  // every position below it is in the RAM or a gap
+  output logic [POS_BITS-1:0] held
 );
 
   logic [31:0]         staged;
@@ -37,8 +38,10 @@ module port_align_buffer
   logic                take_odd;
   logic                stage_gclk;
   logic                pending_gclk;
+  logic [POS_BITS-1:0] committed;
   logic [POS_BITS-1:0] commit_candidate;
   logic [POS_BITS-1:0] commit_lead;
+  logic [255:0]        written;
 
   // stage even positions, complete a word with each odd one
   assign write_now = pending & ~read_now;
@@ -88,6 +91,31 @@ module port_align_buffer
     .rdata (read_data)
   );
 
+  // mark each word written in this lap, unmark it when its odd position is read
+  // Writes stay in the window, so a word is written again only after its last
+  // read. Reads of a gap then find the word unmarked and return zeros instead
+  // of the previous lap's samples.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || clear) begin
+      written <= '0;
+    end
+    else begin
+      if (write_now) begin
+        written[pending_pos[8:1]] <= 1'b1;
+      end
+      if (read_now && read_position[0]) begin
+        written[read_position[8:1]] <= 1'b0;
+      end
+    end
+  end
+
+  // look up the word at the read position, a cycle ahead of its read
+  // Reads are sequential and at least 4 cycles apart, so the read position
+  // has settled by the time the top reads it.
+  always_ff @(posedge clk) begin
+    read_empty <= ~written[read_position[8:1]];
+  end
+
   // advance the committed position, never below the read position
   always_comb begin
     commit_candidate = committed;
@@ -110,6 +138,20 @@ module port_align_buffer
     end
     else begin
       committed <= commit_candidate;
+    end
+  end
+
+  // hold up to the next position once no word is staged or waiting
+  // A skipped gap then counts as held at once.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || clear) begin
+      held <= '0;
+    end
+    else if (!pending && !item_pos[0]) begin
+      held <= item_pos;
+    end
+    else begin
+      held <= committed;
     end
   end
 

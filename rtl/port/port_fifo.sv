@@ -19,6 +19,8 @@ module port_fifo (
   input  logic        rd_ready,
   input  logic        read_credit,
   input  logic        starts_taken,
+  input  logic        stale_mark,
+  output logic        stale_frames,
   output logic [63:0] rd_data,
   output logic        rd_last,
   output logic        rd_error,
@@ -58,6 +60,7 @@ module port_fifo (
   logic [6:0]  done_gray;
   logic [6:0]  done_gray_core;
   logic [6:0]  taken_bin;
+  logic [6:0]  stale_gray;
   logic [6:0]  taken_gray;
 
   logic        wr_flush_req;
@@ -405,6 +408,25 @@ module port_fifo (
     end else if (ren && next_last) begin
       taken_bin <= taken_bin + 7'd1;
       taken_gray <= (taken_bin + 7'd1) ^ ((taken_bin + 7'd1) >> 1);
+    end
+  end
+
+  // Mark the frames complete at a resynchronization
+  // They are reported until the last of them has had its last word read.
+  // A flush empties the FIFO, so it ends the report as well.
+  always_ff @(posedge clk_core) begin
+    if (stale_mark) begin
+      stale_gray <= done_gray_core;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      stale_frames <= 1'b0;
+    end else if (stale_mark) begin
+      stale_frames <= 1'b1;
+    end else if (rd_flush || (taken_gray == stale_gray)) begin
+      stale_frames <= 1'b0;
     end
   end
 

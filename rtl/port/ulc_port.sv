@@ -100,6 +100,8 @@ module ulc_port
   logic                  message_start;
   logic                  read_credit;
   logic                  starts_taken;
+  logic                  stale_mark;
+  logic                  stale_frames;
 
   // stream A
   logic                  a_valid;
@@ -248,6 +250,8 @@ module ulc_port
     .rd_ready       (fifo_ready),
     .read_credit    (read_credit),
     .starts_taken   (starts_taken),
+    .stale_mark     (stale_mark),
+    .stale_frames   (stale_frames),
     .rd_data        (fifo_data),
     .rd_last        (fifo_last),
     .rd_error       (fifo_error),
@@ -397,6 +401,8 @@ module ulc_port
     .message_start (message_start),
     .read_credit   (read_credit),
     .starts_taken  (starts_taken),
+    .stale_mark    (stale_mark),
+    .stale_frames  (stale_frames),
     .width      (width),
     .resync     (resync),
     .read_valid (read_valid),
