@@ -133,10 +133,10 @@ their window is full, and the frames that then find no room are dropped and
 counted under FRAMES_DROPPED.
 
 To resume, you write the top configuration registers again, and then CTRL
-with the enable mask and the resync bit set. The next slot start at an
-enabled partition sets the read position (see Alignment), and the output
-restarts at the first subcarrier of that slot. A receiver that counts beats
-then sees the first ``cmb_tlast`` after more than ``12 * width`` beats. The
+with the enable mask and the resync bit set. The first slot start that
+reaches an enabled partition after the write sets the read position (see
+Alignment), and the output restarts at the first subcarrier of that slot.
+A receiver that counts beats then sees the first ``cmb_tlast`` after more than ``12 * width`` beats. The
 last ``12 * width`` of them are symbol 0 of the new slot, and the beats
 before them belong to the cut symbol and must be discarded.
 
@@ -415,23 +415,44 @@ Alignment
 Writing CTRL.resync (or leaving core reset) starts a resynchronization.
 Results of reads launched before it are discarded, except a beat already
 presented on ``cmb_tvalid``, which stays until it is taken. The
-top sends the width to every partition, which clears its buffers, and waits
+top sends the width to every partition, which clears its buffers and waits
 for the first message that starts a slot (symbolId 0, startPrbu 0) at any
 enabled partition. That slot's first position becomes the read position.
 A message that reaches a partition before then is dropped and not counted.
+
+Every frame that a partition holds whole when the resynchronization
+reaches it is dropped, whether it waits in the FIFO or is already
+unpacked. This includes a slot start that waited at a disabled partition,
+and frames parsed with the previous width, so only a slot start received
+after the write can set the read position. A frame that is still arriving
+at that moment is kept. The dropped frames are counted as they are
+unpacked, like any other frame, but never as late messages or gap
+positions.
+
 From then on a partition writes each antenna's samples at their positions
 within the window of 512 positions above the read position. A message that
 starts below the antenna's next expected position, or below the read
-position, is dropped and counted as late. A message that starts above the
-expected position first has the positions between them written as zeros.
-A sample beyond the window waits, which backs up the FIFO; frames that then
-find no room at their first beat are dropped and counted as overflow.
+position, is dropped and counted as late. A sample beyond the window waits,
+which backs up the FIFO; frames that then find no room at their first beat
+are dropped and counted as overflow.
+
+A message that starts above its antenna's next expected position marks the
+positions between them as a gap. Because one antenna runs at most 96
+positions ahead of the other, a message that starts at position ``p`` also
+marks as a gap every position below ``p - 96`` that the other antenna has
+not yet written. A later message of that antenna that starts below
+``p - 96`` is dropped as late. A gap is marked within eight cycles of the
+message reaching the aligner, including positions beyond the window, and
+its positions read as zeros. GAP_POSITIONS counts every gap position once
+for each antenna that lacks it. The count grows by one a cycle for each
+antenna, so a gap of ``n`` positions is counted in full ``n`` cycles after it
+is marked.
 
 The top reads position ``p`` when every enabled partition that is not timed
-out has written ``p`` for both antennas, the output has room, and the bank
-of the position's slot holds that slot's weights. A partition that holds
-back the read for TIMEOUT cycles is timed out; it rejoins at the next group
-start once it holds that position. Weights that are missing for WT_TIMEOUT
+out has written ``p``, or marked it as a gap, for both antennas, the output
+has room, and the bank of the position's slot holds that slot's weights. A
+partition that holds back the read for TIMEOUT cycles is timed out; it
+rejoins at the next group start once it holds that position. Weights that are missing for WT_TIMEOUT
 cycles at a slot start are flagged, and the slot is read with the bank as it
 is, with ``cmb_tuser`` set.
 
@@ -468,11 +489,12 @@ Stall                      Longest                                  Where it wai
 window full                as long as the read position stays more  FIFO for the message's last word and
                            than 511 positions below the message's   the frames behind it, the unpacker
                            end (``cmb_tready`` held low, an RU      and the derotator for the body
-                           beyond the skew window, missing          samples already read
-                           positions filled faster than they are
-                           read, or an RU near the skew limit)
-gap fill                   one cycle for each missing position      FIFO for the message's last word, the
-                           before a message                         unpacker for its other words
+                           beyond the skew window, a gap that       samples already read
+                           reaches beyond the window, or an RU
+                           near the skew limit)
+gap                        four cycles before a message that        FIFO for the message's last word, the
+                           starts above its antenna's next          unpacker for its other words
+                           position
 slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
 resynchronization          after a slot start reaches the head of
                            an enabled partition
