@@ -99,37 +99,34 @@ module port_align
   logic                head_write;
   logic                head_ahead;
 
-  logic                skip [2];
-  logic [POS_BITS-1:0] skip_to [2];
-  logic                skip_active [2];
-  logic                skip_near [2];
+  logic                head_here [2];
+  logic                head_own [2];
+  logic                gap_seen;
+  logic                gap_here [2];
+  logic                gap_inferred [2];
+  logic                gap_go [2];
+  logic [POS_BITS-1:0] gap_to [2];
+  logic                mark_ready [2];
   logic                fill [2];
   logic                jump [2];
-  logic                head_here [2];
-  logic                moving [2];
-  logic                moved [2];
+  logic [POS_BITS-1:0] expected_step [2];
+  logic [POS_BITS-1:0] expected_idle [2];
 
-  logic                infer_valid;
+  logic                infer_pending;
   logic                infer_ant;
-  logic [POS_BITS-1:0] infer_pos;
-  logic [POS_BITS-1:0] infer_lead;
-  logic                infer_ok;
-  logic                infer_ant_q;
-  logic [POS_BITS-1:0] infer_pos_q;
-
-  logic                gap_add [2];
-  logic [POS_BITS-1:0] gap_size [2];
-  logic [POS_BITS-1:0] gap_left [2];
-  logic                gap_drain [2];
+  logic                head_low;
+  logic [5:0]          head_block;
+  logic [5:0]          infer_block;
+  logic [5:0]          infer_lead;
+  logic                infer_ahead;
 
   logic                item_valid [2];
   logic                item_ready [2];
   logic                item_taken [2];
-  logic [31:0]         item_data [2];
   logic [63:0]         read_data [2];
-  logic                read_empty [2];
-  logic                take_high [2];
-  logic                take_low [2];
+  logic                gap_hit [2];
+  logic                read_odd;
+  logic                blank [2];
   logic [POS_BITS-1:0] held [2];
   logic [POS_BITS-1:0] held_gap;
 
@@ -188,24 +185,39 @@ module port_align
   assign head_write = head_sample & head_equal;
   assign head_ahead = head_sample & ~head_equal & ~head_behind;
 
-  // pass over a gap up to skip_to
-  // The antenna jumps to the word that holds skip_to and writes a zero only
-  // into the odd half of the word where the gap starts and the even half of
-  // the word where it ends. The words in between are never written, so the
-  // read finds them unmarked and returns zeros.
-  for (genvar a = 0; a < 2; a++) begin : g_skip
-    assign head_here[a] = head_sample & (head_ant == a);
-    assign skip_active[a] = skip[a] & (expected[a] != skip_to[a]);
-    assign skip_near[a] = (expected[a][POS_BITS-1:1] == skip_to[a][POS_BITS-1:1]);
-    assign fill[a] = skip_active[a] & (expected[a][0] | skip_near[a]);
-    assign jump[a] = skip_active[a] & ~expected[a][0] & ~skip_near[a] & ~behind[a] & ~(head_write & (head_ant == a));
+  // note a head beat above its antenna's next position
+  // The head waits there, so the jump a cycle later takes its position as
+  // the target and leaves the subtract of the compare out of its path. A
+  // pull-up in the cycle of the compare could put the target below the
+  // expected position, so the flag is not set then.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || command_resync || command_start) begin
+      gap_seen <= 1'b0;
+    end
+    else begin
+      gap_seen <= head_ahead & ~behind[head_ant] & ~jump[head_ant];
+    end
   end
 
-  // write the head beat's sample, or a zero at an end of a gap
+  // jump over a gap, the head beat's own antenna first
+  // A gap that starts on an odd position first completes the staged word
+  // with the head beat's sample. That position lies in the gap range, so it
+  // reads as zero like the rest of the gap.
+  for (genvar a = 0; a < 2; a++) begin : g_skip
+    assign head_here[a] = head_sample & (head_ant == a);
+    assign head_own[a] = head_write & (head_ant == a);
+    assign gap_here[a] = gap_seen & (head_ant == a);
+    assign gap_inferred[a] = infer_pending & (infer_ant == a) & ~(head_valid & (head_ant == a));
+    assign gap_go[a] = (gap_here[a] | gap_inferred[a]) & mark_ready[a];
+    assign gap_to[a] = gap_here[a] ? head_pos : {infer_block, 7'd0};
+    assign fill[a] = gap_go[a] & expected[a][0];
+    assign jump[a] = gap_go[a] & window_open[a] & (~expected[a][0] | item_taken[a]);
+  end
+
+  // write the head beat's sample, or the odd half before a gap
   for (genvar a = 0; a < 2; a++) begin : g_item
-    assign item_valid[a] = ((head_write & (head_ant == a)) | fill[a]) & window_open[a];
+    assign item_valid[a] = (head_own[a] | fill[a]) & window_open[a];
     assign item_taken[a] = item_valid[a] & item_ready[a];
-    assign item_data[a] = (head_write & (head_ant == a)) ? head_data : 32'd0;
   end
 
   // consume the head beat
@@ -339,8 +351,12 @@ module port_align
   end
 
   // pull an antenna up to the read position when the top reads past it
+  // A taken item is decided last in the cycle, so it picks between two
+  // values prepared beside it. It never comes with a pull-up, and a taken
+  // fill always comes with its jump.
   for (genvar a = 0; a < 2; a++) begin : g_expected
-    assign moving[a] = command_resync | command_start | behind[a] | item_taken[a] | jump[a];
+    assign expected_step[a] = fill[a] ? gap_to[a] : expected[a] + 13'd1;
+    assign expected_idle[a] = behind[a] ? read_position : (jump[a] ? gap_to[a] : expected[a]);
 
     always_ff @(posedge clk) begin
       if (!rst_core_n || command_resync) begin
@@ -349,19 +365,12 @@ module port_align
       else if (command_start) begin
         expected[a] <= rd_pos;
       end
-      else if (behind[a]) begin
-        expected[a] <= read_position;
-      end
       else if (item_taken[a]) begin
-        expected[a] <= expected[a] + 13'd1;
+        expected[a] <= expected_step[a];
       end
-      else if (jump[a]) begin
-        expected[a] <= {skip_to[a][POS_BITS-1:1], 1'b0};
+      else begin
+        expected[a] <= expected_idle[a];
       end
-    end
-
-    always_ff @(posedge clk) begin
-      moved[a] <= moving[a];
     end
   end
 
@@ -369,73 +378,32 @@ module port_align
   // An antenna runs at most 96 positions ahead of the other, so a message
   // that starts at p leaves nothing of the other antenna to come below
   // p - 96. Without this the read would wait for the other antenna at a gap
-  // wider than the window, whose next message is queued behind.
+  // wider than the window, whose next message is queued behind. The bound
+  // is rounded down to a block of 128 positions to keep the compare at 6
+  // bits, which still lets the window reach past the message.
+  assign head_low = ~(head_pos[6] & head_pos[5]);
+  assign head_block = head_pos[POS_BITS-1:7] - {5'd0, head_low};
+  assign infer_lead = head_block - expected[~head_ant][POS_BITS-1:7];
+  assign infer_ahead = head_sample & head_first & ~infer_lead[5] & (infer_lead != '0);
+
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      infer_valid <= 1'b0;
-      infer_ok <= 1'b0;
+    if (!infer_pending) begin
+      infer_ant <= ~head_ant;
+      infer_block <= head_block;
+    end
+  end
+
+  // hold the inferred gap until its antenna jumps or reaches the head
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || command_resync || command_start) begin
+      infer_pending <= 1'b0;
+    end
+    else if (infer_pending) begin
+      infer_pending <= ~jump[infer_ant] & ~head_here[infer_ant] & ~behind[infer_ant];
     end
     else begin
-      infer_valid <= head_sample & head_first;
-      infer_ok <= infer_valid & ~infer_lead[POS_BITS-1] & (infer_lead != '0);
+      infer_pending <= infer_ahead;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    infer_ant <= ~head_ant;
-    infer_pos <= head_pos - 13'd96;
-    infer_ant_q <= infer_ant;
-    infer_pos_q <= infer_pos;
-  end
-
-  assign infer_lead = infer_pos - expected[infer_ant];
-
-  // record each antenna's gap, the head beat's own position first
-  // An inference is dropped if the antenna moved in the cycle of its
-  // compare. A step of one in the cycle that takes it still leaves skip_to
-  // at or above the expected position.
-  for (genvar a = 0; a < 2; a++) begin : g_gap
-    always_ff @(posedge clk) begin
-      if (!rst_core_n || command_resync || command_start || behind[a]) begin
-        skip[a] <= 1'b0;
-      end
-      else if (head_here[a]) begin
-        skip[a] <= head_ahead;
-        skip_to[a] <= head_pos;
-      end
-      else if (infer_ok && infer_ant_q == a && !skip[a] && !moved[a]) begin
-        skip[a] <= 1'b1;
-        skip_to[a] <= infer_pos_q;
-      end
-    end
-
-    // count every position passed over, one a cycle for each antenna
-    always_ff @(posedge clk) begin
-      if (!rst_core_n) begin
-        gap_add[a] <= 1'b0;
-        gap_left[a] <= '0;
-      end
-      else begin
-        gap_add[a] <= jump[a] | (item_taken[a] & ~(head_write & (head_ant == a)));
-        if (gap_add[a]) begin
-          gap_left[a] <= gap_left[a] + gap_size[a];
-        end
-        else if (gap_drain[a]) begin
-          gap_left[a] <= gap_left[a] - 13'd1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (jump[a]) begin
-        gap_size[a] <= {skip_to[a][POS_BITS-1:1], 1'b0} - expected[a];
-      end
-      else begin
-        gap_size[a] <= 13'd1;
-      end
-    end
-
-    assign gap_drain[a] = ~gap_add[a] & (gap_left[a] != '0);
   end
 
   // write and read both antennas' buffers
@@ -450,12 +418,16 @@ module port_align
       .read_position (read_position),
       .item_valid    (item_valid[a]),
       .item_pos      (expected[a]),
-      .item_data     (item_data[a]),
+      .item_data     (head_data),
       .item_ready    (item_ready[a]),
       .read_now      (command_read),
       .read_addr     (rd_pos[8:1]),
       .read_data     (read_data[a]),
-      .read_empty    (read_empty[a]),
+      .gap_hit       (gap_hit[a]),
+      .mark          (jump[a]),
+      .mark_end      (gap_to[a]),
+      .item_at_read  (lead[a] == '0),
+      .mark_ready    (mark_ready[a]),
       .held          (held[a])
     );
   end
@@ -470,27 +442,27 @@ module port_align
     end
   end
 
-  // pick the half of each word, or zeros for a word not written in this lap
+  // pick the half of each word, or zeros inside a gap
   always_ff @(posedge clk) begin
     read_group <= rd_group;
   end
 
-  for (genvar a = 0; a < 2; a++) begin : g_take
-    always_ff @(posedge clk) begin
-      if (!rst_core_n) begin
-        take_high[a] <= 1'b0;
-        take_low[a] <= 1'b0;
-      end
-      else begin
-        take_high[a] <= rd_pos[0] & ~read_empty[a];
-        take_low[a] <= ~rd_pos[0] & ~read_empty[a];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_odd <= 1'b0;
+      blank[0] <= 1'b1;
+      blank[1] <= 1'b1;
+    end
+    else begin
+      read_odd <= rd_pos[0];
+      blank[0] <= gap_hit[0];
+      blank[1] <= gap_hit[1];
     end
   end
 
   // registered in the combiner
-  assign x0 = ({32{take_high[0]}} & read_data[0][63:32]) | ({32{take_low[0]}} & read_data[0][31:0]);
-  assign x1 = ({32{take_high[1]}} & read_data[1][63:32]) | ({32{take_low[1]}} & read_data[1][31:0]);
+  assign x0 = ({32{read_odd & ~blank[0]}} & read_data[0][63:32]) | ({32{~read_odd & ~blank[0]}} & read_data[0][31:0]);
+  assign x1 = ({32{read_odd & ~blank[1]}} & read_data[1][63:32]) | ({32{~read_odd & ~blank[1]}} & read_data[1][31:0]);
 
   // report the lower held position, or the slot start seen
   assign held_gap = held[1] - held[0];
@@ -523,7 +495,7 @@ module port_align
     end
     else begin
       ev_late <= pop & head_late & (state == RUN) & ~purge & ~head_end & (head_first | ~dropping);
-      ev_gap <= {gap_drain[0] & gap_drain[1], gap_drain[0] ^ gap_drain[1]};
+      ev_gap <= {2{command_read}} & {gap_hit[0] & gap_hit[1], gap_hit[0] ^ gap_hit[1]};
     end
   end
 

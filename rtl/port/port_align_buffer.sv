@@ -23,7 +23,13 @@ module port_align_buffer
   input  logic                read_now,
   input  logic [7:0]          read_addr,
   output logic [63:0]         read_data,
-  output logic                read_empty,
+  output logic                gap_hit,
+
+  // gap range, marked as the antenna jumps over it
+  input  logic                mark,
+  input  logic [POS_BITS-1:0] mark_end,
+  input  logic                item_at_read,
+  output logic                mark_ready,
 
   // every position below it is in the RAM or a gap
   output logic [POS_BITS-1:0] held
@@ -31,17 +37,23 @@ module port_align_buffer
 
   logic [31:0]         staged;
   logic                pending;
-  logic [POS_BITS-1:0] pending_pos;
   logic [63:0]         pending_data;
   logic                write_now;
   logic                stage_even;
   logic                take_odd;
   logic                stage_gclk;
   logic                pending_gclk;
-  logic [POS_BITS-1:0] committed;
-  logic [POS_BITS-1:0] commit_candidate;
-  logic [POS_BITS-1:0] commit_lead;
-  logic [255:0]        written;
+  logic [POS_BITS-1:1] held_word;
+  logic                item_taken;
+  logic                gap_valid;
+  logic                gap_inside;
+  logic                gap_open;
+  logic [8:0]          gap_start;
+  logic [11:1]         gap_end;
+  logic                gap_extend;
+  logic                gap_take;
+  logic                at_start;
+  logic                at_end;
 
   // stage even positions, complete a word with each odd one
   assign write_now = pending & ~read_now;
@@ -68,7 +80,6 @@ module port_align_buffer
   );
 
   always_ff @(posedge pending_gclk) begin
-    pending_pos <= item_pos;
     pending_data <= {item_data, staged};
   end
 
@@ -81,77 +92,74 @@ module port_align_buffer
     end
   end
 
+  // hold up to the word of the next position, or to a word still waiting
+  // A completed word is held back only by a read, so while it waits this
+  // register also gives its RAM address.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || clear) begin
+      held_word <= '0;
+    end
+    else if (start) begin
+      held_word <= start_pos[POS_BITS-1:1];
+    end
+    else if (!(pending && read_now)) begin
+      held_word <= item_pos[POS_BITS-1:1];
+    end
+  end
+
+  assign held = {held_word, 1'b0};
+
   // give reads the RAM first
   ulc_ram_256x64 u_ram (
     .clk   (clk),
     .ce    (read_now | pending),
     .we    (write_now),
-    .addr  (read_now ? read_addr : pending_pos[8:1]),
+    .addr  (read_now ? read_addr : held_word[8:1]),
     .wdata (pending_data),
     .rdata (read_data)
   );
 
-  // mark each word written in this lap, unmark it when its odd position is read
-  // Writes stay in the window, so a word is written again only after its last
-  // read. Reads of a gap then find the word unmarked and return zeros instead
-  // of the previous lap's samples.
+  // keep one gap range, extended while nothing is written after it
+  // A gap that is not contiguous waits until the read has passed the range.
+  // A range starts less than 512 positions above the read position, ends
+  // less than 4096 above it and ends on an even position, so 9 and 11 bits
+  // find its ends.
+  assign item_taken = item_valid & item_ready;
+  assign mark_ready = ~gap_valid | gap_open;
+  assign gap_extend = mark & gap_valid & gap_open;
+  assign gap_take = mark & ~gap_valid;
+
+  assign at_start = (read_position[8:0] == gap_start);
+  assign at_end = (read_position[11:1] == gap_end);
+  assign gap_hit = gap_valid & ~at_end & (gap_inside | at_start);
+
   always_ff @(posedge clk) begin
-    if (!rst_core_n || clear) begin
-      written <= '0;
+    if (!rst_core_n || clear || start) begin
+      gap_valid <= 1'b0;
+      gap_inside <= 1'b0;
+      gap_open <= 1'b0;
     end
     else begin
-      if (write_now) begin
-        written[pending_pos[8:1]] <= 1'b1;
+      gap_valid <= mark | (gap_valid & ~at_end);
+      gap_open <= mark | (gap_open & ~item_taken);
+      if (gap_take) begin
+        gap_inside <= item_at_read;
       end
-      if (read_now && read_position[0]) begin
-        written[read_position[8:1]] <= 1'b0;
+      else if (gap_extend) begin
+        gap_inside <= gap_inside | at_start;
+      end
+      else begin
+        gap_inside <= gap_hit;
       end
     end
   end
 
-  // look up the word at the read position, a cycle ahead of its read
-  // Reads are sequential and at least 4 cycles apart, so the read position
-  // has settled by the time the top reads it.
   always_ff @(posedge clk) begin
-    read_empty <= ~written[read_position[8:1]];
-  end
-
-  // advance the committed position, never below the read position
-  always_comb begin
-    commit_candidate = committed;
-    if (write_now) begin
-      commit_candidate = pending_pos + 13'd1;
+    if (gap_take) begin
+      gap_start <= item_pos[8:0];
     end
-  end
-
-  assign commit_lead = commit_candidate - read_position;
-
-  always_ff @(posedge clk) begin
-    if (!rst_core_n || clear) begin
-      committed <= '0;
-    end
-    else if (start) begin
-      committed <= start_pos;
-    end
-    else if (commit_lead[POS_BITS-1]) begin
-      committed <= read_position;
-    end
-    else begin
-      committed <= commit_candidate;
-    end
-  end
-
-  // hold up to the next position once no word is staged or waiting
-  // A skipped gap then counts as held at once.
-  always_ff @(posedge clk) begin
-    if (!rst_core_n || clear) begin
-      held <= '0;
-    end
-    else if (!pending && !item_pos[0]) begin
-      held <= item_pos;
-    end
-    else begin
-      held <= committed;
+    if (mark) begin
+      gap_end <= mark_end[11:1];
     end
   end
 
