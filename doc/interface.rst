@@ -139,9 +139,11 @@ To resume, you write the top configuration registers again, and then CTRL
 with the enable mask and the resync bit set. The first slot start that
 reaches an enabled partition after the write sets the read position (see
 Alignment), and the output restarts at the first subcarrier of that slot.
-A receiver that counts beats then sees the first ``cmb_tlast`` after more than ``12 * width`` beats. The
-last ``12 * width`` of them are symbol 0 of the new slot, and the beats
-before them belong to the cut symbol and must be discarded.
+Frames that the partitions hold at the write are dropped. A receiver that
+counts beats then sees the first ``cmb_tlast`` after more than
+``12 * width`` beats. The last ``12 * width`` of them are symbol 0 of the
+new slot, and the beats before them belong to the cut symbol and must be
+discarded.
 
 Test ports
 ----------
@@ -419,7 +421,7 @@ position, and ``w`` the weights of its RU for the position's group
 partitions that are not timed out, and outputs
 ``sat16((sum + 2**(sh-1)) >> sh)`` with ``sh`` = OUT_SHIFT (no rounding
 term when ``sh`` is 0). A timed-out partition contributes zero. Positions
-that a partition never received are written as zeros and counted under
+that a partition never received read as zeros and are counted under
 GAP_POSITIONS.
 
 Alignment
@@ -427,50 +429,36 @@ Alignment
 
 Writing CTRL.resync (or leaving core reset) starts a resynchronization.
 Results of reads launched before it are discarded, except a beat already
-presented on ``cmb_tvalid``, which stays until it is taken. The
-top sends the width to every partition, which clears its buffers and waits
-for the first message that starts a slot (symbolId 0, startPrbu 0) at any
-enabled partition. That slot's first position becomes the read position.
-A message that reaches a partition before then is dropped, and it counts
-only under FRAMES_OK, FRAMES_ERRORED or HEADER_ERRORS.
+presented on ``cmb_tvalid``, which stays until it is taken. The top sends
+the width to every partition, which clears its buffers and waits for the
+first message that starts a slot (symbolId 0, startPrbu 0) at any enabled
+partition. That slot's first position becomes the read position.
 
-Every frame that a partition holds whole when the resynchronization
-reaches it is dropped, whether it waits in the FIFO or is already
-unpacked. This includes a slot start that waited at a disabled partition,
-and frames parsed with the previous width, so only a slot start received
-after the write can set the read position. A frame that is still arriving
-at that moment is kept. The dropped frames are counted like any other
-message that arrives before the read position is set.
+Every frame that a partition holds whole when the resynchronization reaches
+it is dropped, whether it waits in the FIFO or is already unpacked. This
+includes a slot start that waited at a disabled partition and frames parsed
+with the previous width, so only a slot start received after the write can
+set the read position. A frame that is still arriving at that moment is
+kept. A message that is dropped this way, or that reaches a partition
+before the read position is set, counts only under FRAMES_OK,
+FRAMES_ERRORED or HEADER_ERRORS.
 
 From then on a partition writes each antenna's samples at their positions
 within the window of 512 positions above the read position. A message that
 starts below the antenna's next expected position, or below the read
 position, is dropped and counted as late. A sample beyond the window waits,
-which backs up the FIFO; frames that then find no room at their first beat
-are dropped and counted as overflow.
-
-A message that starts above its antenna's next expected position marks the
-positions between them as a gap. Because one antenna runs at most 96
-positions ahead of the other, a message that starts at position ``p`` also
-marks as a gap every position below ``p - 96`` that the other antenna has
-not yet written. A later message of that antenna that starts below
-``p - 96`` is dropped as late. A gap is marked within eight cycles of the
-message reaching the aligner, including positions beyond the window, and
-its positions read as zeros. GAP_POSITIONS counts every gap position once
-for each antenna that lacks it. The count grows by one a cycle for each
-antenna, so a gap of ``n`` positions is counted in full ``n`` cycles after it
-is marked.
+which backs up the FIFO, and frames that then find no room at their first
+beat are dropped and counted as overflow.
 
 A partition outside the enable mask works as usual, and the top only leaves
 it out of the read condition and the sum.
 
-The top reads position ``p`` when every enabled partition that is not timed
-out has written ``p``, or marked it as a gap, for both antennas, the output
-has room, and the bank of the position's slot holds that slot's weights. A
-partition holds ``p`` once it has written it, or marked it as a gap, for
-both antennas. While no enabled partition holds
-``p``, timed out or not, the read waits and neither time-out counts, so a
-pause of every RU only delays the output.
+A partition holds position ``p`` once it has written ``p``, or marked it as
+a gap (see Gaps), for both antennas. The top reads ``p`` when every enabled
+partition that is not timed out holds it, the output has room, and the bank
+of the position's slot holds that slot's weights. While no enabled
+partition holds ``p``, timed out or not, the read waits and neither
+time-out counts, so a pause of every RU only delays the output.
 
 Each enabled partition that is not timed out and lacks ``p`` counts the
 cycles in which another enabled partition holds ``p`` and the output has
@@ -486,6 +474,37 @@ WT_TIMEOUT, the slot is flagged. It is read from its bank as it stands
 (see Weights port) with ``cmb_tuser`` set on every beat, and IRQ_STATUS
 bit 1 is set with its first read. If the slot's block completes before
 that first read, the slot is read with its own weights and is not flagged.
+
+Gaps
+~~~~
+
+A message that starts above its antenna's next expected position leaves a
+gap between the two. Because one antenna runs at most 96 positions ahead of
+the other, a message that starts at position ``p`` also leaves a gap in the
+other antenna, from its next expected position up to ``p - 96`` rounded down
+to a multiple of 128. A later message of that antenna that starts below
+this bound is dropped as late. The positions of a gap are never written.
+They read as zeros, and the partition holds them as soon as the gap is
+marked, also where they lie beyond the window.
+
+Each antenna keeps one gap range. A gap that begins where the range ends
+extends it. A gap that begins after written positions replaces the range
+once the read position has passed its end, and until then its message
+waits at the head of the aligner. A gap is also marked only while its first
+position lies in the window. The write status shows a gap four cycles after
+its message reaches the head of the aligner when neither wait applies.
+
+GAP_POSITIONS counts each gap position once for each antenna that lacks
+it, in the cycle in which the position is read. Gap positions that a
+resynchronization leaves unread are not counted.
+
+A partition cannot tell a burst of lost messages from a late RU until the
+antenna's next message arrives, so until then the read waits at the first
+lost position as it would for a lagging RU. A burst longer than the skew
+window of 416 positions can therefore fill the other partitions' windows
+and make them drop frames. With the RUs in step at width 100, the loss of
+eight pairs of 8-PRB messages (768 positions an antenna) does so, and five
+pairs do not.
 
 Stalls ahead of the aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,9 +542,11 @@ window full                as long as the read position stays more  FIFO for the
                            beyond the skew window, a gap that       samples already read
                            reaches beyond the window, or an RU
                            near the skew limit)
-gap                        four cycles before a message that        FIFO for the message's last word, the
-                           starts above its antenna's next          unpacker for its other words
-                           position
+gap                        two cycles before a message that starts  FIFO for the message's last word, the
+                           above its antenna's next position, or    unpacker for its other words
+                           until the read has passed the antenna's
+                           gap range when the new gap does not
+                           continue it
 slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
 resynchronization          after a slot start reaches the head of
                            an enabled partition
@@ -696,7 +717,7 @@ Offset   Name               Type  Reset   Fields
 0x02C    HEADER_ERRORS      RC    0       frames that failed a header check,
                                           at any time
 0x030    LATE_MESSAGES      RC    0       messages dropped as late
-0x034    GAP_POSITIONS      RC    0       positions written as zeros, counted
+0x034    GAP_POSITIONS      RC    0       gap positions read as zeros, counted
                                           for each antenna
 0x038    ESTIMATES          RC    0       estimates loaded
 0x03C    ESTIMATES_SKIPPED  RC    0       DMRS symbols with no estimate while
