@@ -33,6 +33,10 @@ module port_align
   output logic                  read_credit,
   output logic                  starts_taken,
 
+  // frames received before a resynchronization
+  output logic                  stale_mark,
+  input  logic                  stale_frames,
+
   // resynchronization
   output logic [WIDTH_BITS-1:0] width,
   output logic                  resync,
@@ -65,6 +69,7 @@ module port_align
   logic [POS_BITS-1:0] expected [2];
   logic                dropping;
   logic                seen;
+  logic                purge;
 
   logic                head_valid;
   logic                head_end;
@@ -92,15 +97,38 @@ module port_align
   logic                head_late;
   logic                head_sample;
   logic                head_write;
-  logic                head_fill;
+  logic                head_ahead;
+
+  logic                head_here [2];
+  logic                head_own [2];
+  logic                gap_seen;
+  logic                gap_here [2];
+  logic                gap_inferred [2];
+  logic                gap_go [2];
+  logic [POS_BITS-1:0] gap_to [2];
+  logic                mark_ready [2];
+  logic                fill [2];
+  logic                jump [2];
+  logic [POS_BITS-1:0] expected_step [2];
+  logic [POS_BITS-1:0] expected_idle [2];
+
+  logic                infer_pending;
+  logic                infer_ant;
+  logic                head_low;
+  logic [5:0]          head_block;
+  logic [5:0]          infer_block;
+  logic [5:0]          infer_lead;
+  logic                infer_ahead;
 
   logic                item_valid [2];
   logic                item_ready [2];
   logic                item_taken [2];
   logic [63:0]         read_data [2];
-  logic [POS_BITS-1:0] committed [2];
-  logic [POS_BITS-1:0] committed_gap;
-  logic                read_half;
+  logic                gap_hit [2];
+  logic                read_odd;
+  logic                blank [2];
+  logic [POS_BITS-1:0] held [2];
+  logic [POS_BITS-1:0] held_gap;
 
   logic [POS_BITS-1:0] message_lead;
   logic [1:0]          starts_in_flight;
@@ -153,13 +181,42 @@ module port_align
   assign head_late = head_first & (head_behind | head_behind_read);
   // A sample that the read has passed is dropped at once. Waiting for its
   // antenna to be pulled up to the read would hold stream B for a cycle.
-  assign head_sample = (state == RUN) & head_valid & ~head_end & (head_first | ~dropping) & ~head_late & ~head_behind_read;
+  assign head_sample = (state == RUN) & ~purge & head_valid & ~head_end & (head_first | ~dropping) & ~head_late & ~head_behind_read;
   assign head_write = head_sample & head_equal;
-  assign head_fill = head_sample & ~head_equal & ~head_behind;
+  assign head_ahead = head_sample & ~head_equal & ~head_behind;
 
-  // offer one position a cycle to the head beat's antenna
+  // note a head beat above its antenna's next position
+  // The head waits there, so the jump a cycle later takes its position as
+  // the target and leaves the subtract of the compare out of its path. A
+  // pull-up in the cycle of the compare could put the target below the
+  // expected position, so the flag is not set then.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || command_resync || command_start) begin
+      gap_seen <= 1'b0;
+    end
+    else begin
+      gap_seen <= head_ahead & ~behind[head_ant] & ~jump[head_ant];
+    end
+  end
+
+  // jump over a gap, the head beat's own antenna first
+  // A gap that starts on an odd position first completes the staged word
+  // with the head beat's sample. That position lies in the gap range, so it
+  // reads as zero like the rest of the gap.
+  for (genvar a = 0; a < 2; a++) begin : g_skip
+    assign head_here[a] = head_sample & (head_ant == a);
+    assign head_own[a] = head_write & (head_ant == a);
+    assign gap_here[a] = gap_seen & (head_ant == a);
+    assign gap_inferred[a] = infer_pending & (infer_ant == a) & ~(head_valid & (head_ant == a));
+    assign gap_go[a] = (gap_here[a] | gap_inferred[a]) & mark_ready[a];
+    assign gap_to[a] = gap_here[a] ? head_pos : {infer_block, 7'd0};
+    assign fill[a] = gap_go[a] & expected[a][0];
+    assign jump[a] = gap_go[a] & window_open[a] & (~expected[a][0] | item_taken[a]);
+  end
+
+  // write the head beat's sample, or the odd half before a gap
   for (genvar a = 0; a < 2; a++) begin : g_item
-    assign item_valid[a] = (head_write | head_fill) & (head_ant == a) & window_open[a];
+    assign item_valid[a] = (head_own[a] | fill[a]) & window_open[a];
     assign item_taken[a] = item_valid[a] & item_ready[a];
   end
 
@@ -167,31 +224,36 @@ module port_align
   always_comb begin
     pop = 1'b0;
     if (head_valid) begin
-      case (state)
-        RUN: begin
-          if (head_write) begin
-            pop = item_taken[head_ant];
+      if (purge) begin
+        pop = 1'b1;
+      end
+      else begin
+        case (state)
+          RUN: begin
+            if (head_write) begin
+              pop = item_taken[head_ant];
+            end
+            else begin
+              pop = ~head_ahead;
+            end
           end
-          else begin
-            pop = ~head_fill;
+          WAIT: begin
+            pop = ~head_slot_start;
           end
-        end
-        WAIT: begin
-          pop = ~head_slot_start;
-        end
-        default: begin
-          pop = 1'b1;
-        end
-      endcase
+          default: begin
+            pop = 1'b1;
+          end
+        endcase
+      end
     end
   end
 
   // count message starts on their way from the unpacker to the head
   // The FIFO reads the last word of a frame only when none is left, so a
-  // gap fill, the slot start wait or the derotator's hold of a message's
-  // first sample never holds back the symbol's last end marker. A frame
-  // that a flush cuts ends without a last word, so a second start can
-  // follow its own, which is why the count has two bits.
+  // gap, the slot start wait or the derotator's hold of a message's first
+  // sample never holds back the symbol's last end marker. A frame that a
+  // flush cuts ends without a last word, so a second start can follow its
+  // own, which is why the count has two bits.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       starts_in_flight <= '0;
@@ -214,6 +276,20 @@ module port_align
     read_credit <= (state != RUN) | ~message_body | message_lead[POS_BITS-1] | (message_lead[POS_BITS-2:9] == '0);
   end
 
+  // drop the frames held at a resync
+  // The FIFO marks the frames complete at the resync and reports them until
+  // the last of them has left it, by which time its message has left the head.
+  assign stale_mark = command_resync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      purge <= 1'b0;
+    end
+    else begin
+      purge <= command_resync | (purge & stale_frames);
+    end
+  end
+
   // track the state and the message being dropped
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -229,7 +305,7 @@ module port_align
       else if (command_start) begin
         state <= RUN;
       end
-      else if (state == WAIT && head_valid && head_slot_start) begin
+      else if (state == WAIT && !purge && head_valid && head_slot_start) begin
         seen <= 1'b1;
       end
 
@@ -237,7 +313,7 @@ module port_align
         if (head_end) begin
           dropping <= 1'b0;
         end
-        else if (state != RUN || head_late) begin
+        else if (purge || state != RUN || head_late) begin
           dropping <= 1'b1;
         end
         else if (head_first) begin
@@ -275,7 +351,13 @@ module port_align
   end
 
   // pull an antenna up to the read position when the top reads past it
+  // A taken item is decided last in the cycle, so it picks between two
+  // values prepared beside it. It never comes with a pull-up, and a taken
+  // fill always comes with its jump.
   for (genvar a = 0; a < 2; a++) begin : g_expected
+    assign expected_step[a] = fill[a] ? gap_to[a] : expected[a] + 13'd1;
+    assign expected_idle[a] = behind[a] ? read_position : (jump[a] ? gap_to[a] : expected[a]);
+
     always_ff @(posedge clk) begin
       if (!rst_core_n || command_resync) begin
         expected[a] <= '0;
@@ -283,12 +365,44 @@ module port_align
       else if (command_start) begin
         expected[a] <= rd_pos;
       end
-      else if (behind[a]) begin
-        expected[a] <= read_position;
-      end
       else if (item_taken[a]) begin
-        expected[a] <= expected[a] + 13'd1;
+        expected[a] <= expected_step[a];
       end
+      else begin
+        expected[a] <= expected_idle[a];
+      end
+    end
+  end
+
+  // infer the other antenna's gap from a message start
+  // An antenna runs at most 96 positions ahead of the other, so a message
+  // that starts at p leaves nothing of the other antenna to come below
+  // p - 96. Without this the read would wait for the other antenna at a gap
+  // wider than the window, whose next message is queued behind. The bound
+  // is rounded down to a block of 128 positions to keep the compare at 6
+  // bits, which still lets the window reach past the message.
+  assign head_low = ~(head_pos[6] & head_pos[5]);
+  assign head_block = head_pos[POS_BITS-1:7] - {5'd0, head_low};
+  assign infer_lead = head_block - expected[~head_ant][POS_BITS-1:7];
+  assign infer_ahead = head_sample & head_first & ~infer_lead[5] & (infer_lead != '0);
+
+  always_ff @(posedge clk) begin
+    if (!infer_pending) begin
+      infer_ant <= ~head_ant;
+      infer_block <= head_block;
+    end
+  end
+
+  // hold the inferred gap until its antenna jumps or reaches the head
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || command_resync || command_start) begin
+      infer_pending <= 1'b0;
+    end
+    else if (infer_pending) begin
+      infer_pending <= ~jump[infer_ant] & ~head_here[infer_ant] & ~behind[infer_ant];
+    end
+    else begin
+      infer_pending <= infer_ahead;
     end
   end
 
@@ -304,12 +418,17 @@ module port_align
       .read_position (read_position),
       .item_valid    (item_valid[a]),
       .item_pos      (expected[a]),
-      .item_data     (head_write ? head_data : 32'd0),
+      .item_data     (head_data),
       .item_ready    (item_ready[a]),
       .read_now      (command_read),
       .read_addr     (rd_pos[8:1]),
       .read_data     (read_data[a]),
-      .committed     (committed[a])
+      .gap_hit       (gap_hit[a]),
+      .mark          (jump[a]),
+      .mark_end      (gap_to[a]),
+      .item_at_read  (lead[a] == '0),
+      .mark_ready    (mark_ready[a]),
+      .held          (held[a])
     );
   end
 
@@ -323,17 +442,30 @@ module port_align
     end
   end
 
+  // pick the half of each word, or zeros inside a gap
   always_ff @(posedge clk) begin
     read_group <= rd_group;
-    read_half <= rd_pos[0];
   end
 
-  // pick the half of each word, registered in the combiner
-  assign x0 = read_half ? read_data[0][63:32] : read_data[0][31:0];
-  assign x1 = read_half ? read_data[1][63:32] : read_data[1][31:0];
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      read_odd <= 1'b0;
+      blank[0] <= 1'b1;
+      blank[1] <= 1'b1;
+    end
+    else begin
+      read_odd <= rd_pos[0];
+      blank[0] <= gap_hit[0];
+      blank[1] <= gap_hit[1];
+    end
+  end
 
-  // report the lower committed position, or the slot start seen
-  assign committed_gap = committed[1] - committed[0];
+  // registered in the combiner
+  assign x0 = ({32{read_odd & ~blank[0]}} & read_data[0][63:32]) | ({32{~read_odd & ~blank[0]}} & read_data[0][31:0]);
+  assign x1 = ({32{read_odd & ~blank[1]}} & read_data[1][63:32]) | ({32{~read_odd & ~blank[1]}} & read_data[1][31:0]);
+
+  // report the lower held position, or the slot start seen
+  assign held_gap = held[1] - held[0];
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -344,13 +476,13 @@ module port_align
     end
     else begin
       st_valid <= (state == RUN) & ~command_resync;
-      st_seen <= (state == WAIT) & head_valid & head_slot_start & ~seen & ~command_resync & ~command_start;
-      if (state == WAIT && head_valid && head_slot_start && !seen) begin
+      st_seen <= (state == WAIT) & ~purge & head_valid & head_slot_start & ~seen & ~command_resync & ~command_start;
+      if (state == WAIT && !purge && head_valid && head_slot_start && !seen) begin
         st_wpos <= head_pos;
         st_slot <= head_slot;
       end
       else if (state == RUN) begin
-        st_wpos <= committed_gap[POS_BITS-1] ? committed[1] : committed[0];
+        st_wpos <= held_gap[POS_BITS-1] ? held[1] : held[0];
       end
     end
   end
@@ -362,8 +494,8 @@ module port_align
       ev_gap <= 2'd0;
     end
     else begin
-      ev_late <= pop & head_late & (state == RUN) & ~head_end & (head_first | ~dropping);
-      ev_gap <= {1'b0, item_taken[head_ant] & head_fill};
+      ev_late <= pop & head_late & (state == RUN) & ~purge & ~head_end & (head_first | ~dropping);
+      ev_gap <= {2{command_read}} & {gap_hit[0] & gap_hit[1], gap_hit[0] ^ gap_hit[1]};
     end
   end
 
