@@ -727,7 +727,7 @@ def check_flatness(segment, port):
 
 def case_skew():
     rng = random.Random(303)
-    case = Case("skew", "8-PRB messages at 300 positions of skew, then past the window")
+    case = Case("skew", "8-PRB messages at 300 positions of skew, past the window, lost message pairs")
     case.op(OP_WATCHDOG, 150000)
     width = 16
 
@@ -790,6 +790,9 @@ def case_skew():
         case.read(part_address(early, "HEADER_ERRORS"), 0)
         case.read(part_address(early, "FRAMES_ERRORED"), 0)
     segment.check_counters([port for port in range(PORTS) if port not in early_ports])
+
+    # Lose message pairs of one RU at widths 64 and 100
+    add_gap_burst(case, segment.estimates())
     return case
 
 
@@ -1125,7 +1128,7 @@ def case_registers():
 
 def case_late_ru():
     rng = random.Random(606)
-    case = Case("late_ru", "two RUs 6 us late are timed out, a lost message is filled with zeros")
+    case = Case("late_ru", "two RUs 6 us late are timed out, a lost message is filled, every RU pauses")
     case.op(OP_WATCHDOG, 150000)
     width = 12
     slot_number = 80
@@ -1166,12 +1169,15 @@ def case_late_ru():
     case.read(part_address(lossy, "IRQ_STATUS"), 0x10, 0x10)
     case.read(TOP["IRQ_STATUS"], 0x01, 0x01)
     case.read(TOP["STATUS"], sum(1 << late for late in late_ports), 0xFF)
+
+    # Stop every RU for three times TIMEOUT
+    add_stall_all(case, segment.estimates())
     return case
 
 
 def case_late_weights():
     rng = random.Random(707)
-    case = Case("late_weights", "late weights of one slot, a short weight block, four partitions")
+    case = Case("late_weights", "late weights of one slot, a short weight block, weights ahead of their data")
     case.op(OP_WATCHDOG, 150000)
     width = 1
     first_slot = 100
@@ -1215,12 +1221,15 @@ def case_late_weights():
     case.write(TOP["IRQ_STATUS"], 0x06)
     case.read(TOP["IRQ_STATUS"], 0x00, 0x06)
     case.op(OP_CHECK_IRQ, 0)
+
+    # Send a slot's weights in a pause, ahead of its data
+    add_weights_early(case, segment.estimates())
     return case
 
 
 def case_recovery():
     rng = random.Random(818)
-    case = Case("recovery", "DMRS message sent again, held reads, stale slot start after a core reset")
+    case = Case("recovery", "DMRS message sent again, held reads, stale and held slot starts, bring-up")
     case.op(OP_WATCHDOG, 30000)
 
     # Strong slopes, so that a message the estimator fails to take out again shows in the estimate
@@ -1323,6 +1332,9 @@ def case_recovery():
         segment.run_model()
         case.expect(segment.release(2 * 12 * width))
         segment.finish(settle=100)
+
+    # Hold slot starts at a resynchronization, then bring up in mid-traffic
+    add_resync_held(case)
     return case
 
 
@@ -1717,15 +1729,14 @@ EARLY_BLOCK_DELAY = EARLY_WT_TIMEOUT + 100
 EARLY_DATA_DELAY = EARLY_WT_TIMEOUT + 600
 
 
-def case_weights_early():
+def add_weights_early(case, estimates=None):
     rng = random.Random(1212)
-    case = Case("weights_early", "the weights of a slot come during a pause in the traffic, before its data")
     case.op(OP_WATCHDOG, 40000)
     width = 2
     first_slot = 120
     late_slot = first_slot + 2
     radios = radios_for(rng)
-    segment = Segment(case, width, radios, wt_timeout=EARLY_WT_TIMEOUT, out_shift=1)
+    segment = Segment(case, width, radios, wt_timeout=EARLY_WT_TIMEOUT, out_shift=1, estimates=estimates)
     segment.configure(ready=(READY_HIGH, 0))
     subcarriers = 12 * width
 
@@ -1773,7 +1784,6 @@ def case_weights_early():
     # The slot after the traffic has neither data nor a block, which must not flag its weights either
     case.read(TOP["IRQ_STATUS"], 0, 0x03)
     case.read(TOP["OUT_BEATS"], count)
-    return case
 
 
 # Lost messages at a symbol start, which leave gaps on both antennas of one RU
@@ -1786,12 +1796,10 @@ def lose_messages(timed, first, count):
     return timed[:first] + timed[first + count:]
 
 
-def case_gap_burst():
+def add_gap_burst(case, estimates=None):
     rng = random.Random(1414)
-    case = Case("gap_burst", "one RU loses several message pairs at a symbol start, at widths 64 and 100")
     case.op(OP_WATCHDOG, 120000)
     radios = radios_for(rng)
-    estimates = None
 
     # Three pairs of 8 PRBs at width 64, then five pairs at width 100, with TIMEOUT at 65,535
     # At width 100 the lossy RU leads the others by 30 to 60 clk_rx cycles, so that its gap is known before their
@@ -1820,21 +1828,19 @@ def case_gap_burst():
         case.read(part_address(GAP_PORT, "IRQ_STATUS"), 0x10, 0x11)
         case.read(TOP["STATUS"], 0, 0xFF)
         estimates = segment.estimates()
-    return case
 
 
 # Every RU pauses at a symbol boundary for three times TIMEOUT
 STALL_TIMEOUT = 1600
 
 
-def case_stall_all():
+def add_stall_all(case, estimates=None):
     rng = random.Random(1515)
-    case = Case("stall_all", "every RU pauses at a symbol boundary for three times TIMEOUT and goes on")
     case.op(OP_WATCHDOG, 40000)
     width = 4
     slot_number = 170
     radios = radios_for(rng)
-    segment = Segment(case, width, radios, timeout=STALL_TIMEOUT, out_shift=3)
+    segment = Segment(case, width, radios, timeout=STALL_TIMEOUT, out_shift=3, estimates=estimates)
     segment.configure(ready=(READY_RANDOM, 32))
     resumed = [[] for _ in range(PORTS)]
     for port in range(PORTS):
@@ -1867,7 +1873,6 @@ def case_stall_all():
     # The end of the traffic is a pause too, which the counter reads have outlasted by now
     case.read(TOP["STATUS"], 0, 0xFF)
     case.read(TOP["IRQ_STATUS"], 0, 0x01)
-    return case
 
 
 # Slot starts received before a resynchronization
@@ -1884,9 +1889,8 @@ BRING_RESET_SYMBOL = 14 + 5
 BRING_STEP5_SYMBOL = 42 + 2.2
 
 
-def case_resync_held():
+def add_resync_held(case):
     rng = random.Random(1616)
-    case = Case("resync_held", "slot starts received before a resynchronization, and a bring-up in mid-traffic")
     case.op(OP_WATCHDOG, 60000)
 
     # Slot X from every RU, RU 0 ahead, and the output stopped in slot X
@@ -2003,6 +2007,29 @@ def case_resync_held():
     bring.finish()
     case.read(TOP["WT_BLOCKS"], 2)
     case.read(TOP["WT_ERRORS"], 0)
+
+
+def case_weights_early():
+    case = Case("weights_early", "the weights of a slot come during a pause in the traffic, before its data")
+    add_weights_early(case)
+    return case
+
+
+def case_gap_burst():
+    case = Case("gap_burst", "one RU loses several message pairs at a symbol start, at widths 64 and 100")
+    add_gap_burst(case)
+    return case
+
+
+def case_stall_all():
+    case = Case("stall_all", "every RU pauses at a symbol boundary for three times TIMEOUT and goes on")
+    add_stall_all(case)
+    return case
+
+
+def case_resync_held():
+    case = Case("resync_held", "slot starts received before a resynchronization, and a bring-up in mid-traffic")
+    add_resync_held(case)
     return case
 
 
