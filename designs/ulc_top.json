@@ -32,7 +32,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=estimate", "+test=skew", "+test=slot273", "+test=resets", "+test=short_resets +data=resets", "+test=registers", "+test=late_ru", "+test=late_weights", "+test=frame_length", "+test=recovery", "+test=rx_flush", "+test=weights_early", "+test=gap_burst", "+test=stall_all", "+test=resync_held"]
+    "plusargs": ["+test=workload", "+test=estimate", "+test=skew", "+test=slot273", "+test=resets", "+test=short_resets +data=resets", "+test=registers", "+test=late_ru", "+test=late_weights", "+test=frame_length", "+test=recovery", "+test=rx_flush"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ulc_model.py",

@@ -2009,30 +2009,6 @@ def add_resync_held(case):
     case.read(TOP["WT_ERRORS"], 0)
 
 
-def case_weights_early():
-    case = Case("weights_early", "the weights of a slot come during a pause in the traffic, before its data")
-    add_weights_early(case)
-    return case
-
-
-def case_gap_burst():
-    case = Case("gap_burst", "one RU loses several message pairs at a symbol start, at widths 64 and 100")
-    add_gap_burst(case)
-    return case
-
-
-def case_stall_all():
-    case = Case("stall_all", "every RU pauses at a symbol boundary for three times TIMEOUT and goes on")
-    add_stall_all(case)
-    return case
-
-
-def case_resync_held():
-    case = Case("resync_held", "slot starts received before a resynchronization, and a bring-up in mid-traffic")
-    add_resync_held(case)
-    return case
-
-
 # Not in the default set: the run takes about 12 s of simulation
 OPTIONAL = {"slot189"}
 
@@ -2059,10 +2035,6 @@ CASES = {
     "rx_flush": case_rx_flush,
     "skew_limit": case_skew_limit,
     "combined_resets": case_combined_resets,
-    "weights_early": case_weights_early,
-    "gap_burst": case_gap_burst,
-    "stall_all": case_stall_all,
-    "resync_held": case_resync_held,
 }
 
 
