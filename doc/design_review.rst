@@ -143,8 +143,9 @@ Second round
      - A lost message leaves old samples at its addresses, and the write position
        moves past them, so the top combines stale data unmarked.
      - high
-     - A message that starts beyond its antenna's expected position first has the
-       gap written as zeros, counted under GAP_POSITIONS.
+     - A message that starts beyond its antenna's expected position marks the
+       positions between them as a gap, which reads as zeros and is counted
+       under GAP_POSITIONS.
      - run ``late_ru`` (a lost message)
    * - S3
      - Summing raw pilots for the phase cancels once the delay turns their phase

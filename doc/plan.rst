@@ -42,7 +42,7 @@ port_fifo       both        64-word two-clock FIFO on ``fakeregfile_64x64``, 7-b
 port_unpack     clk_core    header parsing and checks, BFP unpacking, one sample a cycle
 port_derotate   clk_core    phase ``phi + s * k``, sine and cosine, one complex multiply
 port_estimate   clk_core    pilot stripping with the Gold sequence, sums, CORDIC, update
-port_align      clk_core    alignment buffers (two ``fakeram_256x64``), window, gap fill,
+port_align      clk_core    alignment buffers (two ``fakeram_256x64``), window, gap ranges,
                             reads with priority over writes, the FIFO's read credit
 port_combine    clk_core    current and next weights, ``COMPLEX_MULTIPLIERS`` complex
                             multipliers, partial sums of both layers
@@ -282,7 +282,7 @@ The FIFO holds back only the last word of each frame, on two conditions:
   PRB count of that message, taken from its header check, and from the
   read position.
 * The aligner counts message starts between the emitter and its head. The
-  last word waits until the count is zero, so a gap fill, the slot start
+  last word waits until the count is zero, so a gap, the slot start
   wait after a resynchronization and the derotator's hold have already let
   the message's first sample through.
 
