@@ -261,9 +261,10 @@ After the resets, read ID (0x554C4301) to check the register path. Then:
    for all partitions at 0x3000 + offset.
 4. Send the weight blocks of the first two slots. Beat 0 of each block
    carries its slot number.
-5. Write CTRL again with the same mask and the resync bit set. The output
-   then starts at the first subcarrier of the next slot that begins at an
-   enabled port.
+5. Write CTRL again with the same mask and the resync bit set. Every frame
+   that a partition holds whole at the write is dropped. The output then
+   starts at the first subcarrier of the next slot that begins at an
+   enabled port after the write.
 
 From then on send one block a slot, ahead of its slot and not before the
 slot two earlier has begun to be read, or it replaces that slot's weights.
@@ -287,8 +288,8 @@ block sets ``cmb_tlast`` on the last subcarrier of every symbol.
   read as it was (IRQ_STATUS bit 1).
 
 Treat such beats as erased or of low reliability. Positions that an RU
-never sent are combined as zeros without ``cmb_tuser``, and are counted in
-that partition's GAP_POSITIONS.
+never sent are combined as zeros without ``cmb_tuser``. They are counted in
+that partition's GAP_POSITIONS for each antenna as they are read.
 
 Views
 -----

@@ -472,8 +472,9 @@ has room, but the bank lacks the slot's weights. Weights that arrive before
 the slot's data are therefore never late. When the count reaches
 WT_TIMEOUT, the slot is flagged. It is read from its bank as it stands
 (see Weights port) with ``cmb_tuser`` set on every beat, and IRQ_STATUS
-bit 1 is set with its first read. If the slot's block completes before
-that first read, the slot is read with its own weights and is not flagged.
+bit 1 is set with its first read. If the slot's block completes at least
+two cycles before that first read, the slot is read with its own weights
+and is not flagged.
 
 Gaps
 ~~~~
