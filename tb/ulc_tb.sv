@@ -313,7 +313,8 @@ module ulc_tb;
     forever begin
       #(1000.0);
       if (core_cycle > watchdog_cycles) begin
-        fail($sformatf("watchdog expired after %0d core cycles, waiting for %s", core_cycle, waiting_for));
+        fail($sformatf("watchdog expired after %0d core cycles, waiting for %s, %0d beats into the segment",
+                       core_cycle, waiting_for, segment_beat));
         finish_run();
       end
     end
