@@ -252,6 +252,43 @@ def test_gap_on_both_antennas():
         assert all(store[index] == (5, 7) for index in range(288, 480))
 
 
+def test_two_gaps_of_leading_antenna():
+    width = 16
+    partition = ulc.PartitionModel(width, est_enable=False)
+    sym = ulc.absolute_symbol(9, 0, 0, 0)
+    partition.start(ulc.running_position(sym, width, 0))
+
+    def frame(antenna, first, last):
+        count = last - first
+        mantissas = [(antenna + 1, prb) for prb in range(first, last) for _ in range(12)]
+        return ulc.build_uplane_frame(antenna, 9, 0, 0, 0, first, mantissas, [0] * count)
+
+    # Antenna 0 leads by 7 PRBs and loses PRBs 10 and 12, then antenna 1 sends the rest
+    messages = [(0, 0, 7)]
+    for prb in range(width - 7):
+        messages += [(1, prb, prb + 1), (0, 7 + prb, 8 + prb)]
+    messages.append((1, width - 7, width))
+    for antenna, first, last in messages:
+        if antenna == 0 and first in (10, 12):
+            continue
+        partition.message(frame(antenna, first, last))
+    assert partition.counters["gap_positions"] == 24
+    assert partition.counters["late_messages"] == 0
+
+    # Every position of both antennas is held, the lost ones as zeros
+    lost = set(range(120, 132)) | set(range(144, 156))
+    for antenna, store in enumerate(partition.written):
+        assert sorted(store) == list(range(12 * width))
+        for index, value in store.items():
+            expected = (0, 0) if antenna == 0 and index in lost else (antenna + 1, index // 12)
+            assert value == expected, (antenna, index)
+
+    # Read past both gaps
+    beats = ulc.combine_output([partition] + [None] * 7, partition.start_position, sym, width, 0x01, {})
+    print(f"two gaps: {partition.counters['gap_positions']} gap positions, {len(beats)} beats")
+    assert len(beats) == 12 * width
+
+
 # Physical cases
 
 DMRS_SYMBOLS = (2, 11)
