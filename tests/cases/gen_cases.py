@@ -727,7 +727,7 @@ def check_flatness(segment, port):
 
 def case_skew():
     rng = random.Random(303)
-    case = Case("skew", "8-PRB messages at 300 positions of skew, past the window, lost message pairs")
+    case = Case("skew", "8-PRB messages at 300 positions of skew, past the window, lost messages")
     case.op(OP_WATCHDOG, 150000)
     width = 16
 
@@ -791,8 +791,9 @@ def case_skew():
         case.read(part_address(early, "FRAMES_ERRORED"), 0)
     segment.check_counters([port for port in range(PORTS) if port not in early_ports])
 
-    # Lose message pairs of one RU at widths 64 and 100
-    add_gap_burst(case, segment.estimates())
+    # Lose message pairs of one RU at widths 64 and 100, then two separate messages of one antenna
+    estimates = add_gap_burst(case, segment.estimates())
+    add_second_gap(case, estimates)
     return case
 
 
@@ -1827,6 +1828,88 @@ def add_gap_burst(case, estimates=None):
         segment.check_counters()
         case.read(part_address(GAP_PORT, "IRQ_STATUS"), 0x10, 0x11)
         case.read(TOP["STATUS"], 0, 0xFF)
+        estimates = segment.estimates()
+    return estimates
+
+
+# Two gaps of one antenna with written positions between them
+# Antenna 0 of the RU sends PRBs 0 to 6 first, and then the antennas alternate 1-PRB messages, so antenna 0 leads by 72
+# to 84 positions. It loses PRBs 10 and 12 of one symbol. An aligner that holds the second gap until the read has
+# passed the first stalls here, because the read also needs antenna 1's next message, which waits behind the gap's.
+LEAD_PORT = 6
+LEAD_PRBS = 7
+LEAD_LOST = (10, 12)
+LEAD_WIDTH = 16
+LEAD_SLOT = 160
+LEAD_SYMBOLS = range(3)
+LEAD_LOSS_SYMBOL = 1
+
+# Enable mask and watchdog of each segment
+# With all eight enabled the watchdog outlasts TIMEOUT, so that a stalled RU ends as a time-out and not at the watchdog.
+LEAD_SEGMENTS = ((1 << LEAD_PORT, 20000), (ALL_PORTS, 100000))
+
+
+def leading_frames(radio, rng, width, slot_number, symbol, lost=()):
+    """One symbol with antenna 0 sent LEAD_PRBS ahead, then 1-PRB messages of the antennas in turn."""
+    antennas = radio.samples(rng, width, slot_number, symbol, False)
+    messages = [(0, 0, LEAD_PRBS)]
+    for prb in range(width - LEAD_PRBS):
+        messages += [(1, prb, prb + 1), (0, LEAD_PRBS + prb, LEAD_PRBS + prb + 1)]
+    for first in range(width - LEAD_PRBS, width, 8):
+        messages.append((1, first, min(first + 8, width)))
+    frames = []
+    for antenna, first, last in messages:
+        if antenna == 0 and first in lost:
+            continue
+        pair = model.ru_symbol_frames(antennas, symbol=symbol, prbs_per_message=last - first, first_prb=first,
+                                      last_prb=last, **slot_fields(slot_number))
+        frames.append(pair[antenna])
+    return frames
+
+
+def add_second_gap(case, estimates=None):
+    rng = random.Random(1717)
+    radios = radios_for(rng)
+    width = LEAD_WIDTH
+    lost = 12 * len(LEAD_LOST)
+
+    # The RU's partition alone, then all eight with the other RUs in step
+    # One partition alone is never timed out, so a read that stops there ends only at the watchdog.
+    for mask, watchdog in LEAD_SEGMENTS:
+        case.op(OP_WATCHDOG, watchdog)
+        segment = Segment(case, width, radios, mask=mask, timeout=0xFFFF, out_shift=3, est_enable=False,
+                          estimates=estimates)
+        segment.configure(ready=(READY_HIGH, 0), part_irq_enable=0x19)
+        per_symbol = []
+        for symbol in LEAD_SYMBOLS:
+            frames = leading_frames(radios[LEAD_PORT], rng, width, LEAD_SLOT, symbol,
+                                    LEAD_LOST if symbol == LEAD_LOSS_SYMBOL else ())
+            per_symbol.append([(frame, False) for frame in frames])
+        segment.add_frames(LEAD_PORT, line_rate_schedule(per_symbol))
+
+        # Pace the other RUs to the symbols of the leading RU
+        symbol_period = sum(frame_beats(frame) + IFG for frame, _ in per_symbol[0])
+        for port in range(PORTS):
+            if port == LEAD_PORT or not (mask >> port) & 1:
+                continue
+            others = symbol_frames(segment, radios[port], rng, LEAD_SLOT, LEAD_SYMBOLS)
+            segment.add_frames(port, line_rate_schedule(others, int(rng.uniform(0, 20)), symbol_period))
+        segment.add_weights(LEAD_SLOT, random_weights(rng, width))
+        segment.run_model()
+        counters = [partition.counters for partition in segment.model.partitions]
+        assert counters[LEAD_PORT]["gap_positions"] == lost, counters[LEAD_PORT]
+        assert not any(each["late_messages"] or (port != LEAD_PORT and each["gap_positions"])
+                       for port, each in enumerate(counters)), counters
+        print(f"gen_cases: mask {mask:02x}, RU {LEAD_PORT} antenna 0 loses PRBs {LEAD_LOST}, "
+              f"{symbol_period} clk_rx cycles a symbol")
+        count = len(LEAD_SYMBOLS) * 12 * width
+        case.expect(segment.release(count))
+        segment.finish()
+        segment.check_counters()
+        for port in range(PORTS):
+            case.read(part_address(port, "IRQ_STATUS"), 0x10 if counters[port]["gap_positions"] else 0, 0x19)
+        case.read(TOP["STATUS"], 0, 0xFF)
+        case.read(TOP["IRQ_STATUS"], 0, 0x01)
         estimates = segment.estimates()
 
 
