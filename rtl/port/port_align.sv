@@ -94,6 +94,7 @@ module port_align
   logic                head_behind;
   logic                head_behind_read;
   logic                head_equal;
+  logic                head_next;
   logic                head_late;
   logic                head_sample;
   logic                head_write;
@@ -109,6 +110,9 @@ module port_align
   logic                mark_ready [2];
   logic                fill [2];
   logic                jump [2];
+  logic                zero_write [2];
+  logic                zero_taken;
+  logic [31:0]         item_data;
   logic [POS_BITS-1:0] expected_step [2];
   logic [POS_BITS-1:0] expected_idle [2];
 
@@ -178,6 +182,7 @@ module port_align
   assign head_behind = head_distance[POS_BITS-1];
   assign head_behind_read = head_read_distance[POS_BITS-1];
   assign head_equal = (head_distance == '0);
+  assign head_next = (head_distance == POS_BITS'(1));
   assign head_late = head_first & (head_behind | head_behind_read);
   // A sample that the read has passed is dropped at once. Waiting for its
   // antenna to be pulled up to the read would hold stream B for a cycle.
@@ -189,13 +194,15 @@ module port_align
   // The head waits there, so the jump a cycle later takes its position as
   // the target and leaves the subtract of the compare out of its path. A
   // pull-up in the cycle of the compare could put the target below the
-  // expected position, so the flag is not set then.
+  // expected position, so the flag is not set then. A zero written just
+  // below the head beat closes the gap and clears the flag, so the flag
+  // always means that the head beat lies above its antenna.
   always_ff @(posedge clk) begin
     if (!rst_core_n || command_resync || command_start) begin
       gap_seen <= 1'b0;
     end
     else begin
-      gap_seen <= head_ahead & ~behind[head_ant] & ~jump[head_ant];
+      gap_seen <= head_ahead & ~behind[head_ant] & ~jump[head_ant] & ~(item_taken[head_ant] & head_next);
     end
   end
 
@@ -203,6 +210,13 @@ module port_align
   // A gap that starts on an odd position first completes the staged word
   // with the head beat's sample. That position lies in the gap range, so it
   // reads as zero like the rest of the gap.
+  //
+  // A gap that the range cannot take is written as zeros, one position a
+  // cycle, up to the head beat. Waiting for the read to pass the range can
+  // deadlock, because the read may need the other antenna, whose next
+  // message is queued behind this head. No zero is written in a read cycle,
+  // to keep the GAP_POSITIONS step at two. An inferred gap holds back no
+  // message, so it still waits for the range.
   for (genvar a = 0; a < 2; a++) begin : g_skip
     assign head_here[a] = head_sample & (head_ant == a);
     assign head_own[a] = head_write & (head_ant == a);
@@ -212,13 +226,19 @@ module port_align
     assign gap_to[a] = gap_here[a] ? head_pos : {infer_block, 7'd0};
     assign fill[a] = gap_go[a] & expected[a][0];
     assign jump[a] = gap_go[a] & window_open[a] & (~expected[a][0] | item_taken[a]);
+    assign zero_write[a] = gap_here[a] & ~mark_ready[a] & ~command_read;
   end
 
-  // write the head beat's sample, or the odd half before a gap
+  // write the head beat's sample, the odd half before a gap, or a zero
+  // While the flag of a gap is set no sample of a message is written, so
+  // the flag alone zeroes the data of both buffers.
   for (genvar a = 0; a < 2; a++) begin : g_item
-    assign item_valid[a] = (head_own[a] | fill[a]) & window_open[a];
+    assign item_valid[a] = (head_own[a] | fill[a] | zero_write[a]) & window_open[a];
     assign item_taken[a] = item_valid[a] & item_ready[a];
   end
+
+  assign item_data = gap_seen ? 32'd0 : head_data;
+  assign zero_taken = (zero_write[0] & item_taken[0]) | (zero_write[1] & item_taken[1]);
 
   // consume the head beat
   always_comb begin
@@ -418,7 +438,7 @@ module port_align
       .read_position (read_position),
       .item_valid    (item_valid[a]),
       .item_pos      (expected[a]),
-      .item_data     (head_data),
+      .item_data     (item_data),
       .item_ready    (item_ready[a]),
       .read_now      (command_read),
       .read_addr     (rd_pos[8:1]),
@@ -495,7 +515,7 @@ module port_align
     end
     else begin
       ev_late <= pop & head_late & (state == RUN) & ~purge & ~head_end & (head_first | ~dropping);
-      ev_gap <= {2{command_read}} & {gap_hit[0] & gap_hit[1], gap_hit[0] ^ gap_hit[1]};
+      ev_gap <= {command_read & gap_hit[0] & gap_hit[1], (command_read & (gap_hit[0] ^ gap_hit[1])) | zero_taken};
     end
   end
 

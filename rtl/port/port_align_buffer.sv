@@ -120,7 +120,8 @@ module port_align_buffer
   );
 
   // keep one gap range, extended while nothing is written after it
-  // A gap that is not contiguous waits until the read has passed the range.
+  // A later gap that is not contiguous is written as zeros, or waits for
+  // the read to pass the range when it is inferred.
   // A range starts less than 512 positions above the read position, ends
   // less than 4096 above it and ends on an even position, so 9 and 11 bits
   // find its ends.
