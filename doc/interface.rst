@@ -453,12 +453,14 @@ beat are dropped and counted as overflow.
 A partition outside the enable mask works as usual, and the top only leaves
 it out of the read condition and the sum.
 
-A partition holds position ``p`` once it has written ``p``, or marked it as
-a gap (see Gaps), for both antennas. The top reads ``p`` when every enabled
-partition that is not timed out holds it, the output has room, and the bank
-of the position's slot holds that slot's weights. While no enabled
-partition holds ``p``, timed out or not, the read waits and neither
-time-out counts, so a pause of every RU only delays the output.
+A partition holds position ``p`` once it has written the whole buffer word
+of ``p``, or marked it as a gap (see Gaps), for both antennas. An even
+position is therefore held only once the odd position after it is written
+or marked. The top reads ``p`` when every enabled partition that is not
+timed out holds it, the output has room, and the bank of the position's
+slot holds that slot's weights. While no enabled partition holds ``p``,
+timed out or not, the read waits and neither time-out counts, so a pause
+of every RU only delays the output.
 
 Each enabled partition that is not timed out and lacks ``p`` counts the
 cycles in which another enabled partition holds ``p`` and the output has
@@ -483,20 +485,29 @@ gap between the two. Because one antenna runs at most 96 positions ahead of
 the other, a message that starts at position ``p`` also leaves a gap in the
 other antenna, from its next expected position up to ``p - 96`` rounded down
 to a multiple of 128. A later message of that antenna that starts below
-this bound is dropped as late. The positions of a gap are never written.
+this bound is dropped as late.
+
+Each antenna keeps one gap range, which is marked only while its first
+position lies in the window. The positions of the range are never written.
 They read as zeros, and the partition holds them as soon as the gap is
-marked, also where they lie beyond the window.
+marked, also where they lie beyond the window. A gap takes the range while
+the range is free (before the first gap, and once the read position has
+passed the end of the range), and a gap that begins where the range ends
+extends it. The write status then shows the gap four cycles after its
+message reaches the head of the aligner.
 
-Each antenna keeps one gap range. A gap that begins where the range ends
-extends it. A gap that begins after written positions replaces the range
-once the read position has passed its end, and until then its message
-waits at the head of the aligner. A gap is also marked only while its first
-position lies in the window. The write status shows a gap four cycles after
-its message reaches the head of the aligner when neither wait applies.
+A second gap, which begins after positions written since the range was
+marked, is written as zeros instead. One zero is written a cycle, except in a read
+cycle, and only inside the window like a sample. The message waits at the
+head of the aligner until its last zero is written, and if the read passes
+the end of the range meanwhile, the rest of the gap takes the range. An
+inferred gap holds back no message, so a second inferred gap is not written
+as zeros but waits until the read has passed the end of the range.
 
-GAP_POSITIONS counts each gap position once for each antenna that lacks
-it, in the cycle in which the position is read. Gap positions that a
-resynchronization leaves unread are not counted.
+GAP_POSITIONS counts each position of a range once for each antenna that
+lacks it, in the cycle in which the position is read, and each zero of a
+second gap as it is written. Range positions that a resynchronization
+leaves unread are not counted.
 
 A partition cannot tell a burst of lost messages from a late RU until the
 antenna's next message arrives, so until then the read waits at the first
@@ -544,9 +555,9 @@ window full                as long as the read position stays more  FIFO for the
                            near the skew limit)
 gap                        two cycles before a message that starts  FIFO for the message's last word, the
                            above its antenna's next position, or    unpacker for its other words
-                           until the read has passed the antenna's
-                           gap range when the new gap does not
-                           continue it
+                           ``N + 1`` cycles and one for each read
+                           meanwhile when a second gap of ``N``
+                           positions is written as zeros
 slot start after a         until the top starts the read, 8 cycles  FIFO for the message's last word
 resynchronization          after a slot start reaches the head of
                            an enabled partition
@@ -717,8 +728,8 @@ Offset   Name               Type  Reset   Fields
 0x02C    HEADER_ERRORS      RC    0       frames that failed a header check,
                                           at any time
 0x030    LATE_MESSAGES      RC    0       messages dropped as late
-0x034    GAP_POSITIONS      RC    0       gap positions read as zeros, counted
-                                          for each antenna
+0x034    GAP_POSITIONS      RC    0       gap positions, counted for each
+                                          antenna (see Gaps)
 0x038    ESTIMATES          RC    0       estimates loaded
 0x03C    ESTIMATES_SKIPPED  RC    0       DMRS symbols with no estimate while
                                           the estimate enable bit is set

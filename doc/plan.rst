@@ -169,8 +169,9 @@ reg_addr[7:0]     in     word offset (common)
 reg_wdata[31:0]   in     (common)
 reg_ack           out    toggles when the request with the same toggle value is done
 reg_rdata[31:0]   out    read data, valid with the acknowledge
-st_wpos[12:0]     out    every position below it is written for both antennas, or with
-                         st_seen, the position of a slot start seen while waiting
+st_wpos[12:0]     out    every position below it is written or marked as a gap for both
+                         antennas, or with st_seen, the position of a slot start seen
+                         while waiting
 st_valid          out    the partition has started writing
 st_seen           out    one-cycle pulse when a slot start is seen while waiting
 st_slot[7:0]      out    slot number (mod 256) with st_seen
