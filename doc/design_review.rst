@@ -336,3 +336,48 @@ has been made of them.
        has it, so that a model written from them does not stall.
      - runs ``late_ru`` (late RUs timed out) and the resynchronization at
        the start of every segment
+
+Gap ranges, time-outs and resynchronization
+-------------------------------------------
+
+W1 and W2 come from a review of the aligner's gap ranges, the two time-out
+rules and the drop of held frames at a resynchronization, by a reviewer
+who had no part in that change. A gap on an odd position, a gap of 3,700
+positions, a range extended while the read sits at its end, a partition
+rejoining as the read passes, a resynchronization with and without held
+frames and with a frame half received, and both time-outs at a slot start
+were worked through as well and held. A message more than 4,095 positions
+above the read is dropped as late, as the specification's comparison
+modulo 8192 has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Antenna 0 leads by 72 to 84 positions with 1-PRB messages after one of
+       7 PRBs, and loses two separate messages. The first gap takes the
+       antenna's range. The second waits until the read has passed the
+       range, while the read needs antenna 1, whose next message waits
+       behind it in the FIFO. The aligner stalls for good, and with other
+       partitions enabled the RU is timed out.
+     - high
+     - A gap that the range cannot take is written as zeros through the
+       write path, one position a cycle inside the window, and never waits
+       on the read.
+     - run ``skew``, its last two segments (one partition enabled, and all
+       eight)
+   * - W2
+     - A weight block that completes in the cycle before a flagged slot's
+       first read is launched does not stop the launch, because the check
+       of the bank is registered for timing, so the slot is still read
+       flagged with the bank as it stands.
+     - low
+     - The specification says that the block must complete at least two
+       cycles before the first read. The registered check stays.
+     - none in the sign-off bench; a unit-level sweep of the completion
+       cycle, not committed
