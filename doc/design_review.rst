@@ -342,13 +342,15 @@ Gap ranges, time-outs and resynchronization
 
 W1 and W2 come from a review of the aligner's gap ranges, the two time-out
 rules and the drop of held frames at a resynchronization, by a reviewer
-who had no part in that change. A gap on an odd position, a gap of 3,700
-positions, a range extended while the read sits at its end, a partition
-rejoining as the read passes, a resynchronization with and without held
-frames and with a frame half received, and both time-outs at a slot start
-were worked through as well and held. A message more than 4,095 positions
-above the read is dropped as late, as the specification's comparison
-modulo 8192 has it.
+who had no part in that change, with unit-level simulations of the two
+aligners that are not committed. A gap on an odd position, a loss of 3,700
+positions with the read 480 behind (dropped as late, with no aliasing), a
+range extended while the read sits at its end, a partition rejoining as
+the read passes, a resynchronization with and without held frames and with
+a frame half received, and the two time-outs, which never count in the
+same cycle, were worked through as well and held. A message more than
+4,095 positions above the read is dropped as late, as the specification's
+comparison modulo 8192 has it.
 
 .. list-table::
    :header-rows: 1
