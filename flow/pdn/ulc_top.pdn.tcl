@@ -12,10 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from the bumps to the partitions' M6 pins alone was about 3%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 runs at half the M6 pitch. At 4.32 um a channel's first strap can lie
-# 4.3 um from its edge beside a partition, and a BUFx24 of the clock tree
-# placed there dropped 2.8% through the thin M1 rail alone (runs/030).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4.32
