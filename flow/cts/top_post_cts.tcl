@@ -357,6 +357,46 @@ foreach inst $::spine_cells {
 source $::env(LAYOUT_FLOW)/ulc_top/scan_chains.tcl
 source $::env(LAYOUT_FLOW)/scan/reorder_scan.tcl
 
+# Move the tree's large buffers over an M5 strap. The M1 rails are thin:
+# a BUFx24 placed 3.6 um from the nearest strap, at the edge of a channel
+# beside a partition, dropped 2.8% of the supply there (runs/030).
+set strap_reach 1.5
+set power_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if { [$wire isVia] || [[$wire getTechLayer] getName] != "M5" } {
+      continue
+    }
+    lappend power_straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk(buf|load)_} [$inst getName]] || ![regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set center_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set center_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest {}
+  foreach strap $power_straps {
+    lassign $strap strap_x low high
+    if { $center_y >= $low && $center_y <= $high && ($nearest == {} || abs($strap_x - $center_x) < abs($nearest - $center_x)) } {
+      set nearest $strap_x
+    }
+  }
+  if { $nearest == {} || abs($nearest - $center_x) <= $strap_reach * $dbu } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + $nearest - $center_x }] $y
+  puts [format "Clock buffer %s moved %.2f um onto the strap at %.2f um" [$inst getName] \
+    [expr { double($nearest - $center_x) / $dbu }] [expr { double($nearest) / $dbu }]]
+  incr moved_buffers
+}
+puts "Clock buffers moved onto straps: $moved_buffers"
+
 # Keep the tree builder's buffers as built through the repairs
 set tree_cells 0
 foreach inst [$block getInsts] {
