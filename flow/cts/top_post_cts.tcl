@@ -357,19 +357,33 @@ foreach inst $::spine_cells {
 source $::env(LAYOUT_FLOW)/ulc_top/scan_chains.tcl
 source $::env(LAYOUT_FLOW)/scan/reorder_scan.tcl
 
-# Move the tree's large buffers over an M5 strap. The M1 rails are thin:
-# a BUFx24 placed 3.6 um from the nearest strap, at the edge of a channel
-# beside a partition, dropped 2.8% of the supply there (runs/030).
-set strap_reach 1.5
-set power_straps {}
+# Move the tree's large buffers next to a via from their rail to the M5
+# straps. The M1 rails are thin: a BUFx24 placed 3 um from its rail's
+# nearest via, at the edge of a channel beside a partition, dropped 2.8% of
+# the supply there (runs/030). A strap at the very edge of a channel has no
+# such vias, because the rows start beside it. A buffer further than a
+# short move from any via is left where it is, since a longer move changes
+# the tree.
+set via_reach 1.5
+set move_limit 4.0
+array unset rail_vias
+set rail_via_count 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach wire [$swire getWires] {
-    if { [$wire isVia] || [[$wire getTechLayer] getName] != "M5" } {
+    if { ![$wire isVia] } {
       continue
     }
-    lappend power_straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+    set via [$wire getBlockVia]
+    if { $via == "NULL" } {
+      set via [$wire getTechVia]
+    }
+    if { $via != "NULL" && [regexp -nocase {^via1_?2} [$via getName]] } {
+      lappend rail_vias([expr { ([$wire yMin] + [$wire yMax]) / 20 }]) [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+      incr rail_via_count
+    }
   }
 }
+puts "Rail vias of VDD: $rail_via_count"
 set dbu [$block getDbUnitsPerMicron]
 set moved_buffers 0
 foreach inst [$block getInsts] {
@@ -378,24 +392,29 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set center_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set center_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set nearest {}
-  foreach strap $power_straps {
-    lassign $strap strap_x low high
-    if { $center_y >= $low && $center_y <= $high && ($nearest == {} || abs($strap_x - $center_x) < abs($nearest - $center_x)) } {
-      set nearest $strap_x
+  foreach rail_y [list [$box yMin] [$box yMax]] {
+    foreach key [list [expr { $rail_y / 10 - 1 }] [expr { $rail_y / 10 }] [expr { $rail_y / 10 + 1 }]] {
+      if { ![info exists rail_vias($key)] } {
+        continue
+      }
+      foreach via_x $rail_vias($key) {
+        if { $nearest == {} || abs($via_x - $center_x) < abs($nearest - $center_x) } {
+          set nearest $via_x
+        }
+      }
     }
   }
-  if { $nearest == {} || abs($nearest - $center_x) <= $strap_reach * $dbu } {
+  if { $nearest == {} || abs($nearest - $center_x) <= $via_reach * $dbu || abs($nearest - $center_x) > $move_limit * $dbu } {
     continue
   }
   lassign [$inst getLocation] x y
   $inst setLocation [expr { $x + $nearest - $center_x }] $y
-  puts [format "Clock buffer %s moved %.2f um onto the strap at %.2f um" [$inst getName] \
+  puts [format "Clock buffer %s moved %.2f um to the rail via at %.2f um" [$inst getName] \
     [expr { double($nearest - $center_x) / $dbu }] [expr { double($nearest) / $dbu }]]
   incr moved_buffers
 }
-puts "Clock buffers moved onto straps: $moved_buffers"
+puts "Clock buffers moved to rail vias: $moved_buffers"
 
 # Keep the tree builder's buffers as built through the repairs
 set tree_cells 0
