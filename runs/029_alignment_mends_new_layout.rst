@@ -6,8 +6,8 @@ with legal input. All four are mended in the RTL, and both levels were laid
 out afresh from it, so that the block is laid out once. The RTL of ECO 1
 was folded into rtl/ and tb/ first (26c9841), which makes rtl/ the RTL that
 ships, and CI now runs every step on it. This record covers the mends, the
-trial layouts and the clock tree changes. The sign-off run of record is
-runs/030.
+trial layouts and the clock tree changes. The sign-off runs are in
+runs/030 and, of record, runs/031.
 
 Defects and mends
 -----------------
@@ -122,10 +122,11 @@ kept (tools/layout.mk).
 Trial of the mended RTL
 -----------------------
 
-Commit 1f5607b, which holds every RTL change, was laid out at 8 threads and
+Commit 1f5607b, which holds the four mends, was laid out at 8 threads and
 read by ``signoff run --only slack`` and the project's clock, utilization
-and hold-buffer checks. The layout of the run of record (runs/030) is the
-same file for file, and its DEFs have the same checksums.
+and hold-buffer checks. A layout of the same commit in the working build
+had DEFs with the same checksums, and the first sign-off run of runs/030,
+at 21367b2, gave the same slack.
 
 ===================================  ==========================  ==========================
 Figure                               ulc_port                    ulc_top
@@ -139,9 +140,12 @@ clk_core at SS                       152.4 - 177.8 ps            305.9 - 342.9 p
 skew across the levels, SS and FF    87.6 and 62.1 ps            -
 ===================================  ==========================  ==========================
 
-Not checked here: the mended RTL's gap segments were not played with a gap
-that starts on an odd position, which follows an RU that returns from a
-time-out. An antenna that meets a second, separate gap before the read has
-passed its first waits, and if its other antenna trails it by nearly 96
-positions (possible only with mixed message sizes) the partition can then
-wait until it is timed out.
+Not checked here: the gap segments were not played with a gap that starts
+on an odd position, which follows an RU that returns from a time-out. The
+trial's RTL made an antenna that meets a second, separate gap wait until
+the read had passed its first. A review then showed that this stalls for
+good when the other antenna's next message waits behind it (design review
+row W1). Since 8f95762 such a gap is written as zeros, and the last two
+segments of ``skew`` play the case. That mend took the partition from
+40,291 to 40,423 cells and its cell area from 6,040.2 to 6,055.2 um2, and
+the outline stayed.
