@@ -78,8 +78,8 @@ gap mend, a bit per word         42,924    7,369   6,460.7               123.12 
 gap mend, a range per antenna    40,291    6,741   6,040.2               119.88 x 128.52
 ===============================  ========  ======  ====================  ================
 
-The outline stays for cell areas of about 5,996 to 6,059 um2, so the
-partition has about 19 um2 left before its outline grows.
+The outline stays for cell areas of about 5,996 to 6,059 um2. The range
+form left about 19 um2, and the second-gap mend below took 15 of them.
 
 Clock tree of the top
 ---------------------
