@@ -529,6 +529,105 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 22,434
      - SIGNOFF PASS; release run SIGNOFF PASS; figures as run 027
+   * - 029
+     - 26c9841
+     - ulc_top
+     - routed, sign-off slack and clock check
+     - +68.6
+     - 0
+     - +16.6 (FF)
+     - 0
+     - -
+     - -
+     - folded RTL, old RAM lead: top clk_core 313.0 to 365.1 ps, over the 350 ps cap
+   * - 029
+     - 46da83a
+     - ulc_top
+     - routed, sign-off slack and clock check, three tree limits
+     - +53.8 to +101.4
+     - 0
+     - +16.4 to +17.1 (FF)
+     - 0
+     - -
+     - -
+     - leaves of 32 kept: top clk_core 297.1 to 343.7 ps, 88.7 ps across the levels
+   * - 029
+     - 1f5607b
+     - ulc_port
+     - routed, sign-off slack
+     - +6.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - -
+     - 43,890
+     - utilization 53.68%, hold buffers 1.80%
+   * - 029
+     - 1f5607b
+     - ulc_top
+     - routed, sign-off slack and clock check
+     - +63.7
+     - 0
+     - +9.1 (FF)
+     - 0
+     - -
+     - -
+     - 87.6 ps across the levels at SS
+   * - 030
+     - 21367b2
+     - ulc_port
+     - clean make signoff, sign-off
+     - +6.9
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 43,890
+     - SIGNOFF PASS
+   * - 030
+     - 21367b2
+     - ulc_top
+     - clean make signoff, sign-off and the project's checks
+     - +63.7
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 22,558
+     - SIGNOFF PASS; every project check passed
+   * - 030
+     - 8f95762
+     - ulc_port
+     - clean make signoff, sign-off
+     - +4.4
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 44,083
+     - SIGNOFF PASS
+   * - 030
+     - 8f95762
+     - ulc_top
+     - clean make signoff, sign-off
+     - +66.6
+     - 0
+     - +16.9 (FF)
+     - 0
+     - 0
+     - -
+     - SIGNOFF FAIL in ir: 2.82% at a tree buffer at a channel edge
+   * - 030
+     - d1c7c20
+     - ulc_top
+     - routed, sign-off ir and slack
+     - +43.4
+     - 0
+     - +17.2 (FF)
+     - 0
+     - -
+     - -
+     - tree buffers moved next to rail vias: IR drop 1.99%
 
 Outlines at RTL freeze
 ----------------------
