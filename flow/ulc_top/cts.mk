@@ -5,12 +5,13 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LAYOUT_PORT)/views/ulc_port_BC.lib
 
 # Latency plan (ps): spine to each partition pin, top registers, weight RAMs ahead of them
-# The latest top register may pass the 350 ps cap by 4 ps at the tree
-# stage, whose estimate read it 7.6 ps later than sign-off did (runs/021)
+# The tree stage's estimate of the latest top register has read 7.6 ps
+# late (runs/021) and 12.9 ps early (346.3 against 359.2 ps, runs/031)
+# against sign-off, so the root delay stops 12 ps short of the 350 ps cap
 export LAYOUT_SPINE_TARGET = 200
 export LAYOUT_SPINE_TOLERANCE = 7
 export LAYOUT_TOP_TARGET = 330
-export LAYOUT_TOP_LATEST = 354
+export LAYOUT_TOP_LATEST = 338
 # The RAM clocks count in the skew across the levels, so their lead is kept
 # small enough that they land no earlier than the earliest top flops
 export LAYOUT_RAM_LEAD_MIN = 8
