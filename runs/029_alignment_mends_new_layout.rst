@@ -7,7 +7,7 @@ out afresh from it, so that the block is laid out once. The RTL of ECO 1
 was folded into rtl/ and tb/ first (26c9841), which makes rtl/ the RTL that
 ships, and CI now runs every step on it. This record covers the mends, the
 trial layouts and the clock tree changes. The sign-off runs are in
-runs/030 and, of record, runs/031.
+runs/030 and runs/031, and the run of record is run 032.
 
 Defects and mends
 -----------------

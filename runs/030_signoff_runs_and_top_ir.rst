@@ -53,8 +53,8 @@ nearest via, by 4 um at most                    three others by 1.6 to 2.0 um: 1
 The last attempt is kept (flow/cts/top_post_cts.tcl). Each BUFx16f and
 BUFx24 of the tree that lies more than 1.5 um from a via of its rail is
 moved next to it, if that takes no more than 4 um, before the repairs and
-the legalization of the tree stage. The run of record, runs/031, was made
-on that commit.
+the legalization of the tree stage. Run 031 was made on that commit, and
+the run of record is run 032.
 
 Partition figures of the second run, at 8f95762: setup +4.4 ps at SS, hold
 +6.3 ps at FF, mutants 90% and 80% in control logic. Those of the first, at

@@ -628,6 +628,28 @@ this file give the cause and fix of each run that decided something.
      - -
      - -
      - tree buffers moved next to rail vias: IR drop 1.99%
+   * - 031
+     - d1c7c20
+     - ulc_port
+     - clean make signoff, sign-off
+     - +4.4
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 44,083
+     - SIGNOFF PASS
+   * - 031
+     - d1c7c20
+     - ulc_top
+     - clean make signoff, sign-off and the project's checks
+     - +43.4
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0
+     - 22,945
+     - SIGNOFF PASS; clock tree check failed, top clk_core latest 359.2 ps over 350
 
 Outlines at RTL freeze
 ----------------------
