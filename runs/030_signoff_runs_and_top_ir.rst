@@ -1,5 +1,5 @@
 030 Sign-off runs of the mended RTL and the top's IR drop
-========================================================
+=========================================================
 
 Two runs of ``make signoff LAYOUT_THREADS=8 SIGNOFF_JOBS=12`` were made from
 fresh clones with empty build and home folders, each on the RTL of its

@@ -1,5 +1,5 @@
 031 Sign-off run at d1c7c20: the top's latest register over its cap
-=================================================================
+===================================================================
 
 ``make signoff LAYOUT_THREADS=8 SIGNOFF_JOBS=12`` was run from a fresh clone
 of d1c7c20 with empty build and home folders. Both levels gave SIGNOFF PASS, and the top's static

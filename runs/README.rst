@@ -650,6 +650,28 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 22,945
      - SIGNOFF PASS; clock tree check failed, top clk_core latest 359.2 ps over 350
+   * - 032
+     - 576f39e
+     - ulc_port
+     - clean make signoff from an empty build folder, sign-off
+     - +4.4
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 44,083
+     - SIGNOFF PASS; figures as run 031
+   * - 032
+     - 576f39e
+     - ulc_top
+     - clean make signoff from an empty build folder, sign-off and the project's checks
+     - +57.7
+     - 0
+     - +17.4 (FF)
+     - 0
+     - 0
+     - 22,550
+     - SIGNOFF PASS; every project check passed
 
 Outlines at RTL freeze
 ----------------------

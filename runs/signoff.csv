@@ -3,19 +3,19 @@ ulc_port,bench_cycles,17433
 ulc_port,bench_cycles_per_subcarrier,4
 ulc_port,bench_estimate_latency_cycles,31
 ulc_port,bench_read_latency_cycles,18
-ulc_port,cell_area_um2,6378.5
+ulc_port,cell_area_um2,6357.83
 ulc_port,core_area_um2,14875.1
 ulc_port,die_area_um2,15407
-ulc_port,excepted_endpoints,2966
+ulc_port,excepted_endpoints,2998
 ulc_port,exceptions,22
-ulc_port,hold_slack_ns,0.005012
+ulc_port,hold_slack_ns,0.006275
 ulc_port,max_delays_ns,3.9412
 ulc_port,period_ns,0.9412
-ulc_port,power_mw,33.0959
-ulc_port,setup_slack_ns,0.004302
-ulc_port,synth_cells,40471
-ulc_port,timed_endpoints,27485
-ulc_port,wire_length_um,170960
+ulc_port,power_mw,33.04
+ulc_port,setup_slack_ns,0.00437
+ulc_port,synth_cells,40420
+ulc_port,timed_endpoints,27659
+ulc_port,wire_length_um,175235
 ulc_port_eco1,bench_cycles,17433
 ulc_port_eco1,bench_cycles_per_subcarrier,4
 ulc_port_eco1,bench_estimate_latency_cycles,31
@@ -37,19 +37,19 @@ ulc_top,bench_cycles,17433
 ulc_top,bench_cycles_per_subcarrier,4
 ulc_top,bench_estimate_latency_cycles,31
 ulc_top,bench_read_latency_cycles,18
-ulc_top,cell_area_um2,3168.99
+ulc_top,cell_area_um2,3220.62
 ulc_top,core_area_um2,169745
 ulc_top,die_area_um2,171639
 ulc_top,excepted_endpoints,1470
 ulc_top,exceptions,14
-ulc_top,hold_slack_ns,0.017098
+ulc_top,hold_slack_ns,0.017411
 ulc_top,max_delays_ns,8.9412
 ulc_top,period_ns,0.9412
-ulc_top,power_mw,307.279
-ulc_top,setup_slack_ns,0.072135
-ulc_top,synth_cells,12105
-ulc_top,timed_endpoints,21310
-ulc_top,wire_length_um,653762
+ulc_top,power_mw,307.425
+ulc_top,setup_slack_ns,0.057655
+ulc_top,synth_cells,12014
+ulc_top,timed_endpoints,21314
+ulc_top,wire_length_um,664186
 ulc_top_eco1,bench_cycles,17433
 ulc_top_eco1,bench_cycles_per_subcarrier,4
 ulc_top_eco1,bench_estimate_latency_cycles,31
