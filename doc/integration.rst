@@ -264,7 +264,8 @@ After the resets, read ID (0x554C4301) to check the register path. Then:
 5. Write CTRL again with the same mask and the resync bit set. Every frame
    that a partition holds whole at the write is dropped. The output then
    starts at the first subcarrier of the next slot that begins at an
-   enabled port after the write.
+   enabled port after the write. An RU that began that slot earlier
+   contributes zeros at first (Rigging-ULC interface, section Alignment).
 
 From then on send one block a slot, ahead of its slot and not before the
 slot two earlier has begun to be read, or it replaces that slot's weights.

@@ -438,8 +438,10 @@ Every frame that a partition holds whole when the resynchronization reaches
 it is dropped, whether it waits in the FIFO or is already unpacked. This
 includes a slot start that waited at a disabled partition and frames parsed
 with the previous width, so only a slot start received after the write can
-set the read position. A frame that is still arriving at that moment is
-kept. A message that is dropped this way, or that reaches a partition
+set the read position. An RU that began that slot before then contributes
+zeros without ``cmb_tuser`` up to its first message after the read position
+is set. A frame that is still arriving when the resynchronization reaches
+the partition is kept. A message that is dropped this way, or that reaches a partition
 before the read position is set, counts only under FRAMES_OK,
 FRAMES_ERRORED or HEADER_ERRORS.
 
@@ -606,8 +608,9 @@ most words in the FIFO while no read is held       33
 The reading times are the longest of the testbench runs ``workload`` and
 ``estimate`` (8 PRBs) and ``late_weights`` (one PRB).
 
-Frames are dropped for want of room only while the read position stops, as
-described under Alignment.
+Frames are dropped for want of room only while an RU's data lies more than
+511 positions above the read position: while the read stops, and after that
+until it has caught up.
 
 Performance
 -----------
