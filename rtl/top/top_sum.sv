@@ -53,6 +53,8 @@ module top_sum (
   logic [15:0] round_im;
   logic [15:0] layer0_re;
   logic [15:0] layer0_im;
+  logic [2:0] beat_shift;
+  logic [2:0] saturate_shift;
   logic [21:0] round_term;
   logic [21:0] last_re_a;
   logic [21:0] last_re_b;
@@ -156,8 +158,18 @@ module top_sum (
     end
   end
 
+  // Take the shift once a beat, as layer 0 enters the second adder stage, and delay it by a
+  // cycle for the saturation stage. The rounding term and the shift of both layers then use
+  // one value, although out_shift can change in any cycle.
+  always_ff @(posedge clk) begin
+    if (launch_valid[LAYER0_DELAY+1]) begin
+      beat_shift <= out_shift;
+    end
+    saturate_shift <= beat_shift;
+  end
+
   // add the rounding term with the last pair
-  assign round_term = (out_shift == 3'd0) ? 22'd0 : (22'd1 << (out_shift - 3'd1));
+  assign round_term = (beat_shift == 3'd0) ? 22'd0 : (22'd1 << (beat_shift - 3'd1));
 
   // reduce the three terms to two, then add
   assign last_re_a = {{2{stage2_re[0][19]}}, stage2_re[0]};
@@ -188,8 +200,8 @@ module top_sum (
   endfunction
 
   always_ff @(posedge clk) begin
-    round_re <= shift_saturate(stage3_re, out_shift);
-    round_im <= shift_saturate(stage3_im, out_shift);
+    round_re <= shift_saturate(stage3_re, saturate_shift);
+    round_im <= shift_saturate(stage3_im, saturate_shift);
     layer0_re <= round_re;
     layer0_im <= round_im;
   end
