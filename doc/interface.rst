@@ -129,7 +129,7 @@ most three ``clk_cfg`` edges after ``rst_cfg_n`` falls, so up to two reads
 can still be launched after the fall. With the six reads that the output's
 credits allow in flight, at most eight beats follow the fall of
 ``rst_cfg_n``. After a pulse shorter than 32 ns a few of them can be rounded
-wrongly, with the reset value of 3 or a mix of both values within one beat.
+with the reset value of 3 instead.
 The output then stops, usually in mid-symbol, so the last beat
 of the cut symbol has ``cmb_tlast`` low. The partitions go on writing until
 their window is full, and the frames that then find no room are dropped and
@@ -420,7 +420,8 @@ position, and ``w`` the weights of its RU for the position's group
 (``k / 72``) in the slot's bank. The top adds ``ps`` over the enabled
 partitions that are not timed out, and outputs
 ``sat16((sum + 2**(sh-1)) >> sh)`` with ``sh`` = OUT_SHIFT (no rounding
-term when ``sh`` is 0). A timed-out partition contributes zero. Positions
+term when ``sh`` is 0). Every beat is rounded wholly with one value of
+OUT_SHIFT, including the beats around a write. A timed-out partition contributes zero. Positions
 that a partition never received read as zeros and are counted under
 GAP_POSITIONS.
 
