@@ -1,5 +1,7 @@
 // Reset synchronizer
-module ulc_reset_sync (
+module ulc_reset_sync #(
+  parameter bit KEEP_BYPASS = 1'b0
+) (
   input  logic clk,
   input  logic rst_async_n,
   input  logic test_mode,
@@ -17,6 +19,18 @@ module ulc_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_sync_n = test_mode ? rst_async_n : stage2;
+  // Keep the bypass term on a net of its own where asked, so that synthesis cannot
+  // build the choice with a consensus term that reads the raw reset whatever
+  // test_mode is.
+  generate
+    if (KEEP_BYPASS) begin : g_kept
+      (* keep *) logic bypass;
+
+      assign bypass = test_mode & rst_async_n;
+      assign rst_sync_n = bypass | (!test_mode & stage2);
+    end else begin : g_plain
+      assign rst_sync_n = test_mode ? rst_async_n : stage2;
+    end
+  endgenerate
 
 endmodule

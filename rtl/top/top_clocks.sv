@@ -82,7 +82,11 @@ module top_clocks (
 
   assign rst_core_sync_n = test_mode ? rst_core_n : core_run_n;
 
-  ulc_reset_sync u_cfg_reset (
+  // Synthesis once folded the bypass into the register enables that read this reset, with
+  // a term that reads rst_cfg_n in functional mode, so the bypass is kept apart here.
+  ulc_reset_sync #(
+    .KEEP_BYPASS (1'b1)
+  ) u_cfg_reset (
     .clk         (clk_cfg),
     .rst_async_n (rst_cfg_n),
     .test_mode   (test_mode),
