@@ -20,6 +20,7 @@ module ulc_tb;
   localparam logic [3:0] KIND_ZEROS = 4'd4;
   localparam logic [3:0] KIND_RESET = 4'd5;
   localparam logic [3:0] KIND_CHOICE = 4'd6;
+  localparam logic [3:0] KIND_SWITCH = 4'd8;
 
   // script operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -53,6 +54,7 @@ module ulc_tb;
   localparam logic [7:0] OP_WAIT_ALIGN = 8'h29;
   localparam logic [7:0] OP_RX_PERIOD = 8'h2A;
   localparam logic [7:0] OP_WAIT_SINCE_RELEASE = 8'h2B;
+  localparam logic [7:0] OP_WRITE_SHIFT = 8'h2C;
 
   // access flags
   localparam int FLAG_SLVERR_TOO = 2;
@@ -497,6 +499,14 @@ module ulc_tb;
   bit discard = 1'b1;
   bit segment_complete = 1'b0;
 
+  // OUT_SHIFT writes in mid-stream and the windows of beats after them, counted within the segment
+  int shift_writes = 0;
+  int shift_windows = 0;
+  int shift_bound = 0;
+  int shift_answer_beat = 0;
+  bit shift_answered = 1'b0;
+  bit shift_switched = 1'b0;
+
   // Beats still allowed after a configuration reset, from reads issued before it
   bit quiet = 1'b0;
   int quiet_limit = 0;
@@ -531,6 +541,8 @@ module ulc_tb;
     logic [63:0] want;
     logic want_last;
     bit matched;
+    bit old_match;
+    bit new_match;
     out_beats++;
     if (quiet) begin
       quiet_beats++;
@@ -575,6 +587,42 @@ module ulc_tb;
           fail($sformatf("segment %0d beat %0d: got %s, expected %s or one of its partial sums", segment_number,
                          segment_beat, beat_text(data, last, user), beat_text(record[63:0], record[64], record[65])));
         exp_index += choices;
+      end
+
+      // Either shift around a write, switching once, and the new one from the bound on
+      KIND_SWITCH: begin
+        if (record[67]) begin
+          shift_windows++;
+          shift_switched = 1'b0;
+        end
+        want = expected[exp_index + 1][63:0];
+        old_match = data === record[63:0] && last === record[64] && (record[66] || user === record[65]);
+        new_match = data === want && last === record[64] && (record[66] || user === record[65]);
+        if (!old_match && !new_match)
+          fail($sformatf("segment %0d beat %0d: got %s, expected %s with the old OUT_SHIFT or %016h with the new one",
+                         segment_number, segment_beat, beat_text(data, last, user),
+                         beat_text(record[63:0], record[64], record[65]), want));
+        else if (!old_match && shift_writes < shift_windows)
+          fail($sformatf("segment %0d beat %0d: got %s, rounded with an OUT_SHIFT not yet written", segment_number,
+                         segment_beat, beat_text(data, last, user)));
+        else if (!new_match && shift_switched)
+          fail($sformatf("segment %0d beat %0d: got %s, rounded with the old OUT_SHIFT after a beat with the new one",
+                         segment_number, segment_beat, beat_text(data, last, user)));
+        else if (!new_match && shift_writes == shift_windows && shift_answered
+                 && segment_beat >= shift_answer_beat + shift_bound)
+          fail($sformatf("segment %0d beat %0d: got %s, rounded with the old OUT_SHIFT in beat %0d after the write was answered, at most %0d allowed",
+                         segment_number, segment_beat, beat_text(data, last, user), segment_beat - shift_answer_beat + 1,
+                         shift_bound));
+        else if (!old_match && !shift_switched) begin
+          shift_switched = 1'b1;
+          if (shift_answered)
+            $display("ulc_tb: segment %0d beat %0d, first beat with OUT_SHIFT write %0d, beat %0d after its answer",
+                     segment_number, segment_beat, shift_writes, segment_beat - shift_answer_beat + 1);
+          else
+            $display("ulc_tb: segment %0d beat %0d, first beat with OUT_SHIFT write %0d, before its answer",
+                     segment_number, segment_beat, shift_writes);
+        end
+        exp_index += 2;
       end
       default: fail($sformatf("segment %0d: output beat %s after the last expected beat", segment_number,
                               beat_text(data, last, user)));
@@ -730,6 +778,8 @@ module ulc_tb;
   logic [31:0] s_rdata = '0;
   logic [1:0] s_rresp = 2'b00;
   logic s_irq = 1'b0;
+  int s_segment_beat = 0;
+  int access_answer_beat = 0;
   bit access_accepted = 1'b0;
   bit access_abort = 1'b0;
 
@@ -755,6 +805,7 @@ module ulc_tb;
     s_rdata = cfg_rdata;
     s_rresp = cfg_rresp;
     s_irq = cfg_irq;
+    s_segment_beat = segment_beat;
     @(core_drive);
   endtask
 
@@ -839,6 +890,7 @@ module ulc_tb;
         read_data = s_rdata;
         completed = 1'b1;
       end
+      access_answer_beat = s_segment_beat;
       if (completed || access_abort)
         break;
       guard++;
@@ -1335,6 +1387,9 @@ module ulc_tb;
             if (expected[exp_index][71:68] == KIND_SEGMENT)
               exp_index++;
             segment_beat = 0;
+            shift_writes = 0;
+            shift_windows = 0;
+            shift_answered = 1'b0;
             discard = 1'b0;
           end
           update_complete();
@@ -1471,6 +1526,22 @@ module ulc_tb;
         end
 
         OP_WRITE_READ: axi_write_read(op[79:64], op[63:32]);
+
+        // Write OUT_SHIFT in mid-stream and note the beats at the answer
+        OP_WRITE_SHIFT: begin
+          shift_writes++;
+          shift_answered = 1'b0;
+          shift_bound = int'(op[63:32]);
+          axi_access(1'b1, 16'h000C, op[95:64], response, read_data, completed);
+          if (!completed || response != 2'b00) begin
+            fail($sformatf("OUT_SHIFT write %0d of %0d did not complete with OKAY", shift_writes, op[95:64]));
+          end else begin
+            shift_answer_beat = access_answer_beat;
+            shift_answered = 1'b1;
+            $display("ulc_tb: cycle %0d, OUT_SHIFT write %0d of %0d answered at beat %0d", core_cycle, shift_writes,
+                     op[95:64], shift_answer_beat);
+          end
+        end
 
         OP_CHOICES: choices = int'(op[95:64]);
 
