@@ -29,6 +29,7 @@ KIND_ZEROS = 4
 KIND_RESET = 5
 KIND_CHOICE = 6
 KIND_ALTERNATIVE = 7
+KIND_SWITCH = 8
 
 # Script operations
 OP_END = 0x00
@@ -62,6 +63,7 @@ OP_CHOICES = 0x1B
 OP_WAIT_ALIGN = 0x29
 OP_RX_PERIOD = 0x2A
 OP_WAIT_SINCE_RELEASE = 0x2B
+OP_WRITE_SHIFT = 0x2C
 
 # Performance limits of the interface, in core cycles
 READ_LATENCY_LIMIT = 18
@@ -99,6 +101,11 @@ RESET_IN_FLIGHT = 1 << 1
 # which the output's credits allow, and two more that can be launched in the
 # three clk_cfg edges that the reset takes to clear the enable mask
 CFG_RESET_BEATS = 8
+
+# Beats taken after the answer to an OUT_SHIFT write in mid-stream that may still carry the old value
+# The output's credits allow six reads in flight, and the new value is given the three clk_cfg edges that the
+# enable mask takes after a configuration reset to reach the read launch, in which two more reads can start.
+SHIFT_WRITE_BEATS = CFG_RESET_BEATS
 
 # Both resets together, held for p core cycles and released on a chosen clk_cfg_phase
 OP_RESET_BOTH = 0x28
@@ -259,6 +266,13 @@ class Case:
             self.exp.append((KIND_CHOICE << 68) | (1 << 66) | (int(user) << 65) | (int(last) << 64) | data)
             for alternative in alternatives:
                 self.exp.append((KIND_ALTERNATIVE << 68) | alternative[n][0])
+
+    def expect_switch(self, old, new):
+        """Beats after an OUT_SHIFT write, each rounded wholly with the old value or the new one."""
+        for n, ((data, last, user), (data_new, _, _)) in enumerate(zip(old, new)):
+            self.exp.append((KIND_SWITCH << 68) | (int(n == 0) << 67) | (int(user) << 65) | (int(last) << 64)
+                            | data)
+            self.exp.append((KIND_ALTERNATIVE << 68) | data_new)
 
     # Files
 
@@ -1124,6 +1138,9 @@ def case_registers():
     segment.finish()
     segment.check_counters()
     segment.check_estimates()
+
+    # OUT_SHIFT written again and again while the beats flow
+    add_shift_writes(case)
     return case
 
 
@@ -1956,6 +1973,78 @@ def add_stall_all(case, estimates=None):
     # The end of the traffic is a pause too, which the counter reads have outlasted by now
     case.read(TOP["STATUS"], 0, 0xFF)
     case.read(TOP["IRQ_STATUS"], 0, 0x01)
+
+
+# OUT_SHIFT written while beats flow, at width 8 with every RU in step at line rate
+# Each write changes the value, so that every write shows in the rounding, and the last one leaves
+# SHIFT_LAST_BEATS beats that may still switch before the rest of the segment is exact.
+SHIFT_GAPS = (12, 40)
+SHIFT_LAST_BEATS = 40
+
+
+def add_shift_writes(case):
+    rng = random.Random(1616)
+
+    # Keep the test-mode segment's estimate latency, which the core reset below clears
+    case.op(OP_FIGURE_ESTIMATE, ESTIMATE_LATENCY_LIMIT)
+    case.op(OP_WATCHDOG, 40000)
+
+    # Leave test mode with every reset held, then release them in power-up order
+    domains = [CORE, CFG] + [rx_domain(port) for port in range(PORTS)]
+    for domain in domains:
+        case.op(OP_RESET_ASSERT, p=domain)
+    case.op(OP_TEST_MODE, 0)
+    case.wait_cycles(40)
+    for domain in domains:
+        if domain != CFG:
+            case.op(OP_RESET_RELEASE, p=domain)
+    case.wait_cycles(8)
+    case.op(OP_RESET_RELEASE, p=CFG)
+    case.wait_cycles(8)
+
+    width = 8
+    slot_number = 34
+    symbols = 8
+    radios = radios_for(rng)
+    shift = rng.randrange(8)
+    segment = Segment(case, width, radios, out_shift=shift)
+    segment.configure(ready=(READY_RANDOM, 16))
+    standard_traffic(segment, rng, slot_number, range(symbols))
+    segment.add_weights(slot_number, random_weights(rng, width))
+    segment.run_model()
+    count = symbols * 12 * width
+    segment.release(count)
+
+    # The segment's output at every shift
+    rounded = []
+    for value in range(8):
+        segment.model.out_shift = value
+        rounded.append(segment.model.output(segment.weights, None, count))
+
+    # Pick the writes
+    starts = []
+    shifts = [shift]
+    beat = rng.randint(*SHIFT_GAPS)
+    while beat + SHIFT_LAST_BEATS <= count:
+        starts.append(beat)
+        shifts.append(rng.choice([value for value in range(8) if value != shifts[-1]]))
+        beat += rng.randint(*SHIFT_GAPS)
+    ends = starts[1:] + [starts[-1] + SHIFT_LAST_BEATS]
+    print(f"gen_cases: {len(starts)} OUT_SHIFT writes over {count} beats")
+
+    # Exact up to the first write, either value from each write to the next, exact after the last
+    case.expect(rounded[shift][:starts[0]])
+    for number, (start, end) in enumerate(zip(starts, ends)):
+        case.expect_switch(rounded[shifts[number]][start:end], rounded[shifts[number + 1]][start:end])
+    case.expect(rounded[shifts[-1]][ends[-1]:])
+    for start, value in zip(starts, shifts[1:]):
+        case.op(OP_WAIT_BEATS, start)
+        case.op(OP_WRITE_SHIFT, value, SHIFT_WRITE_BEATS)
+
+    segment.finish()
+    segment.check_counters()
+    case.read(TOP["OUT_SHIFT"], shifts[-1])
+    case.read(TOP["OUT_BEATS"], count)
 
 
 # Slot starts received before a resynchronization
