@@ -257,8 +257,11 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_OUT)/stamps/route.stamp
 	  { echo "Read the congestion and paths in $(TOP_OUT)/global_route_timing.rpt first"; exit 1; }
 	$(TOP_STAGE) do-5_2_route
 
-# Routed ECO, with the larger hold margin that shift mode needs
-TOP_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=0 ECO_HOLD_REACH=40
+# Routed ECO, with the larger hold margin that shift mode needs. Top
+# registers that arrive before 300 ps at SS get clock pads, so that the
+# skew across the levels holds with partition sinks up to 390 ps.
+TOP_ECO_MARGINS = ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=15 ECO_HOLD_SETUP_MARGIN=0 ECO_HOLD_REACH=40 \
+  ECO_CLOCK_FLOOR=300 ECO_CLOCK_RISE=4
 TOP_ECO_INPUTS := $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(LAYOUT_FLOW)/ulc_top/route.mk \
   $(TOP_VIEWS) $(ECO_INPUTS) $(wildcard $(LAYOUT_ROOT)/tools/layout_top_*.tcl)
 

@@ -167,3 +167,90 @@ proc eco_write_report { path level changed nets before after } {
   close $report
   puts "Change report in $path"
 }
+
+# Register clock pins that a net drives
+proc eco_leaf_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "CLK"
+         && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival at pins, or nothing where the clock does not reach them
+proc eco_leaf_arrival { pins clock } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin $clock]
+    if { $arrival != {} } {
+      lappend arrivals $arrival
+    }
+  }
+  if { $arrivals == {} } {
+    return {}
+  }
+  return [mean $arrivals]
+}
+
+# Raise each leaf of a clock tree whose registers arrive before the floor
+# with delay cells at the leaf buffer's input, up to three in a row, each
+# the cell whose own delay comes nearest what is still missing. Every leaf
+# is timed before the first edit, because a net whose pins change loses its
+# extracted wires. Returns the number of cells added.
+proc eco_pad_clock_leaves { block clock floor aim cells } {
+  set early {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set pins [eco_leaf_pins $net]
+    if { $pins == {} } {
+      continue
+    }
+    set arrival [eco_leaf_arrival $pins $clock]
+    if { $arrival != {} && $arrival < $floor } {
+      lappend early [list [$driver getInst] [$net getName] $arrival]
+    }
+  }
+  set added 0
+  foreach entry $early {
+    lassign $entry leaf name arrival
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set kept [list [$leaf isDoNotTouch] [$feed isDoNotTouch]]
+    $leaf setDoNotTouch 0
+    $feed setDoNotTouch 0
+    set missing [expr { $aim - $arrival }]
+    set cell_delays {}
+    while { [llength $cell_delays] < 3 && $missing > $aim - $floor } {
+      set pad [buffer_before_pin $input [lindex $cells 0] clock_pad]
+      set best {}
+      foreach master $cells {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        set delay [expr { [clock_arrival [$pad getName]/Y $clock] - [clock_arrival [$pad getName]/A $clock] }]
+        if { $best == {} || abs($delay - $missing) < abs([lindex $best 1] - $missing) } {
+          set best [list $master $delay]
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      lappend cell_delays [format %.1f [lindex $best 1]]
+      set missing [expr { $missing - [lindex $best 1] }]
+      set input [$pad findITerm A]
+      incr added
+    }
+
+    # Keep the leaf and the new cells as the tree stage left its cells
+    $leaf setDoNotTouch [lindex $kept 0]
+    $feed setDoNotTouch [lindex $kept 1]
+    foreach pad [lrange $::spine_cells end-[expr { [llength $cell_delays] - 1 }] end] {
+      $pad setDoNotTouch [lindex $kept 0]
+      [[$pad findITerm Y] getNet] setDoNotTouch [lindex $kept 1]
+    }
+    puts [format "Clock leaf %s at %.1f ps: pads of %s ps" $name $arrival [join $cell_delays " + "]]
+  }
+  return $added
+}
