@@ -388,6 +388,16 @@ against the partitions' 392.9 ps, 101.1 ps apart (run 020). In run 026
 a root delay of one BUFx8 put the top's flops at 298.8 to 343.6 ps, 90.0 ps
 from the partitions' latest.
 
+The tree stage balances on estimated wires, which can read a long branch
+up to 27 ps early and a short one 16 ps late. The routed ECO stage
+therefore evens out the top's leaves on extracted wires. Each leaf whose
+registers arrive before 300 ps at SS gets up to three delay cells at its
+input, aimed at 304 ps, ahead of the hold repair. New wires at a leaf
+change the delay of its branch as well, so the stage pads twice, the second
+time on the wires of the first. On the placement of runs/033 the top's
+flops moved from 268.9 to 347.7 ps to 290.1 to 347.7 ps, and the skew
+across the levels from 113.1 to 91.6 ps.
+
 The ``clk_cfg`` registers sit behind a clock gate on ``clk_core``
 (``u_clocks.u_cfg_gate``), so they take the ``clk_core`` tree's edges one
 gate later. The gate is fed from the clock root by a branch of its own and
@@ -456,6 +466,11 @@ asynchronous reset. Each reset pin enters a two-stage ``ulc_reset_sync`` in
 its own domain, bypassed when ``test_mode`` is 1. ``rst_core_n`` and
 ``rst_cfg_n`` are synchronized in ``top_clocks``, and each ``rst_rxN_n``
 goes straight to its partition, which synchronizes it on ``clk_rx``. The
+configuration reset's synchronizer keeps its bypass term
+(``test_mode & rst_cfg_n``) on a net of its own. Synthesis once built that
+bypass with a consensus term that reads ``rst_cfg_n`` whatever ``test_mode``
+is, and folded it into the register enables, and the crossing check then
+saw the raw reset reach 101 registers (runs/033). The
 toggle flop of the ``clk_cfg`` gate runs through every reset, so that
 ``clk_cfg`` keeps running and the configuration domain takes its reset
 while both resets are low. A synchronizer of its own, held while both
