@@ -19,7 +19,9 @@ write:
     fc7400cf01a901bc last 0 user 0 with the old OUT_SHIFT or fe3a006800d400de with the new one
 
 With the mend every write switches once, in the second or third beat taken
-after the write is answered. The partition's RTL did not change, and its
+after the write is answered. A bench-only sign-off run on the mend passed
+``design`` and ``bench``, and the twelve runs of the sign-off bench took
+25.3 s of simulation together, against 18.3 s before the new segment. The partition's RTL did not change, and its
 layout came out byte for byte as in run 032. Every trial below laid out the
 top at 8 threads in a scratch build folder, with the partition's sign-off
 of run 032 beside it.

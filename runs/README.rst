@@ -672,6 +672,61 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 22,550
      - SIGNOFF PASS; every project check passed
+   * - 033
+     - d952ca6
+     - ulc_top
+     - whole sign-off of a scratch top layout with the rounding mend
+     - +70.3
+     - 0
+     - +13.6
+     -
+     -
+     -
+     - SIGNOFF FAIL: crossings (rst_cfg_n into 101 registers)
+   * - 033
+     - f656e02
+     - ulc_top
+     - scratch top layout with the kept reset bypass; slack and clocks
+     - +106.2
+     - 0
+     - +14.1
+     -
+     -
+     -
+     - clocks FAIL: port skew 48.6 ps, skew across the levels 113.1 ps
+   * - 033
+     - a9a4ef1
+     - ulc_top
+     - scratch top layout with the ECO's clock pads; slack, clocks, electrical
+     - +107.4
+     - 0
+     - +10.8
+     -
+     -
+     -
+     - passed; skew across the levels 91.6 ps
+   * - 034
+     - a9a4ef1
+     - ulc_port
+     - clean make signoff from an empty build folder, sign-off
+     - +4.4
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 44,083
+     - SIGNOFF PASS; the layout of run 032
+   * - 034
+     - a9a4ef1
+     - ulc_top
+     - clean make signoff from an empty build folder, sign-off and the project's checks
+     - +107.4
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 23,215
+     - SIGNOFF PASS; every project check passed
 
 Outlines at RTL freeze
 ----------------------

@@ -37,19 +37,19 @@ ulc_top,bench_cycles,17433
 ulc_top,bench_cycles_per_subcarrier,4
 ulc_top,bench_estimate_latency_cycles,31
 ulc_top,bench_read_latency_cycles,18
-ulc_top,cell_area_um2,3220.62
+ulc_top,cell_area_um2,3280.85
 ulc_top,core_area_um2,169745
 ulc_top,die_area_um2,171639
 ulc_top,excepted_endpoints,1470
 ulc_top,exceptions,14
-ulc_top,hold_slack_ns,0.017411
+ulc_top,hold_slack_ns,0.010803
 ulc_top,max_delays_ns,8.9412
 ulc_top,period_ns,0.9412
-ulc_top,power_mw,307.425
-ulc_top,setup_slack_ns,0.057655
-ulc_top,synth_cells,12014
-ulc_top,timed_endpoints,21314
-ulc_top,wire_length_um,664186
+ulc_top,power_mw,307.344
+ulc_top,setup_slack_ns,0.107401
+ulc_top,synth_cells,12060
+ulc_top,timed_endpoints,21338
+ulc_top,wire_length_um,675919
 ulc_top_eco1,bench_cycles,17433
 ulc_top_eco1,bench_cycles_per_subcarrier,4
 ulc_top_eco1,bench_estimate_latency_cycles,31
