@@ -1146,7 +1146,8 @@ def case_registers():
 
 def case_late_ru():
     rng = random.Random(606)
-    case = Case("late_ru", "two RUs 6 us late are timed out, a lost message is filled, every RU pauses")
+    case = Case("late_ru", "two RUs 6 us late are timed out, a lost message is filled, every RU pauses, "
+                "late messages that end above the next position")
     case.op(OP_WATCHDOG, 150000)
     width = 12
     slot_number = 80
@@ -1188,8 +1189,9 @@ def case_late_ru():
     case.read(TOP["IRQ_STATUS"], 0x01, 0x01)
     case.read(TOP["STATUS"], sum(1 << late for late in late_ports), 0xFF)
 
-    # Stop every RU for three times TIMEOUT
-    add_stall_all(case, segment.estimates())
+    # Stop every RU for three times TIMEOUT, then send late messages that end above the next position
+    estimates = add_stall_all(case, segment.estimates())
+    add_late_overlap(case, estimates)
     return case
 
 
@@ -1973,6 +1975,102 @@ def add_stall_all(case, estimates=None):
     # The end of the traffic is a pause too, which the counter reads have outlasted by now
     case.read(TOP["STATUS"], 0, 0xFF)
     case.read(TOP["IRQ_STATUS"], 0, 0x01)
+    return segment.estimates()
+
+
+# Late messages that end above their antenna's next position
+# In symbol 1 both RUs send antenna 0's PRBs 4 to 11 again after PRBs 0 to 7, with the samples negated, which starts
+# below the next position and ends 48 positions above it. OVERLAP_GAP_PORT then goes on at PRB 12, so PRBs 8 to 11
+# of antenna 0 are a gap, and OVERLAP_COVER_PORT sends PRBs 8 to 15, which must be written at their positions.
+OVERLAP_WIDTH = 16
+OVERLAP_SLOT = 175
+OVERLAP_SYMBOL = 1
+OVERLAP_NEXT = 8
+OVERLAP_LATE = (4, 12)
+OVERLAP_GAP_PORT = 2
+OVERLAP_COVER_PORT = 5
+
+
+def overlap_frames(radio, rng, width, slot_number, symbol, resume):
+    """One symbol with a late antenna-0 message after the first pair, then antenna 0 resumes at PRB `resume`."""
+    antennas = radio.samples(rng, width, slot_number, symbol, False)
+    late = [[(-i, -q) for i, q in samples] for samples in antennas]
+    messages = [(antennas, 0, 0, OVERLAP_NEXT), (antennas, 1, 0, OVERLAP_NEXT), (late, 0) + OVERLAP_LATE,
+                (antennas, 1, OVERLAP_NEXT, width), (antennas, 0, resume, width)]
+    frames = []
+    for samples, antenna, first, last in messages:
+        pair = model.ru_symbol_frames(samples, symbol=symbol, prbs_per_message=last - first, first_prb=first,
+                                      last_prb=last, **slot_fields(slot_number))
+        frames.append(pair[antenna])
+    return frames, late
+
+
+def late_samples_show(segment, port, late, symbol):
+    """True when antenna 0's late samples above its next position would change every beat they cover."""
+    width = segment.width
+    first, last = OVERLAP_NEXT, OVERLAP_LATE[1]
+    partition = segment.model.partitions[port]
+    shadow = copy.deepcopy(partition)
+    shadow.stop()
+    shadow.start(model.running_position(segment.model.start_sym + symbol, width, 12 * first))
+    frame = model.ru_symbol_frames(late, symbol=symbol, prbs_per_message=last - first, first_prb=first,
+                                   last_prb=last, **slot_fields(OVERLAP_SLOT))[0]
+    clone = copy.copy(partition)
+    clone.written = [dict(partition.written[0]), partition.written[1]]
+    indices = []
+    for position, _, i, q in shadow.message(frame):
+        index = (position - segment.model.start_position) % model.POSITION_MODULUS
+        clone.written[0][index] = (i, q)
+        indices.append(index)
+    partitions = list(segment.model.partitions)
+    partitions[port] = clone
+    count = (symbol + 1) * 12 * width
+    changed = model.combine_output(partitions, segment.model.start_position, segment.model.start_sym, width,
+                                   segment.mask, segment.weights, segment.out_shift, None, count)
+    return all(changed[index][0] != segment.beats[index][0] for index in indices)
+
+
+def add_late_overlap(case, estimates=None):
+    rng = random.Random(1818)
+    case.op(OP_WATCHDOG, 40000)
+    width = OVERLAP_WIDTH
+    symbols = range(3)
+    radios = radios_for(rng)
+    segment = Segment(case, width, radios, out_shift=4, est_enable=False, estimates=estimates)
+    segment.configure(ready=(READY_HIGH, 0), part_irq_enable=0x18)
+
+    # Every RU in step at line rate, two of them with a late message in symbol 1
+    late = {}
+    for port in range(PORTS):
+        per_symbol = symbol_frames(segment, radios[port], rng, OVERLAP_SLOT, symbols)
+        resume = {OVERLAP_GAP_PORT: OVERLAP_LATE[1], OVERLAP_COVER_PORT: OVERLAP_NEXT}.get(port)
+        if resume is not None:
+            frames, late[port] = overlap_frames(radios[port], rng, width, OVERLAP_SLOT, OVERLAP_SYMBOL, resume)
+            per_symbol[OVERLAP_SYMBOL] = [(frame, False) for frame in frames]
+        segment.add_frames(port, line_rate_schedule(per_symbol, int(rng.uniform(0, 20))))
+    segment.add_weights(OVERLAP_SLOT, random_weights(rng, width))
+    segment.run_model()
+
+    # Each late message is dropped whole, and only the gap port leaves positions unwritten
+    gap = 12 * (OVERLAP_LATE[1] - OVERLAP_NEXT)
+    counters = [partition.counters for partition in segment.model.partitions]
+    for port in range(PORTS):
+        want_late = 1 if port in late else 0
+        want_gap = gap if port == OVERLAP_GAP_PORT else 0
+        assert (counters[port]["late_messages"], counters[port]["gap_positions"]) == (want_late, want_gap), \
+            (port, counters[port])
+    count = len(symbols) * 12 * width
+    case.expect(segment.release(count))
+    for port in late:
+        assert late_samples_show(segment, port, late[port], OVERLAP_SYMBOL), port
+    print(f"gen_cases: width {width}, RUs {sorted(late)} send PRBs {OVERLAP_LATE[0]} to {OVERLAP_LATE[1] - 1} "
+          f"of antenna 0 late in symbol {OVERLAP_SYMBOL}, {gap} gap positions on RU {OVERLAP_GAP_PORT}")
+    segment.finish()
+    segment.check_counters()
+    for port in range(PORTS):
+        flags = (0x08 if port in late else 0) | (0x10 if port == OVERLAP_GAP_PORT else 0)
+        case.read(part_address(port, "IRQ_STATUS"), flags, 0x18)
+    case.read(TOP["STATUS"], 0, 0xFF)
 
 
 # OUT_SHIFT written while beats flow, at width 8 with every RU in step at line rate
