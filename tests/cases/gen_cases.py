@@ -414,7 +414,8 @@ class Segment:
     def estimates(self):
         return [(partition.phi, partition.slope) for partition in self.model.partitions]
 
-    def configure(self, ready=(READY_RANDOM, 64), irq_enable=0, part_irq_enable=0, partitions=True, clear=True):
+    def configure(self, ready=(READY_RANDOM, 64), irq_enable=0, part_irq_enable=0, partitions=True, clear=True,
+                  mask=None):
         case = self.case
         case.begin_segment()
         case.write(TOP["WIDTH"], self.width)
@@ -441,7 +442,7 @@ class Segment:
             case.write(TOP["IRQ_STATUS"], 0xFF)
 
         # Start
-        case.write(TOP["CTRL"], 0x100 | self.mask)
+        case.write(TOP["CTRL"], 0x100 | (self.mask if mask is None else mask))
         case.op(OP_CHECK_MODE, 0)
         case.ready(*ready)
         case.wait_cycles(40)
@@ -1249,7 +1250,8 @@ def case_late_weights():
 
 def case_recovery():
     rng = random.Random(818)
-    case = Case("recovery", "DMRS message sent again, held reads, stale and held slot starts, bring-up")
+    case = Case("recovery", "DMRS message sent again, held reads, stale and held slot starts, bring-up, "
+                "a message under way at the read start")
     case.op(OP_WATCHDOG, 30000)
 
     # Strong slopes, so that a message the estimator fails to take out again shows in the estimate
@@ -1355,6 +1357,9 @@ def case_recovery():
 
     # Hold slot starts at a resynchronization, then bring up in mid-traffic
     add_resync_held(case)
+
+    # Start the read while a message of an RU that began the slot before the resynchronization passes its aligner
+    add_resync_under_way(case)
     return case
 
 
@@ -2277,6 +2282,81 @@ def add_resync_held(case):
     bring.finish()
     case.read(TOP["WT_BLOCKS"], 2)
     case.read(TOP["WT_ERRORS"], 0)
+
+
+# A message under way at the aligner's head when the read starts
+# RU 0 sends the first message pair of slot UNDER_WAY_SLOT while no partition is enabled, so that its slot start
+# waits at the aligner's head until the resynchronization that enables every partition drops it. RU 0 then goes on
+# with antenna 0's PRBs 8 to 15 of symbol 0, and the other RUs start the slot UNDER_WAY_DELAY clk_rx cycles after
+# it. Their slot start then reaches the aligner's head about halfway through the 96 samples of that message.
+UNDER_WAY_WIDTH = 16
+UNDER_WAY_SLOT = 238
+UNDER_WAY_DELAY = 6
+UNDER_WAY_SYMBOLS = range(3)
+
+
+def add_resync_under_way(case):
+    rng = random.Random(1919)
+    case.op(OP_WATCHDOG, 30000)
+    width = UNDER_WAY_WIDTH
+    radios = radios_for(rng)
+
+    # Reset the core and place the slot in the lower half of the position range
+    # A message start is then ahead of the read position and of the cleared next positions also before the read
+    # starts, so that no comparison with the positions of an earlier segment can drop it as late.
+    case.op(OP_RESET_PULSE, 40, p=CORE)
+    case.wait_cycles(100)
+    start_position = model.running_position(14 * UNDER_WAY_SLOT, width, 0)
+    assert start_position + len(UNDER_WAY_SYMBOLS) * 12 * width < model.POSITION_MODULUS // 2
+
+    # Resynchronize with no partition enabled, and hold RU 0's slot start at its aligner's head
+    segment = Segment(case, width, radios, est_enable=False, out_shift=2)
+    segment.configure(ready=(READY_HIGH, 0), mask=0)
+    per_symbol = symbol_frames(segment, radios[0], rng, UNDER_WAY_SLOT, UNDER_WAY_SYMBOLS)
+    case.frames(0, line_rate_schedule([per_symbol[0][:2]]))
+    case.hold_sources()
+    case.op(OP_RELEASE_FH, ALL_PORTS)
+    case.op(OP_WAIT_FH, 1)
+    case.wait_cycles(300)
+
+    # Enable every partition, which drops the held pair, and clear the counters once it has left
+    # The dropped frames pass the unpacker at its own pace and count under FRAMES_OK at their ends, about 200 cycles
+    # after the write, so the clear waits for 500.
+    case.write(TOP["CTRL"], 0x100 | ALL_PORTS)
+    case.wait_cycles(500)
+    for name in COUNTERS:
+        case.write(all_address(name), 0)
+
+    # RU 0 goes on with the rest of the slot, and the others start it later
+    per_symbol[0] = per_symbol[0][2:]
+    segment.add_frames(0, line_rate_schedule(per_symbol))
+    for port in range(1, PORTS):
+        others = symbol_frames(segment, radios[port], rng, UNDER_WAY_SLOT, UNDER_WAY_SYMBOLS)
+        segment.add_frames(port, line_rate_schedule(others, UNDER_WAY_DELAY))
+    segment.add_weights(UNDER_WAY_SLOT, random_weights(rng, width))
+
+    # The message under way reaches the partition before the read position is set
+    resumed = sorted(segment.timed[0], key=lambda item: item[0])
+    segment.model.frame(0, resumed[0][1])
+    feed_model(segment, segment.timed, range(1, PORTS))
+    for _, frame, tuser in resumed[1:]:
+        segment.model.frame(0, frame, not tuser)
+    # Antenna 1 lacks PRBs 0 to 7 and antenna 0 the whole of symbol 0
+    counters = segment.model.partitions[0].counters
+    assert counters["waiting_drops"] == 1 and counters["gap_positions"] == 12 * 8 + 12 * width, counters
+    count = len(UNDER_WAY_SYMBOLS) * 12 * width
+    beats = segment.release(count)
+
+    # RU 0's zeros must differ from that message's samples in every beat
+    shadow = Segment(case, width, radios, est_enable=False, out_shift=2)
+    feed_model(shadow, segment.timed, list(range(1, PORTS)) + [0])
+    other = shadow.model.output(segment.weights, None, count)
+    assert all(beats[n][0] != other[n][0] for n in range(12 * 8, 12 * width))
+    print(f"gen_cases: width {width}, RU 0 resumes slot {UNDER_WAY_SLOT} at PRB 8, "
+          f"the others start {UNDER_WAY_DELAY} clk_rx cycles later")
+    case.expect(beats)
+    segment.finish()
+    segment.check_counters()
 
 
 # Not in the default set: the run takes about 12 s of simulation
