@@ -727,6 +727,28 @@ this file give the cause and fix of each run that decided something.
      - 0
      - 23,215
      - SIGNOFF PASS; every project check passed
+   * - 035
+     - 32ad737
+     - ulc_port
+     - clean make signoff from an empty build folder, sign-off, with the two new testbench segments
+     - +4.4
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 44,083
+     - SIGNOFF PASS; every figure as in run 034
+   * - 035
+     - 32ad737
+     - ulc_top
+     - clean make signoff from an empty build folder, sign-off and the project's checks
+     - +107.4
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 23,215
+     - SIGNOFF PASS; every project check passed; every figure as in run 034
 
 Outlines at RTL freeze
 ----------------------
